@@ -263,9 +263,11 @@ Partition bf_part
    * - bf_part_regs
      - one
      - Working configuration, written over the cfg bus.
-   * - bf_sram_512x64
+   * - bf_sram
      - four
-     - SRAM wrapper and MBIST collar.
+     - SRAM wrapper (512x64 here; also 64x64 and 512x32 at the top), with
+       the MBIST collar bf_sram_collar and the read register at the macro's
+       pins, shared by the function and the collar's compare.
 
 Partition timing
 ~~~~~~~~~~~~~~~~
@@ -310,7 +312,8 @@ Top athwart_bf
      - Shot acceptance, the phase sequence, cfg bursts, replica read and
        broadcast, pixel issue and line-buffer room.
    * - bf_replica
-     - 64x64 SRAM wrapper and MBIST collar.
+     - The 64x64 replica table (a bf_sram) and its access from APB and
+       from the compression broadcast.
    * - bf_combine
      - Aligns the four partial-sum streams by count and adds them.
    * - bf_normalize
@@ -393,6 +396,11 @@ At LANES = 2 a 512 x 1,024 image allows 210 shots per second and a
 
 Line issue
 ~~~~~~~~~~
+
+Beamforming of an image starts only after the previous image's last AXI beat,
+so the line buffer holds pixels of one image at a time and takes the image's
+size when its beamforming starts. This costs no throughput, because the
+compression of the next shot lies between two images.
 
 bf_seq issues pixels line by line. A line is issued only when the ring has
 room for the whole line beyond the pixels already in flight, so the pipeline
@@ -495,7 +503,7 @@ raw SRAM of channel 2p, raw of 2p+1, compressed of 2p, compressed of 2p+1.
 The SRAM datasheet forbids a read or write in the cycle before and after
 A_BIST_EN changes. Each collar therefore holds A_MEN and A_BIST_MEN low for
 one cycle on each side of every A_BIST_EN edge, a reset included, and
-bf_mbist leaves two idle cycles after raising and before lowering bist_en.
+bf_mbist leaves four idle cycles after raising and before lowering bist_en.
 A_BIST_CLK is on the same net as A_CLK and A_DLY is tied high.
 
 MBIST starts only while the sequencer is idle (no acquisition, compression or
