@@ -87,6 +87,8 @@ Saturation clamps to the range of the stated width.
      - 20 bits, Q11.8, in baseband samples
    * - Path length at an anchor
      - 19 bits unsigned, Q11.8
+   * - Anchor delay A
+     - 22 bits, Q13.8
    * - Delay inside the engine
      - 28 bits, Q14.13, in baseband samples
    * - Delay on the 1/32-sample grid
@@ -141,7 +143,8 @@ of the selected bank,
 
 computed exactly (the real part is sum(xi*hi + xq*hq) and the imaginary part
 sum(xq*hi - xi*hq), 38 bits). The compressed value is acc rounded half up by
-CMP_SHIFT bits (0 to 31) and saturated to 16 bits, per component. The
+CMP_SHIFT bits (0 to 31; a shift of 0 adds no rounding term) and saturated to
+16 bits, per component. The
 products may use the three-multiplier form because the result is exact.
 
 Focus engine
@@ -189,19 +192,47 @@ the 1/32-sample grid, dq (Q.5). The sample index is s = (dq + 16) >> 5, the
 nearest sample. A channel whose s lies outside 0 to 511 adds zero to both
 its coherent and its amplitude sums for that pixel.
 
-Accuracy. Over the image region, the engine's delay d differs from the exact
-delay (with real square roots) by at most 1/32 sample. The image region is
-every pixel with GRID_DX of at most 1.0 sample length and at depth z of at
-least the excluded depth. The excluded depth is measured by the model's
-sweep of the engine against exact delays over the whole grid, and recorded
-in the model's report and the run records; the plan expects about 2 mm,
-which is 3.4 sample lengths at 5,900 m/s and 10 MSPS.
+Accuracy. The engine's delay d, before rounding, differs from the exact delay
+(with real square roots) by at most 1/32 sample at every pixel deeper than the
+excluded depth, which grows with the pixel pitch. The rounding to dq adds at
+most 1/64 sample more. The figures come from the model's delay sweep over
+512-pixel lines and 1,024 lines with a transmit element that also receives,
+the worst case, because both paths then err the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GRID_DX (sample lengths)
+     - 0.25
+     - 0.344
+     - 0.5
+     - 0.75
+     - 1.0
+   * - Excluded depth (sample lengths)
+     - 1.97
+     - 3.28
+     - 5.78
+     - 10.94
+     - 16.78
+   * - Excluded depth (mm at 5,900 m/s, 10 MSPS)
+     - 1.16
+     - 1.94
+     - 3.41
+     - 6.45
+     - 9.90
+
+The image region of the specification is therefore a pitch of at most 22/64
+sample length (0.2 mm) and depths from 2 mm. Coarser grids keep the accuracy
+below the depths in the table. Below the excluded depth the error grows to
+about one sample at the surface.
 
 Rotation and magnitude
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The phase of a band is taken from dq: the fundamental index is
-pf = dq mod 64 and the harmonic index is ph = (2 * dq) mod 64. The table is
+pf = dq mod 64 and the harmonic index is ph = (2 * dq) mod 64, both the
+non-negative remainder (the low six bits in two's complement). A dq from -16
+to -1 gives sample 0, which is in range, so such a pixel is rotated. The table is
 
     C[k] = round(511 * cos(2 pi k / 64)),  S[k] = round(511 * sin(2 pi k / 64))
 
