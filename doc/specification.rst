@@ -287,7 +287,7 @@ Partition bf_part
      - Forward-difference engine and compressed SRAM read address.
    * - bf_rotate
      - one per channel
-     - Read register at the SRAM pins, rotation of both bands, magnitudes.
+     - Phase table lookup, rotation of both bands in two stages, magnitudes.
    * - bf_psum
      - one
      - Channel sums and the partial-sum port register.
@@ -307,8 +307,10 @@ A pix_valid at the partition's port gives psum_valid at its port exactly 8
 cycles later: port register, delay update, SRAM access, read register, two
 rotation stages, channel sum, port register. An assertion in ``bf_part``
 checks this count. The compressed SRAM's clock-to-output is 6.4 to 6.6 ns at
-the slow corner, so the read data goes straight into the flip-flops of
-``bf_rotate`` with no logic between.
+the slow corner, so the read data goes straight into the read register of
+``bf_sram`` with no logic between. A channel out of range is not read, and
+``bf_rotate`` gives it zero. The rotate and partial-sum registers keep their
+last value between pixels.
 
 Every data and control port of the partition is registered next to its pin.
 clk, rst_n, scan_en, scan_mode and the scan chain ports are buffered, not
@@ -319,7 +321,11 @@ Segment queue
 ~~~~~~~~~~~~~
 
 bf_focus starts on pix_start, works through the image in line and segment
-order, and stalls while its queue of 16 segments is full. The top sends the
+order, and stalls while its queue of 4 segments is full. A pix_start in mid
+image drops the roots in flight, empties the queue and restarts. The first
+segment is ready 39 cycles after pix_start, and with back-to-back lines of 32
+or 33 pixels the queue holds 3 or 4 segments at every segment start, so 4 are
+enough. The top sends the
 first pix_valid no earlier than 128 cycles after pix_start, which covers the
 root pipeline and the nine roots of the first line's first segment. Because
 the engine's rate is at least the pixel rate for IMG_WIDTH of 32 or more,
@@ -346,7 +352,9 @@ Top athwart_bf
      - The 64x64 replica table (a bf_sram) and its access from APB and
        from the compression broadcast.
    * - bf_combine
-     - Aligns the four partial-sum streams by count and adds them.
+     - Adds the four partial-sum streams, which the top's pipelines align by
+       giving every partition the same number of stages, and checks that
+       they arrive together.
    * - bf_normalize
      - Coherent magnitude and divide per band, one pixel per cycle.
    * - bf_linebuf
@@ -445,7 +453,12 @@ The two 512x32 macros hold pixels of even and odd sequence number, forming a
 ring of 1,024 pixels. The normalizer writes one pixel per cycle, and the AXI
 side reads from the other macro in the same cycle; a read that would meet the
 write on one macro waits a cycle. axis_tlast marks each line's last pixel and
-axis_tuser the first pixel of an image.
+axis_tuser the first pixel of an image; both come from read-side counters
+that restart when an image's beamforming starts. The ring pointers run
+freely across images. In reset every AXI output is low, and the SRAM
+wrappers block their functional ports for two cycles after reset, which the
+16-cycle shot lockout covers. The amplitude sum D is taken modulo 2^20, which
+never wraps, because a partition's amplitude sum is at most 90,112.
 
 Configuration bus
 -----------------
@@ -582,6 +595,15 @@ Shift-IR and Shift-DR.
      - BYPASS
      - bypass
 
+MBIST_CTRL captures 00. The instruction and MBIST_CTRL update on the rising
+edge of tck that leaves Update-IR or Update-DR. With START and CLEAR written
+together, the clear acts first. CLEAR during a run clears only REFUSED. An
+accepted START clears DONE and the collars' flags but not REFUSED, and START
+during a run is refused. FAIL and the flags are the collars' sticky flags and
+are valid once DONE is set. A run is 4 idle cycles, 5,120 operations, 4 idle
+cycles and 32 settle cycles for the flags to return. An MBIST request that
+crosses to clk during rst_n or within 3 clk cycles after it releases is lost.
+
 The IDCODE manufacturer field is zero and is replaced by the chip
 integrator. MBIST_STATUS holds bit 0 BUSY, bit 1 DONE, bit 2 FAIL (any flag),
 bit 3 REFUSED and bits 22:4 the fail flags (bits 4 to 19 the partitions'
@@ -635,17 +657,26 @@ a two-flop reset synchronizer in their own domain, and each partition has its
 own synchronizer for the rst_n that it receives. In scan mode the
 synchronizers are bypassed so that the tester controls reset.
 
-The minimum lengths follow from what each reset must clear. rst_n must be
-seen by the pclk side of bf_apb, which samples the core's synchronized reset
-through two pclk flops, and an access in flight must be completed with
-PSLVERR before the core leaves reset: 2 clk for the core synchronizer, 3 pclk
-(60 ns) for the pclk side to see it, and margin, which is 16 clk cycles.
-presetn must drop the request of an access in flight, and the clk side must
-see the request fall through its two-flop synchronizer and drop its
-acknowledge before a new access can start; the pclk side waits for the
-acknowledge to be low before any new request, so 4 pclk cycles suffice.
-trst_n is asynchronous and needs one tck cycle for the reset to reach every
-TAP flop, so 2 tck cycles are required.
+The minimum lengths follow from what each reset must clear. For rst_n, the
+pclk side of bf_apb sees the core in reset through a synchronizer that
+asserts at once and one sampling flop, and it must drop a pending request
+before the core side, which starts an access only if the request is still
+high three clk cycles after it was seen, can take it. That needs at least 6 clk
+cycles; 16 gives margin for the partitions' and the pipelines' synchronizers.
+presetn needs only to reach every pclk flop, because the pclk side waits after
+release until the core side's acknowledge is low before it raises a new
+request; 4 pclk cycles give margin. trst_n is asynchronous and needs one tck
+cycle of recovery for every TAP flop, so 2 tck cycles are required.
+
+APB transfers across the clocks follow these rules. The core side captures
+address, data and direction when it sees the request and starts the access
+three clk cycles later only if the request is still high, so a write
+abandoned by presetn may still land, but never with changed address or data.
+A response already registered when rst_n falls may complete without error on
+the first pclk edge after the fall; every other access in flight completes
+with PSLVERR, and accesses complete at once with PSLVERR until about two pclk
+cycles after the core leaves reset. The slave follows the APB phases from
+apb_psel, so apb_penable and apb_paddr[1:0] are not read.
 
 No port accepts a transfer while the logic behind it is in reset. While
 presetn's synchronizer has not released, apb_pready stays low. While the core
