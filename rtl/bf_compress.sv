@@ -32,9 +32,11 @@ module bf_compress #(
 
   localparam int ACC_BITS = 38;
   localparam int ROW_BITS = 33;
+  localparam int PART_BITS = 34;
   localparam int DIGITS = 8;
 
-  // The rows of every product exceed it by the sign-bit constant below. The
+  // Inverting the sign bit of each of the eight partial products adds 2^17 at
+  // its weight, so the rows of a product exceed it by 2^17 * 21845. The
   // accumulator starts at the rounding bias less 64 such offsets (two products
   // per component over 32 taps), which cancels them.
   localparam logic [ACC_BITS-1:0] PRODUCT_OFFSET = ACC_BITS'(64'd131072 * 64'd21845);
@@ -47,6 +49,11 @@ module bf_compress #(
     row_t sum;
     row_t carry;
   } product_t;
+
+  typedef struct packed {
+    logic [PART_BITS-1:0] sum;
+    logic [PART_BITS-1:0] carry;
+  } part_t;
 
   generate
     if (LANES != 1 && LANES != 2 && LANES != 4) begin : g_lanes_check
@@ -66,13 +73,16 @@ module bf_compress #(
   logic                  valid2;
   logic                  valid3;
   logic                  valid4;
+  logic                  valid5;
   logic                  first1;
   logic                  first2;
   logic                  first3;
+  logic                  first4;
   logic                  last1;
   logic                  last2;
   logic                  last3;
   logic                  last4;
+  logic                  last5;
   logic                  in_range1;
   logic                  channel1;
   logic                  channel2;
@@ -80,19 +90,23 @@ module bf_compress #(
   logic                  band2;
   logic                  band3;
   logic                  band4;
+  logic                  band5;
 
   logic [31:0]           replica1 [BAND_SLOTS];
-  logic signed [15:0]    replica_i2 [BAND_SLOTS];
-  logic signed [16:0]    replica_sum2 [BAND_SLOTS];
-  logic signed [16:0]    replica_diff2 [BAND_SLOTS];
+  logic [31:0]           replica2 [BAND_SLOTS];
+  logic signed [15:0]    replica_i3 [BAND_SLOTS];
+  logic signed [16:0]    replica_sum3 [BAND_SLOTS];
+  logic signed [16:0]    replica_diff3 [BAND_SLOTS];
+  logic signed [15:0]    sample_i3 [LANES];
+  logic signed [15:0]    sample_q3 [LANES];
+  logic signed [16:0]    sample_sum3 [LANES];
 
-  product_t              product_a [LANES];
-  product_t              product_b [LANES];
-  product_t              product_c [LANES];
+  part_t                 part_real [LANES];
+  part_t                 part_imag [LANES];
   logic [ACC_BITS-1:0]   acc_real [LANES];
   logic [ACC_BITS-1:0]   acc_imag [LANES];
   logic [ACC_BITS-1:0]   round_start;
-  logic [ACC_BITS-1:0]   round_start3;
+  logic [ACC_BITS-1:0]   round_start4;
   logic [ACC_BITS-1:0]   overflow_mask;
 
   logic                  done;
@@ -104,6 +118,7 @@ module bf_compress #(
   logic                  gated_clk_stage2;
   logic                  gated_clk_stage3;
   logic                  gated_clk_stage4;
+  logic                  gated_clk_stage5;
 
   // Return the radix-4 Booth digit i of a 16-bit multiplier as {negative, two, one}
   function automatic logic [2:0] booth_digit(input logic [15:0] multiplier, input int i);
@@ -119,6 +134,21 @@ module bf_compress #(
 
     result.sum   = a ^ b ^ c;
     result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // Add two products in carry-save form into two rows
+  function automatic part_t combine(input product_t a, input product_t b);
+    logic [PART_BITS-1:0] rows [4];
+    logic [PART_BITS-1:0] sum;
+    logic [PART_BITS-1:0] carry;
+    part_t                result;
+
+    rows = '{PART_BITS'(a.sum), PART_BITS'(a.carry), PART_BITS'(b.sum), PART_BITS'(b.carry)};
+    sum = rows[0] ^ rows[1] ^ rows[2];
+    carry = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    result.sum = sum ^ carry ^ rows[3];
+    result.carry = ((sum & carry) | (sum & rows[3]) | (carry & rows[3])) << 1;
     return result;
   endfunction
 
@@ -224,15 +254,17 @@ module bf_compress #(
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
+      valid5 <= 1'b0;
     end else begin
       valid1 <= cmp_valid;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
+      valid5 <= valid4;
     end
   end
 
-  // stage 1: the replica waits for the raw read
+  // stages 1 and 2: the replica waits for the raw read
   bf_clock_gate u_gate_stage1 (
     .clk       (clk),
     .enable    (cmp_valid),
@@ -251,7 +283,6 @@ module bf_compress #(
     end
   end
 
-  // stage 2: sums of the replica parts
   bf_clock_gate u_gate_stage2 (
     .clk       (clk),
     .enable    (valid1),
@@ -262,26 +293,16 @@ module bf_compress #(
   // A tap past the record gets a zero replica, which zeroes all three
   // products whatever the raw read register still holds.
   always_ff @(posedge gated_clk_stage2) begin
-    logic signed [15:0] tap_i;
-    logic signed [15:0] tap_q;
-
     first2   <= first1;
     last2    <= last1;
     channel2 <= channel1;
     band2    <= band1;
     for (int b = 0; b < BAND_SLOTS; b++) begin
-      tap_i = in_range1 ? replica1[b][15:0] : '0;
-      tap_q = in_range1 ? replica1[b][31:16] : '0;
-      replica_i2[b]    <= tap_i;
-      replica_sum2[b]  <= 17'(tap_i) + 17'(tap_q);
-      replica_diff2[b] <= 17'(tap_q) - 17'(tap_i);
+      replica2[b] <= in_range1 ? replica1[b] : '0;
     end
   end
 
-  // stage 3: the three products of each lane in carry-save form, and the
-  // accumulator start taken off the shift register's timing path
-  assign round_start = START_TABLE[cmp_shift];
-
+  // stage 3: select each lane's sample and form the operand sums
   bf_clock_gate u_gate_stage3 (
     .clk       (clk),
     .enable    (valid2),
@@ -293,26 +314,34 @@ module bf_compress #(
     logic [63:0]        word;
     logic signed [15:0] sample_i;
     logic signed [15:0] sample_q;
-    logic signed [16:0] sample_sum;
+    logic signed [15:0] tap_i;
+    logic signed [15:0] tap_q;
     int                 band;
 
-    first3       <= first2;
-    last3        <= last2;
-    band3        <= band2;
-    round_start3 <= round_start;
+    first3 <= first2;
+    last3  <= last2;
+    band3  <= band2;
+    for (int b = 0; b < BAND_SLOTS; b++) begin
+      tap_i = replica2[b][15:0];
+      tap_q = replica2[b][31:16];
+      replica_i3[b]    <= tap_i;
+      replica_sum3[b]  <= 17'(tap_i) + 17'(tap_q);
+      replica_diff3[b] <= 17'(tap_q) - 17'(tap_i);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       band = (LANES == 1) ? int'(band2) : lane % 2;
       word = raw_data[(LANES == 4) ? lane / 2 : int'(channel2)];
       sample_i = word[32 * band +: 16];
       sample_q = word[32 * band + 16 +: 16];
-      sample_sum = 17'(sample_i) + 17'(sample_q);
-      product_a[lane] <= booth_product(replica_i2[lane % BAND_SLOTS], sample_sum, 1'b0);
-      product_b[lane] <= booth_product(sample_i, replica_sum2[lane % BAND_SLOTS], 1'b1);
-      product_c[lane] <= booth_product(sample_q, replica_diff2[lane % BAND_SLOTS], 1'b0);
+      sample_i3[lane]   <= sample_i;
+      sample_q3[lane]   <= sample_q;
+      sample_sum3[lane] <= 17'(sample_i) + 17'(sample_q);
     end
   end
 
-  // stage 4: accumulate real and imaginary parts
+  // stage 4: real and imaginary parts of each lane in carry-save form, and
+  // the accumulator start taken off the shift register's timing path
+  assign round_start = START_TABLE[cmp_shift];
 
   bf_clock_gate u_gate_stage4 (
     .clk       (clk),
@@ -322,24 +351,48 @@ module bf_compress #(
   );
 
   always_ff @(posedge gated_clk_stage4) begin
-    logic [ACC_BITS-1:0] base_real;
-    logic [ACC_BITS-1:0] base_imag;
+    product_t product_a;
+    product_t product_b;
+    product_t product_c;
 
-    last4 <= last3;
-    band4 <= band3;
+    first4       <= first3;
+    last4        <= last3;
+    band4        <= band3;
+    round_start4 <= round_start;
     for (int lane = 0; lane < LANES; lane++) begin
-      base_real = first3 ? round_start3 : acc_real[lane];
-      base_imag = first3 ? round_start3 : acc_imag[lane];
-      acc_real[lane] <= base_real + ACC_BITS'(product_a[lane].sum) + ACC_BITS'(product_a[lane].carry)
-                        + ACC_BITS'(product_c[lane].sum) + ACC_BITS'(product_c[lane].carry);
-      acc_imag[lane] <= base_imag + ACC_BITS'(product_a[lane].sum) + ACC_BITS'(product_a[lane].carry)
-                        + ACC_BITS'(product_b[lane].sum) + ACC_BITS'(product_b[lane].carry);
+      product_a = booth_product(replica_i3[lane % BAND_SLOTS], sample_sum3[lane], 1'b0);
+      product_b = booth_product(sample_i3[lane], replica_sum3[lane % BAND_SLOTS], 1'b1);
+      product_c = booth_product(sample_q3[lane], replica_diff3[lane % BAND_SLOTS], 1'b0);
+      part_real[lane] <= combine(product_a, product_c);
+      part_imag[lane] <= combine(product_a, product_b);
     end
   end
 
-  // stage 5: round, saturate and collect the compressed words
+  // stage 5: accumulate real and imaginary parts
+  bf_clock_gate u_gate_stage5 (
+    .clk       (clk),
+    .enable    (valid4),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk_stage5)
+  );
+
+  always_ff @(posedge gated_clk_stage5) begin
+    logic [ACC_BITS-1:0] base_real;
+    logic [ACC_BITS-1:0] base_imag;
+
+    last5 <= last4;
+    band5 <= band4;
+    for (int lane = 0; lane < LANES; lane++) begin
+      base_real = first4 ? round_start4 : acc_real[lane];
+      base_imag = first4 ? round_start4 : acc_imag[lane];
+      acc_real[lane] <= base_real + ACC_BITS'(part_real[lane].sum) + ACC_BITS'(part_real[lane].carry);
+      acc_imag[lane] <= base_imag + ACC_BITS'(part_imag[lane].sum) + ACC_BITS'(part_imag[lane].carry);
+    end
+  end
+
+  // stage 6: round, saturate and collect the compressed words
   assign overflow_mask = ({ACC_BITS{1'b1}} << (6'd15 + 6'(cmp_shift))) & {1'b0, {(ACC_BITS-1){1'b1}}};
-  assign done = valid4 & last4;
+  assign done = valid5 & last5;
 
   generate
     for (genvar c = 0; c < CHANNEL_SLOTS; c++) begin : g_word
@@ -353,7 +406,7 @@ module bf_compress #(
 
         bf_clock_gate u_gate_half (
           .clk       (clk),
-          .enable    (done & ((LANES != 1) || (band4 == 1'(b)))),
+          .enable    (done & ((LANES != 1) || (band5 == 1'(b)))),
           .scan_en   (scan_en),
           .gated_clk (gated_clk_half)
         );
@@ -378,7 +431,7 @@ module bf_compress #(
       write_channel <= 1'b0;
       write_index   <= '0;
     end else begin
-      write_pending <= done & ((LANES != 1) || band4);
+      write_pending <= done & ((LANES != 1) || band5);
       if (cmp_start) begin
         write_channel <= 1'b0;
         write_index   <= '0;

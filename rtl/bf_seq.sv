@@ -124,8 +124,6 @@ module bf_seq #(
   logic        ignoring;
   logic [10:0] sample_count;
   logic        acquisition_done;
-  logic [4:0]  settle_count;
-  logic        settled;
 
   logic        compress_go;
   logic        compress_end;
@@ -209,22 +207,11 @@ module bf_seq #(
     end
   end
 
-  // let the front ends write their last words before compression reads
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle_count <= 5'd0;
-    end else if (raw_state != RAW_FULL) begin
-      settle_count <= 5'd0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 5'd1;
-    end
-  end
-
-  assign settled = settle_count[4];
-
-  // compression: cfg burst, replica broadcast, drain
-  assign compress_go  = cmp_phase == CMP_IDLE && raw_state == RAW_FULL && settled
-                     && comp_state == COMP_EMPTY;
+  // Compression may start as soon as the last sample has passed the input
+  // register. The cfg burst and the broadcast pipeline keep the first raw
+  // read 20 cycles behind that sample, and the farthest front end writes its
+  // last word 7 cycles after it.
+  assign compress_go  = cmp_phase == CMP_IDLE && raw_state == RAW_FULL && comp_state == COMP_EMPTY;
   assign compress_end = cmp_phase == CMP_DRAIN && cmp_step == 16'(COMPRESS_DRAIN - 1);
   assign working_take = compress_go;
 

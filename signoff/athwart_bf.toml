@@ -1,0 +1,60 @@
+# Athwart-BF top-level sign-off
+include = "signoff/athwart_bf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/athwart_bf/synth.v"
+odb = "build/athwart_bf/6_final.odb"
+gds = "build/athwart_bf/6_final.gds"
+
+# The mbist and tap modes share func's case analysis, because the BIST
+# and TAP data-register selects are registers
+[[mode]]
+name = "func"
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/athwart_bf/clock_shift.sdc", "constraints/athwart_bf/mode_shift.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_capture.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+# The partition, hardened and placed four times
+[[macro]]
+name = "bf_part"
+lef = "build/bf_part/abstract/bf_part.lef"
+gds = "build/bf_part/6_final.gds"
+lib = { slow = "build/bf_part/abstract/bf_part_slow.lib", fast = "build/bf_part/abstract/bf_part_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after global placement; the RTL ties scan_out low"

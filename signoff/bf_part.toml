@@ -1,0 +1,40 @@
+# Athwart-BF partition sign-off
+include = "signoff/bf_part.limits.toml"
+design = "designs/bf_part.json"
+
+[files]
+synth = "build/bf_part/synth.v"
+odb = "build/bf_part/6_final.odb"
+gds = "build/bf_part/6_final.gds"
+
+# The mbist and tap modes share func's case analysis, because their
+# selects are registers inside the partition
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_part/clock_shift.sdc", "constraints/bf_part/mode_shift.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_capture.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
