@@ -64,7 +64,9 @@
   "spec": "doc/specification.rst",
   "model": "model/athwart_model",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -11,23 +11,23 @@ gds = "build/athwart_bf/6_final.gds"
 # and TAP data-register selects are registers
 [[mode]]
 name = "func"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/athwart_bf/clock_shift.sdc", "constraints/athwart_bf/mode_shift.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
+sdc = ["constraints/athwart_bf/clock_shift.sdc", "constraints/athwart_bf/mode_shift.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_capture.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_capture.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

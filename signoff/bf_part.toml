@@ -11,27 +11,36 @@ gds = "build/bf_part/6_final.gds"
 # selects are registers inside the partition
 [[mode]]
 name = "func"
-sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bf_part/clock_shift.sdc", "constraints/bf_part/mode_shift.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
+sdc = ["constraints/bf_part/clock_shift.sdc", "constraints/bf_part/mode_shift.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_capture.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_capture.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+# Memories of the top, which the bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
