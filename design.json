@@ -77,7 +77,8 @@
       "+test=resets +seed=5",
       "+test=mbist",
       "+test=trst",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=mbist +sram_fault=u_part2"
     ]
   },
   "spec": "doc/specification.rst",

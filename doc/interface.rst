@@ -246,7 +246,11 @@ APB registers
 -------------
 
 Every register is 32 bits wide at a word address. Reserved bits read 0 and
-ignore writes. An access to an unmapped address, a write to a read-only
+ignore writes; range checks look only at a field's own bits. Read data is 0 on
+an error. An interrupt event wins over a write-1-to-clear in the same cycle,
+and a count event in the cycle of a clearing write leaves the counter at 1.
+IR capture is 0001 and MBIST_CTRL captures 00. MBIST_STATUS.DONE and REFUSED
+are sticky until a CLEAR, and an accepted START clears DONE and the flags. An access to an unmapped address, a write to a read-only
 register and a refused write complete with PSLVERR and change nothing. The
 geometry registers are the staging set (see the specification, section
 "Register sets").
@@ -279,7 +283,8 @@ geometry registers are the staging set (see the specification, section
      - RO
      - 0
      - 0 ARMED, 1 ACQUIRING, 2 RAW_FULL, 3 COMPRESSING, 4 BEAMFORMING,
-       5 MBIST_ACTIVE, 6 COMMITTED
+       5 MBIST_ACTIVE, 6 COMMITTED; ARMED is 1 in acquisition and
+       beamforming when the other conditions hold, and 0 in compression
    * - 0x010
      - IRQ_STATUS
      - W1C

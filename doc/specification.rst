@@ -389,7 +389,11 @@ every partition, and the front ends obey only that flag, so all eight
 channels take the same shot even though u_part3 sees it three cycles after
 u_part0. A smp_first that is not accepted is dropped whole: its samples are
 ignored until the next accepted smp_first, IRQ_STATUS.DROP is set, and
-DROP_COUNT increments (saturating at 65,535).
+DROP_COUNT increments (saturating at 65,535). A smp_first in the 16 cycles
+after reset counts as dropped. A shot dropped during an incomplete
+acquisition leaves that acquisition as it is. Only accepted samples are
+forwarded to the partitions. CTRL.ENABLE and CTRL.REPLICA_READY gate only the
+acceptance, so a shot already accepted runs through to its image.
 
 Acquisition ends when 2,048 valid samples of the accepted shot have been
 taken; the raw SRAMs then hold a complete shot. An accepted smp_first that
@@ -411,7 +415,11 @@ CMP_SHIFT, REPLICA_BANK) exist in three sets.
   starts, and sent to every partition over the cfg bus before its first
   compress step.
 
-Software writes the set and then GEOM_COMMIT. A shot therefore always uses
+Software writes the set and then GEOM_COMMIT. The commit flag stays set when a
+shot takes the set, so later shots take the same set until the next staging
+write. A refused staging write changes nothing, the commit flag included. A
+staging write in the cycle in which a shot is accepted is not part of that
+shot's set. A shot therefore always uses
 one whole set, and a set written while an image is formed changes only later
 shots. The commit flag is read back in STATUS.
 
@@ -550,12 +558,12 @@ one cycle on each side of every A_BIST_EN edge, a reset included, and
 bf_mbist leaves four idle cycles after raising and before lowering bist_en.
 A_BIST_CLK is on the same net as A_CLK and A_DLY is tied high.
 
-MBIST starts only while the sequencer is idle (no acquisition, compression or
-beamforming); otherwise the request is refused, MBIST_STATUS.REFUSED is set,
+MBIST starts only while the sequencer is idle (raw and compressed buffers
+empty, nothing running, and no image waiting for its last AXI beat); otherwise the request is refused, MBIST_STATUS.REFUSED is set,
 and nothing else changes. From acceptance to the end of the run the front
 ends are disarmed and arriving shots are dropped and counted, and replica
-writes complete with PSLVERR. A run overwrites the replica, so it clears
-CTRL.REPLICA_READY, and no shot is accepted until software reloads the
+writes complete with PSLVERR. A run overwrites the replica, so its acceptance clears
+CTRL.REPLICA_READY (an MBIST start wins over a CTRL write in the same cycle), and no shot is accepted until software reloads the
 replica and sets it again.
 
 TAP

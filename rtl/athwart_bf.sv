@@ -393,6 +393,7 @@ module athwart_bf #(
 
     bf_clock_gate u_gate_stage (
       .clk       (clk),
+      .rst_n     (core_rst_n),
       .enable    (p == 0 ? sample_take : sample_valid_stage[p > 0 ? p - 1 : 0]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
@@ -450,6 +451,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_west_cmp (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (seq_cmp_valid),
     .scan_en   (scan_en),
     .gated_clk (west_cmp_clk)
@@ -457,6 +459,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_east_cmp (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (seq_cmp_valid),
     .scan_en   (scan_en),
     .gated_clk (east_cmp_clk)
@@ -464,6 +467,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_part0_cmp (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (west_cmp_flags.valid),
     .scan_en   (scan_en),
     .gated_clk (part0_cmp_clk)
@@ -471,6 +475,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_part3_cmp (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (east_cmp_flags.valid),
     .scan_en   (scan_en),
     .gated_clk (part3_cmp_clk)
@@ -530,6 +535,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_west_cfg (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (seq_cfg_valid),
     .scan_en   (scan_en),
     .gated_clk (west_cfg_clk)
@@ -537,6 +543,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_east_cfg (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (seq_cfg_valid),
     .scan_en   (scan_en),
     .gated_clk (east_cfg_clk)
@@ -544,6 +551,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_part0_cfg (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (west_cfg_valid),
     .scan_en   (scan_en),
     .gated_clk (part0_cfg_clk)
@@ -551,6 +559,7 @@ module athwart_bf #(
 
   bf_clock_gate u_gate_part3_cfg (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (east_cfg_valid),
     .scan_en   (scan_en),
     .gated_clk (part3_cfg_clk)
@@ -609,6 +618,7 @@ module athwart_bf #(
 
       bf_clock_gate u_gate_psum (
         .clk       (clk),
+        .rst_n     (core_rst_n),
         .enable    (s == 0 ? part_psum_valid[p] : psum_valid_pipe[s > 0 ? s - 1 : 0]),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)

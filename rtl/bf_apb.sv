@@ -132,6 +132,7 @@ module bf_apb (
 
   bf_clock_gate u_read_gate (
     .clk       (pclk),
+    .rst_n     (apb_rst_n),
     .enable    (read_enable),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
@@ -170,6 +171,7 @@ module bf_apb (
 
   bf_clock_gate u_capture_gate (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (capture_enable),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
@@ -249,6 +251,7 @@ module bf_apb (
 
   bf_clock_gate u_response_gate (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .enable    (response_enable),
     .scan_en   (scan_en),
     .gated_clk (response_clk)

@@ -28,7 +28,7 @@ module bf_compress #(
   localparam int BAND_SLOTS = (LANES == 1) ? 1 : 2;
   localparam int CHANNEL_SLOTS = (LANES == 4) ? 2 : 1;
   localparam int BEAT_BITS = 16 - $clog2(LANES);
-  localparam int N_LSB = (LANES == 1) ? 6 : 5;
+  localparam int OUTPUT_LSB = (LANES == 1) ? 6 : 5;
 
   localparam int ACC_BITS = 38;
   localparam int ROW_BITS = 33;
@@ -43,7 +43,6 @@ module bf_compress #(
   localparam logic [ACC_BITS-1:0] TOTAL_OFFSET = ACC_BITS'(64'd64 * 64'(PRODUCT_OFFSET));
 
   typedef logic [ROW_BITS-1:0] row_t;
-  typedef logic [ACC_BITS-1:0] start_table_t [32];
 
   typedef struct packed {
     row_t sum;
@@ -208,17 +207,18 @@ module bf_compress #(
     return shifted;
   endfunction
 
-  // Return the accumulator start for every shift: rounding bias less the offsets
-  function automatic start_table_t start_table();
-    start_table_t table_value;
+  // Look up the accumulator start, the rounding bias less the offsets
+  function automatic logic [ACC_BITS-1:0] start_value(input logic [4:0] shift);
+    logic [ACC_BITS-1:0] value;
 
-    for (int shift = 0; shift < 32; shift++) begin
-      table_value[shift] = ((shift == 0) ? '0 : ACC_BITS'(1) << (shift - 1)) - TOTAL_OFFSET;
+    value = '0;
+    for (int s = 0; s < 32; s++) begin
+      if (shift == 5'(s)) begin
+        value = ((s == 0) ? '0 : ACC_BITS'(1) << (s - 1)) - TOTAL_OFFSET;
+      end
     end
-    return table_value;
+    return value;
   endfunction
-
-  localparam start_table_t START_TABLE = start_table();
 
   // count the beats
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,7 +232,7 @@ module bf_compress #(
   end
 
   assign tap = beat[4:0];
-  assign output_index = beat[N_LSB +: 9];
+  assign output_index = beat[OUTPUT_LSB +: 9];
   assign beat_channel = (LANES == 4) ? 1'b0 : beat[BEAT_BITS-1];
   assign beat_band = (LANES == 1) ? beat[5] : 1'b0;
 
@@ -267,6 +267,7 @@ module bf_compress #(
   // stages 1 and 2: the replica waits for the raw read
   bf_clock_gate u_gate_stage1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cmp_valid),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_stage1)
@@ -285,6 +286,7 @@ module bf_compress #(
 
   bf_clock_gate u_gate_stage2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid1),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_stage2)
@@ -305,6 +307,7 @@ module bf_compress #(
   // stage 3: select each lane's sample and form the operand sums
   bf_clock_gate u_gate_stage3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid2),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_stage3)
@@ -341,10 +344,11 @@ module bf_compress #(
 
   // stage 4: real and imaginary parts of each lane in carry-save form, and
   // the accumulator start taken off the shift register's timing path
-  assign round_start = START_TABLE[cmp_shift];
+  assign round_start = start_value(cmp_shift);
 
   bf_clock_gate u_gate_stage4 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid3),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_stage4)
@@ -371,6 +375,7 @@ module bf_compress #(
   // stage 5: accumulate real and imaginary parts
   bf_clock_gate u_gate_stage5 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid4),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_stage5)
@@ -379,14 +384,18 @@ module bf_compress #(
   always_ff @(posedge gated_clk_stage5) begin
     logic [ACC_BITS-1:0] base_real;
     logic [ACC_BITS-1:0] base_imag;
+    part_t               real_part;
+    part_t               imag_part;
 
     last5 <= last4;
     band5 <= band4;
     for (int lane = 0; lane < LANES; lane++) begin
       base_real = first4 ? round_start4 : acc_real[lane];
       base_imag = first4 ? round_start4 : acc_imag[lane];
-      acc_real[lane] <= base_real + ACC_BITS'(part_real[lane].sum) + ACC_BITS'(part_real[lane].carry);
-      acc_imag[lane] <= base_imag + ACC_BITS'(part_imag[lane].sum) + ACC_BITS'(part_imag[lane].carry);
+      real_part = part_real[lane];
+      imag_part = part_imag[lane];
+      acc_real[lane] <= base_real + ACC_BITS'(real_part.sum) + ACC_BITS'(real_part.carry);
+      acc_imag[lane] <= base_imag + ACC_BITS'(imag_part.sum) + ACC_BITS'(imag_part.carry);
     end
   end
 
@@ -406,6 +415,7 @@ module bf_compress #(
 
         bf_clock_gate u_gate_half (
           .clk       (clk),
+          .rst_n     (rst_n),
           .enable    (done & ((LANES != 1) || (band5 == 1'(b)))),
           .scan_en   (scan_en),
           .gated_clk (gated_clk_half)

@@ -57,6 +57,7 @@ module bf_delay (
   // forward-difference registers
   bf_clock_gate u_step_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pix_valid),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
@@ -64,6 +65,7 @@ module bf_delay (
 
   bf_clock_gate u_load_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (segment_pop),
     .scan_en   (scan_en),
     .gated_clk (load_clk)

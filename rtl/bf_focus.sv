@@ -151,6 +151,7 @@ module bf_focus (
 
   bf_clock_gate u_pipe_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (advance || pix_start),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
@@ -163,6 +164,7 @@ module bf_focus (
 
   bf_clock_gate u_issue_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (issue_fire || pix_start),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
@@ -248,6 +250,7 @@ module bf_focus (
 
   bf_clock_gate u_depth_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pix_start || line_consume),
     .scan_en   (scan_en),
     .gated_clk (depth_clk)
@@ -289,6 +292,7 @@ module bf_focus (
 
   bf_clock_gate u_square_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (square_load || square_busy),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
@@ -307,6 +311,7 @@ module bf_focus (
 
   bf_clock_gate u_line_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (line_consume),
     .scan_en   (scan_en),
     .gated_clk (line_clk)
@@ -434,6 +439,7 @@ module bf_focus (
   // hold the transmit root of the anchor
   bf_clock_gate u_transmit_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (advance && root_tag.valid
                 && root_tag.element == ELEMENT_TX),
     .scan_en   (scan_en),
@@ -489,6 +495,7 @@ module bf_focus (
 
     bf_clock_gate u_first_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (first_write),
       .scan_en   (scan_en),
       .gated_clk (first_clk)
@@ -496,6 +503,7 @@ module bf_focus (
 
     bf_clock_gate u_middle_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (middle_write),
       .scan_en   (scan_en),
       .gated_clk (middle_clk)
@@ -532,6 +540,7 @@ module bf_focus (
 
       bf_clock_gate u_entry_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (entry_write),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)

@@ -1,19 +1,19 @@
 // Channel front end
 
 module bf_frontend (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
 
   // registered sample strobe of this channel
-  input  logic        sample_valid,
-  input  logic        sample_first,
-  input  logic [11:0] sample,
+  input  logic               sample_valid,
+  input  logic               sample_first,
+  input  logic signed [11:0] sample,
 
   // raw SRAM write
-  output logic        write_valid,
-  output logic [8:0]  write_addr,
-  output logic [63:0] write_data
+  output logic               write_valid,
+  output logic [8:0]         write_addr,
+  output logic [63:0]        write_data
 );
 
   localparam int SHOT_SAMPLES = 2048;
@@ -22,13 +22,6 @@ module bf_frontend (
   // Start every word at half an output step, so that the final shift by 9
   // rounds half up without an adder of its own.
   localparam logic signed [ACC_BITS-1:0] ROUND_BIAS = 25'sd256;
-
-  // mixing tables and filter taps
-  localparam int FUND_COS[8] = '{256, 181, 0, -181, -256, -181, 0, 181};
-  localparam int FUND_SIN[8] = '{0, 181, 256, 181, 0, -181, -256, -181};
-  localparam int HARM_COS[4] = '{256, 0, -256, 0};
-  localparam int HARM_SIN[4] = '{0, 256, 0, -256};
-  localparam int TAPS[8] = '{1, 2, 3, 4, 4, 3, 2, 1};
 
   // stream order in the raw word
   localparam int FUND_I = 0;
@@ -41,8 +34,7 @@ module bf_frontend (
   logic                       valid1;
   logic                       shot_start;
   logic [10:0]                index;
-  logic signed [11:0]         sample_signed;
-  logic signed [11:0]         x1;
+  logic signed [11:0]         sample1;
   logic signed [13:0]         times3;
   logic signed [19:0]         times181;
   logic signed [21:0]         times543;
@@ -55,13 +47,63 @@ module bf_frontend (
   logic signed [ACC_BITS-1:0] sum_now [4];
   logic signed [ACC_BITS-1:0] sum_next [4];
 
+  // Return the fs/8 cosine table at phase t
+  function automatic int fund_cos(input int t);
+    case (t)
+      0:       return 256;
+      1:       return 181;
+      2:       return 0;
+      3:       return -181;
+      4:       return -256;
+      5:       return -181;
+      6:       return 0;
+      default: return 181;
+    endcase
+  endfunction
+
+  // Return the fs/8 sine table at phase t
+  function automatic int fund_sin(input int t);
+    case (t)
+      0:       return 0;
+      1:       return 181;
+      2:       return 256;
+      3:       return 181;
+      4:       return 0;
+      5:       return -181;
+      6:       return -256;
+      default: return -181;
+    endcase
+  endfunction
+
+  // Return the fs/4 cosine and sine tables at phase t
+  function automatic int harm_cos(input int t);
+    case (t % 4)
+      0:       return 256;
+      2:       return -256;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int harm_sin(input int t);
+    case (t % 4)
+      1:       return 256;
+      3:       return -256;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Return filter tap k of 1, 2, 3, 4, 4, 3, 2, 1
+  function automatic int filter_tap(input int k);
+    return (k < 4) ? k + 1 : 8 - k;
+  endfunction
+
   // Return the mixing coefficient of a stream for sample phase t
   function automatic int mix_coefficient(input int stream, input int t);
     case (stream)
-      FUND_I:  return FUND_COS[t];
-      FUND_Q:  return -FUND_SIN[t];
-      HARM_I:  return HARM_COS[t % 4];
-      default: return -HARM_SIN[t % 4];
+      FUND_I:  return fund_cos(t);
+      FUND_Q:  return -fund_sin(t);
+      HARM_I:  return harm_cos(t);
+      default: return -harm_sin(t);
     endcase
   endfunction
 
@@ -72,10 +114,10 @@ module bf_frontend (
       362:     return ACC_BITS'(times181) <<< 1;
       543:     return ACC_BITS'(times543);
       724:     return ACC_BITS'(times181) <<< 2;
-      256:     return ACC_BITS'(x1) <<< 8;
-      512:     return ACC_BITS'(x1) <<< 9;
+      256:     return ACC_BITS'(sample1) <<< 8;
+      512:     return ACC_BITS'(sample1) <<< 9;
       768:     return ACC_BITS'(times3) <<< 8;
-      1024:    return ACC_BITS'(x1) <<< 10;
+      1024:    return ACC_BITS'(sample1) <<< 10;
       default: return '0;
     endcase
   endfunction
@@ -94,7 +136,7 @@ module bf_frontend (
     term = '0;
     negative = 1'b0;
     for (int t = 0; t < 8; t++) begin
-      coefficient = TAPS[(next_word ? 7 : 3) - t % 4] * mix_coefficient(stream, t);
+      coefficient = filter_tap((next_word ? 7 : 3) - t % 4) * mix_coefficient(stream, t);
       if (phase == 3'(t)) begin
         term = multiple(coefficient);
         negative = (coefficient < 0);
@@ -103,9 +145,8 @@ module bf_frontend (
     return base + (term ^ {ACC_BITS{negative}}) + ACC_BITS'(negative);
   endfunction
 
-  assign sample_signed = sample;
-
   // count the samples of the shot
+  assign shot_start = sample_valid & sample_first;
   assign accept = sample_valid & (sample_first | taking);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,6 +166,7 @@ module bf_frontend (
   // register the sample and its multiples
   bf_clock_gate u_gate_product (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (accept),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_product)
@@ -140,10 +182,11 @@ module bf_frontend (
 
   // 181 = 128 + 32 + 16 + 4 + 1 and 543 = 512 + 32 - 1
   always_ff @(posedge gated_clk_product) begin
-    x1       <= sample;
-    times3   <= (14'(sample_signed) <<< 1) + 14'(sample_signed);
-    times181 <= (20'(sample_signed) <<< 7) + (20'(sample_signed) <<< 5) + (20'(sample_signed) <<< 4) + (20'(sample_signed) <<< 2) + 20'(sample_signed);
-    times543 <= (22'(sample_signed) <<< 9) + (22'(sample_signed) <<< 5) - 22'(sample_signed);
+    sample1  <= sample;
+    times3   <= (14'(sample) <<< 1) + 14'(sample);
+    times181 <= (20'(sample) <<< 7) + (20'(sample) <<< 5) + (20'(sample) <<< 4)
+                + (20'(sample) <<< 2) + 20'(sample);
+    times543 <= (22'(sample) <<< 9) + (22'(sample) <<< 5) - 22'(sample);
   end
 
   // form both words that the sample contributes to
@@ -154,13 +197,13 @@ module bf_frontend (
     end
   end
 
-  assign shot_start = sample_valid & sample_first;
   assign word_done = valid1 & (index[1:0] == 2'd3);
 
   // Clear the words as the first sample enters stage 1. A sample of an
   // abandoned shot may still be in stage 1 then, and its sums are dropped.
   bf_clock_gate u_gate_acc (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (valid1 | shot_start),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_acc)
@@ -185,6 +228,7 @@ module bf_frontend (
   // rounding, and saturation to 16 bits never acts.
   bf_clock_gate u_gate_word (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (word_done),
     .scan_en   (scan_en),
     .gated_clk (gated_clk_word)
@@ -192,7 +236,8 @@ module bf_frontend (
 
   always_ff @(posedge gated_clk_word) begin
     write_addr <= index[10:2];
-    write_data <= {sum_now[HARM_Q][24:9], sum_now[HARM_I][24:9], sum_now[FUND_Q][24:9], sum_now[FUND_I][24:9]};
+    write_data <= {sum_now[HARM_Q][24:9], sum_now[HARM_I][24:9],
+                   sum_now[FUND_Q][24:9], sum_now[FUND_I][24:9]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -156,6 +156,7 @@ module bf_linebuf (
   // latch the image size at the start of an image
   bf_clock_gate u_size_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (frame_start),
     .scan_en   (scan_en),
     .gated_clk (size_clk)
@@ -177,6 +178,7 @@ module bf_linebuf (
 
   bf_clock_gate u_position_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (frame_start | read_issue),
     .scan_en   (scan_en),
     .gated_clk (position_clk)
@@ -238,6 +240,7 @@ module bf_linebuf (
 
     bf_clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (load[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)

@@ -165,6 +165,7 @@ module bf_mbist (
 
   bf_clock_gate u_engine_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (engine_enable),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
@@ -279,6 +280,7 @@ module bf_mbist (
 
   bf_clock_gate u_status_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (status_reload),
     .scan_en   (scan_en),
     .gated_clk (status_clk)

@@ -46,6 +46,7 @@ module bf_part_regs (
   for (genvar index = 0; index < REGISTERS; index++) begin : g_gate
     bf_clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (cfg_valid && cfg_addr == 5'(index)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk[index])

@@ -23,6 +23,7 @@ module bf_psum (
   // clock the sums and the port only for pixels
   bf_clock_gate u_sum_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (rotate_valid),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
@@ -30,6 +31,7 @@ module bf_psum (
 
   bf_clock_gate u_port_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sum_valid),
     .scan_en   (scan_en),
     .gated_clk (port_clk)

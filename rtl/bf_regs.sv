@@ -378,6 +378,7 @@ module bf_regs #(
 
   bf_clock_gate u_gate_grid_x0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_strobe && address == ADDR_GRID_X0),
     .scan_en   (scan_en),
     .gated_clk (grid_x0_clk)
@@ -385,6 +386,7 @@ module bf_regs #(
 
   bf_clock_gate u_gate_grid_z0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_strobe && address == ADDR_GRID_Z0),
     .scan_en   (scan_en),
     .gated_clk (grid_z0_clk)
@@ -392,6 +394,7 @@ module bf_regs #(
 
   bf_clock_gate u_gate_tx_pos (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_strobe && address == ADDR_TX_POS),
     .scan_en   (scan_en),
     .gated_clk (tx_pos_clk)
@@ -430,6 +433,7 @@ module bf_regs #(
 
     bf_clock_gate u_gate_rx_pos (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (write_strobe && is_rx_pos && channel == 3'(c)),
       .scan_en   (scan_en),
       .gated_clk (rx_pos_clk)
@@ -437,6 +441,7 @@ module bf_regs #(
 
     bf_clock_gate u_gate_ch_offset (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (write_strobe && is_ch_offset && channel == 3'(c)),
       .scan_en   (scan_en),
       .gated_clk (ch_offset_clk)
@@ -470,6 +475,7 @@ module bf_regs #(
 
   bf_clock_gate u_gate_acquired (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (acquire_take && committed),
     .scan_en   (scan_en),
     .gated_clk (acquired_clk)
@@ -492,6 +498,7 @@ module bf_regs #(
 
   bf_clock_gate u_gate_working (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (working_take),
     .scan_en   (scan_en),
     .gated_clk (working_clk)

@@ -169,6 +169,7 @@ module bf_rotate (
   // Booth selects start from flops
   bf_clock_gate u_lookup_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sample_valid),
     .scan_en   (scan_en),
     .gated_clk (lookup_clk)
@@ -176,6 +177,7 @@ module bf_rotate (
 
   bf_clock_gate u_stage1_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lookup_valid),
     .scan_en   (scan_en),
     .gated_clk (stage1_clk)
@@ -183,6 +185,7 @@ module bf_rotate (
 
   bf_clock_gate u_stage2_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (stage1_valid),
     .scan_en   (scan_en),
     .gated_clk (stage2_clk)

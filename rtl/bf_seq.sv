@@ -277,6 +277,7 @@ module bf_seq #(
   // register the cfg bus
   bf_clock_gate u_gate_config (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cmp_phase == CMP_CONFIG),
     .scan_en   (scan_en),
     .gated_clk (config_clk)

@@ -134,6 +134,7 @@ module bf_tap (
 
   bf_clock_gate u_data_gate (
     .clk       (tck),
+    .rst_n     (trst_n),
     .enable    (data_enable),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
@@ -180,6 +181,7 @@ module bf_tap (
 
   bf_clock_gate u_status_gate (
     .clk       (tck),
+    .rst_n     (trst_n),
     .enable    (status_capture),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
