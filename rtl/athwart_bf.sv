@@ -1,7 +1,7 @@
 // Athwart-BF top
 
 module athwart_bf #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Pulse compressor
 
 module bf_compress #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,7 +1,7 @@
 // Beamformer partition
 
 module bf_part #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -407,6 +407,10 @@ module bf_part #(
 
   channels_aligned: assert property (@(posedge clk) disable iff (!part_rst_n)
     segment_pop[0] == segment_pop[1] && rotate_valid[0] == rotate_valid[1]);
+
+  // compress steps only after their start pulse
+  cmp_start_alone: assert property (@(posedge clk) disable iff (!part_rst_n)
+    !(cmp_start && cmp_valid));
 
   // SRAM phases never overlap
   raw_access_exclusive: assert property (@(posedge clk) disable iff (!part_rst_n)

@@ -1,7 +1,7 @@
 // APB register map
 
 module bf_regs #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,7 +1,7 @@
 // Shot sequencer
 
 module bf_seq #(
-  parameter int LANES = 2,
+  parameter int LANES = 1,
   parameter int BROADCAST_STAGES = 2,
   parameter int PIXEL_STAGES = 3
 ) (
