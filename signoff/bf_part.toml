@@ -29,6 +29,15 @@ sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc"
 name = "tap"
 sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_func.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset.sdc"]
 
+# The partition's share of each boundary path is 40% of the period, so
+# the top takes 60% outside it
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]

@@ -1,0 +1,83 @@
+# athwart_bf power grid
+
+source flow/stages/common.tcl
+open_stage
+
+# Supply connections, partitions and SRAM array supply included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, TopMetal1 straps up the band and channels, and TopMetal2
+# straps across the die, with a ring in the margin. Lines on TopMetal2 are
+# 4.8 um wide, under the 5 um at which TM2.bR asks for wider spacing.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {4.8 4.8} -spacings {2.0 2.0} -core_offsets {3.0 3.0}
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 12.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.8 -pitch 50.4 -offset 25.2 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions: their TopMetal1 supply pins meet the TopMetal2 straps
+define_pdn_grid -name partition -macro -cells $partition -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# SRAMs: Metal5 stripes across their upright Metal4 supply pins
+define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.2 -offset 6.3
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Supply taps: five per rail on TopMetal2, three on the ring's south side
+# and two where straps meet the ring's west side
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+  }
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $layer && ![$box isVia]} {
+        lappend shapes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      }
+    }
+  }
+  set south [lindex [lsort -real -index 1 [lmap shape $shapes {expr {[lindex $shape 2] - [lindex $shape 0] > 1000.0 ? $shape : [continue]}}]] 0]
+  set taps {}
+  foreach fraction {0.17 0.5 0.83} {
+    lassign $south x1 y1 x2 y2
+    set x [expr {$x1 + $fraction * ($x2 - $x1)}]
+    lappend taps [list [expr {$x - 2.4}] $y1 [expr {$x + 2.4}] $y2]
+  }
+  set west_ends [lsort -real -index 1 [lmap shape $shapes {
+    expr {[lindex $shape 2] - [lindex $shape 0] > 1000.0 && [lindex $shape 1] > $die_height * 0.3 ? $shape : [continue]}
+  }]]
+  foreach fraction {0.33 0.67} {
+    set shape [lindex $west_ends [expr {int($fraction * [llength $west_ends])}]]
+    lassign $shape x1 y1 x2 y2
+    lappend taps [list $x1 $y1 [expr {$x1 + 4.8}] $y2]
+  }
+  foreach tap $taps {
+    set pin [odb::dbBPin_create $bterm]
+    lassign [lmap value $tap {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+    $pin setPlacementStatus FIRM
+    puts [format "%s tap on TopMetal2 at (%.1f, %.1f)" $net_name [expr {([lindex $tap 0] + [lindex $tap 2]) / 2}] [expr {([lindex $tap 1] + [lindex $tap 3]) / 2}]]
+  }
+}
+
+save_stage

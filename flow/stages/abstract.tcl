@@ -1,0 +1,24 @@
+# Partition views
+
+# Write one corner's timing view per session, since with several corners
+# loaded every view gets the slow clock-to-output. The slow session also
+# writes the abstract LEF.
+source flow/$::env(LEVEL)/settings.tcl
+set corner $::env(CORNER)
+set libraries [dict get [list slow $slow_libs fast $fast_libs typ $typ_libs] $corner]
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(STAGE_INPUT)
+read_sdc $view_sdc_file
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Views from a placed, unclocked partition: ideal clock, no latency
+file mkdir $::env(STAGE_OUTPUT)
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_OUTPUT)/${design}_$corner.lib
+puts "wrote $::env(STAGE_OUTPUT)/${design}_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)/$design.lef
+  puts "wrote $::env(STAGE_OUTPUT)/$design.lef"
+}

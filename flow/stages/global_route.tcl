@@ -1,0 +1,79 @@
+# Global route
+
+source flow/stages/common.tcl
+open_stage
+
+# Layers and the capacity held back on each
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and keep the congestion report and guides beside the database.
+# Finish with overflow too, so that its places can be read and measured.
+# Leave out the clock nets, which have no tree yet and would take a
+# thousand-pin route that the tree replaces.
+set stem [file rootname $::env(STAGE_OUTPUT)]
+file delete ${stem}_congestion.rpt
+pin_access
+global_route -congestion_report_file ${stem}_congestion.rpt -allow_congestion -skip_large_fanout_nets 1000 -verbose
+write_guides ${stem}.guides
+
+# Read the guides back as boxes per net
+set guides {}
+set channel [open ${stem}.guides]
+while {[gets $channel line] >= 0} {
+  if {[llength $line] == 1 && $line ni {( )}} {
+    set net $line
+  } elseif {[llength $line] == 5} {
+    lappend guides [list $net {*}$line]
+  }
+}
+close $channel
+
+# Count the nets that cross each cut line of a window, per layer, against
+# the layer's tracks in it. A cut runs across the window where no other
+# path is free, such as beside an SRAM row.
+proc report_crossings {title x1 y1 x2 y2 direction cuts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts "== $title"
+  foreach cut $cuts {
+    set crossing {}
+    foreach guide $::guides {
+      lassign $guide net gx1 gy1 gx2 gy2 layer
+      set gx1 [expr {$gx1 / double($dbu)}]
+      set gy1 [expr {$gy1 / double($dbu)}]
+      set gx2 [expr {$gx2 / double($dbu)}]
+      set gy2 [expr {$gy2 / double($dbu)}]
+      if {$direction eq "vertical" && $gy1 < $cut && $gy2 > $cut && $gx2 > $x1 && $gx1 < $x2} {
+        dict set crossing $layer $net 1
+      } elseif {$direction eq "horizontal" && $gx1 < $cut && $gx2 > $cut && $gy2 > $y1 && $gy1 < $y2} {
+        dict set crossing $layer $net 1
+      }
+    }
+    set span [expr {$direction eq "vertical" ? $x2 - $x1 : $y2 - $y1}]
+    foreach layer [lsort [dict keys $crossing]] {
+      set nets [dict size [dict get $crossing $layer]]
+      set pitch [expr {$direction eq "vertical" ? 0.48 : 0.42}]
+      set tracks [expr {int($span / $pitch)}]
+      puts [format "  cut at %.1f um, %s: %d nets on %d tracks, %.0f%%" $cut $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    }
+  }
+}
+source flow/$level/congestion.tcl
+
+# Count the overflowing global-route cells that the report lists
+set overflow 0
+if {[file exists ${stem}_congestion.rpt]} {
+  set channel [open ${stem}_congestion.rpt]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts "overflowing cells: $overflow"
+
+estimate_parasitics -global_routing
+report_stage "global route"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+
+save_stage
