@@ -53,7 +53,7 @@ build/$(1)/synth.v: build/$(1)/synth.hash
 	  build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
 	# Drop the parameters that Yosys keeps on a black box's instances,
 	# which OpenROAD's netlist reader does not accept
-	perl -0pe 's/^(\s*)(\w+) #\((?:[^()]|\([^()]*\))*\)\s*(\w+) \(/$$1$$2 $$3 (/mg' \
+	perl -0pe 's/^(\s*)(\w+) #\((?:[^()]|\([^()]*\))*\)\s*(\w+) \(/$$$$1$$$$2 $$$$3 (/mg' \
 	  build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v > $$@
 	cp build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
 

@@ -29,6 +29,32 @@ sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_fun
 name = "tap"
 sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
+# Ports that the locked limits leave out, budgeted from the requirements:
+# in shift the functional interfaces keep their own budgets, and every other
+# pin (irq with APB, trst_n with the TAP, the resets, the scan pins outside
+# shift, and the clocks' drivers) takes 45% of its clock's period
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
