@@ -23,9 +23,9 @@ records are in runs/.
      - high
      - Two 512x32 macros interleaved by pixel parity form a 1,024-pixel
        ring; a line is issued when the ring has room for it.
-     - Bench ``test=lines`` (full and short lines at one pixel per cycle,
-       random axis_tready with a scoreboard) and the workload's
-       ``beam_pixels_per_kcycle``.
+     - Bench ``test=lines`` (full and short lines at one pixel per cycle),
+       ``test=backpressure`` (random axis_tready with a scoreboard) and the
+       workload's ``beam_pixels_per_kcycle``.
    * - R2
      - With no full-adder cell a 16x16 multiplier costs 800 to 1,000 cells,
        so the arithmetic is about three times the first estimate.
@@ -63,16 +63,17 @@ records are in runs/.
      - 8-pixel segments with anchors every 4 pixels; the excluded depth is
        stated.
      - The model's delay sweep over the full grid, and the bench's
-       near-surface case in ``test=edges``.
+       near-surface case in ``test=resets``.
    * - R7
      - A 512-address sweep wraps the 64-word replica, and MBIST started in
        beamforming raises A_BIST_EN under an active A_MEN.
      - high
      - Depth-aware collars, MBIST only while idle or refused, enables held
        low around every A_BIST_EN edge.
-     - Bench ``test=mbist`` on RTL and netlists with all 19 macro models, the
-       SRAM models' assertion on the enables, and MBIST requested during
-       beamforming.
+     - Bench ``test=mbist`` on RTL with all 19 macro models (netlists not
+       yet run), the SRAM models' assertion on the enables, and MBIST
+       requested during acquisition, compression and beamforming in
+       ``test=backpressure``.
    * - R8
      - A synchronizer on trst_n makes the TAP miss its first two TCK edges.
      - high
@@ -137,7 +138,7 @@ records are in runs/.
      - high
      - Disarmed and replica writes refused during MBIST; REPLICA_READY
        cleared by the run.
-     - Bench ``test=mbist`` and ``test=protocol``.
+     - Bench ``test=mbist``, ``test=backpressure`` and ``test=protocol``.
    * - D6
      - Lines narrower than 32 pixels need more roots than cycles, so the
        focus engine falls behind without an error.
