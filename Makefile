@@ -25,8 +25,8 @@ cases-check:
 
 # testbench on RTL for both levels
 bench:
-	$(SIGNOFF) run signoff/bf_part.toml --only lock,design,bench --out build/signoff/bf_part.bench -j $(THREADS)
-	$(SIGNOFF) run signoff/athwart_bf.toml --only lock,design,bench --out build/signoff/athwart_bf.bench -j $(THREADS)
+	$(SIGNOFF) run signoff/bf_part.toml --only lock,design,bench,coverage --out build/signoff/bf_part.bench -j $(THREADS)
+	$(SIGNOFF) run signoff/athwart_bf.toml --only lock,design,bench,coverage --out build/signoff/athwart_bf.bench -j $(THREADS)
 
 mutants:
 	$(SIGNOFF) run signoff/athwart_bf.toml --only mutants --out build/signoff/athwart_bf.mutants -j $(THREADS)
