@@ -409,10 +409,11 @@ module athwart_bf #(
       end
     end
 
-    assign part_smp_valid[p] = sample_valid_stage[p];
-    assign part_smp_first[p] = sample_first_stage[p];
-    assign part_smp_data[p]  = stage_data[23:0];
+    assign part_smp_data[p] = stage_data[23:0];
   end
+
+  assign part_smp_valid = sample_valid_stage;
+  assign part_smp_first = sample_first_stage;
 
   // Broadcast the cfg bus and the replica words west and east of the
   // middle. The branch stages drive partitions 1 and 2, the end stages
