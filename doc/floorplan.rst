@@ -1,0 +1,156 @@
+Athwart-BF floorplan and clocking
+=================================
+
+The floorplan follows the data flow. Samples enter the top at its west edge
+and run east to the four partitions, each partition's front ends fill its
+raw SRAMs, the compressor fills the compressed SRAMs from the replica
+broadcast, and the partial sums return north to the top's band, where the
+combiner, normalizer and line buffers send the image out of the east edge.
+The figures below come from the first synthesis at LANES = 1 and the placed
+runs recorded in runs/.
+
+Partition bf_part
+-----------------
+
+Outline
+~~~~~~~
+
+The specification holds standard-cell area at 53% of the core less the four
+SRAMs on the final layout. The first synthesized netlist has 597,561 um2 of
+standard cells after scan replacement (40,461 cells without the synthesis
+buffers). Repair, the clock tree and hold buffers add about 20%, so the core
+is
+
+    1.2 x 597,561 / 0.53 + 4 x 150,103 = 1,953,400 um2
+
+At 1:1.6, long side north to south, the core is 1,104.96 x 1,769.04 um
+(2,302 sites by 468 rows) and the die 1,114.56 x 1,784.16 um. The outline is
+revised once from the first routed layout.
+
+SRAM stack
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From south
+     - Content
+     - Height (um)
+   * - raw0
+     - 512x64 SRAM, MX, pins facing north
+     - 191.34
+   * - raw channel
+     - front ends, compressor, raw collars
+     - 294.84
+   * - raw1
+     - 512x64 SRAM, R0, pins facing south
+     - 191.34
+   * - gap
+     - placement blockage (reachable only across an SRAM)
+     - 22.68
+   * - comp0
+     - 512x64 SRAM, MX, pins facing north
+     - 191.34
+   * - compressed channel
+     - delay generators, rotators, partial sums, compressed collars
+     - 430.92
+   * - comp1
+     - 512x64 SRAM, R0, pins facing south
+     - 191.34
+   * - north strip
+     - focus engine, configuration registers, port registers
+     - the rest
+
+The SRAMs are 784.48 um wide and stand against the east side of the core. A
+west column of 150 um carries every north-south signal, because the SRAMs
+block Metal1 to Metal4. Each unit is held by a placement region to the
+channel that it serves during global placement, and released before
+legalization. The pins lie in one field at the west end of the north edge,
+within 150 um of the corner.
+
+Power
+~~~~~
+
+The partition's grid uses Metal5 horizontal straps, which also cross the
+SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, where its supply
+pins are. Signals route on Metal1 to Metal5.
+
+Top athwart_bf
+--------------
+
+Outline
+~~~~~~~
+
+Four partitions stand in a row on the south edge, all in R0, with 30.24 um
+channels and 20.16 um margins, so the die is 4 x 1,114.56 + 3 x 30.24 +
+2 x 20.16 = 4,589.28 um wide. The fuse keep-out is the north-east corner,
+a fifth of the width by a quarter of the height, and its lower edge stands
+at least 60 um above the partitions' top at 1,803.06 um. The die must
+therefore be at least (1,803.06 + 60) / 0.75 = 2,484 um high; 658 rows give
+2,487.24 um. This is larger than the planned 3.97 x 2.21 mm, because the
+measured partition is larger than the planned one.
+
+The band along the north edge, about 610 um high, holds the top's logic and
+its three SRAMs. From west to east: the sample input registers and their
+pipeline, APB, TAP and MBIST, the replica SRAM (x = 1,902 um) beside the
+sequencer and combiner, the normalizer, and the line buffers (x = 2,815 and
+3,247 um) with the AXI registers west of the keep-out.
+
+Pins
+~~~~
+
+Samples enter on the west edge within the band, AXI4-Stream leaves on the
+east edge between the partitions and the keep-out, and APB, TAP and scan
+enter on the south edge and rise through the channels. No partition pin lies
+under the keep-out's footprint, because every pin field is at its
+partition's west end.
+
+Power
+~~~~~
+
+TopMetal2 straps carry power over the whole die and join the partitions'
+TopMetal1 pins by vias. They are fed from five taps per rail, three on the
+south edge and two on the west edge. TopMetal2 lines wider than 5 um keep
+5 um to a neighbour that runs beside them for more than 50 um.
+
+Clocking
+--------
+
+clk reaches every partition through its own port, and the top's tree allows
+for the partitions' insertion delay given by their timing views. The
+partition ports are registered on both sides, with 40% of the period for
+the partition and 60% for the top. Broadcasts and partial sums that cross
+more than about 1 mm of the band get a register stage; the top gives every
+partition the same number of stages, so the partial sums arrive together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - samples (input register and stages)
+     - 2
+     - 3
+     - 4
+     - 5
+   * - cfg and replica broadcast
+     - 2
+     - 1
+     - 1
+     - 2
+   * - pixel issue
+     - 2
+     - 3
+     - 3
+     - 2
+   * - partial sums back
+     - 2
+     - 1
+     - 1
+     - 2
+
+pclk and tck have trees of their own in the band. In shift mode all three
+clocks come from one 25 MHz source and are timed as one group.
