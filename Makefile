@@ -6,7 +6,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test cases cases-check bench mutants athwart_bf-early-synth clean
+.PHONY: all ci model-test cases cases-check bench mutants clean
 
 all: ci
 
@@ -33,13 +33,8 @@ mutants:
 
 -include flow/flow.mk
 
-# early constraint check of the top on its synthesized netlist
-athwart_bf-early-synth: build/athwart_bf/synth.v
-	$(SIGNOFF) run signoff/athwart_bf.toml --early build/athwart_bf/synth.v --out build/signoff/athwart_bf.early -j $(THREADS)
-
 ci: model-test cases-check bench mutants
-	$(MAKE) --no-print-directory bf_part-ci FLOW_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory check-floorplan-selftest
+	$(MAKE) --no-print-directory bf_part-ci check-floorplan-selftest FLOW_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory athwart_bf-early-synth FLOW_THREADS=$(THREADS)
 
 clean:

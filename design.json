@@ -95,7 +95,9 @@
     "sdc": [
       "constraints/athwart_bf/clock_core.sdc",
       "constraints/athwart_bf/mode_func.sdc",
+      "constraints/athwart_bf/partitions.sdc",
       "constraints/athwart_bf/crossings.sdc",
+      "constraints/athwart_bf/drivers.sdc",
       "constraints/athwart_bf/interface.sdc",
       "constraints/athwart_bf/scan.sdc",
       "constraints/athwart_bf/reset.sdc"

@@ -75,6 +75,7 @@
     "sdc": [
       "constraints/bf_part/clock_core.sdc",
       "constraints/bf_part/mode_func.sdc",
+      "constraints/bf_part/drivers.sdc",
       "constraints/bf_part/interface.sdc",
       "constraints/bf_part/scan.sdc",
       "constraints/bf_part/reset.sdc"

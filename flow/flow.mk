@@ -46,13 +46,14 @@ build/$(1)/synth.hash: $$($(1)_DESIGN) FORCE
 	@cat flow/$(1)/config.mk $$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# Synthesize with OpenROAD-flow-scripts, then drop the parameters that
+# Yosys keeps on a black box's instances, which OpenROAD's netlist reader
+# does not accept
 build/$(1)/synth.v: build/$(1)/synth.hash
 	@echo "== $(1) synth"
 	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk DESIGN_JSON=$$($(1)_DESIGN) \
 	  WORK_HOME=build/$(1)/orfs NUM_CORES=$(FLOW_THREADS) clean_synth \
 	  build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
-	# Drop the parameters that Yosys keeps on a black box's instances,
-	# which OpenROAD's netlist reader does not accept
 	perl -0pe 's/^(\s*)(\w+) #\((?:[^()]|\([^()]*\))*\)\s*(\w+) \(/$$$$1$$$$2 $$$$3 (/mg' \
 	  build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v > $$@
 	cp build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
@@ -73,13 +74,23 @@ $(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/3_4_place.
 
 # Hold the placed design to the floorplan and scan targets
 .PHONY: $(1)-check-floorplan
-$(1)-check-floorplan: build/$(1)/3_2_chains.odb
-	LEVEL=$(1) CHECK_DATABASE=build/$(1)/3_2_chains.odb openroad -exit -no_init scripts/check_floorplan.tcl
+$(1)-check-floorplan: build/$(1)/3_4_place.odb
+	LEVEL=$(1) CHECK_DATABASE=build/$(1)/3_4_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Constraints and taps before routing
-.PHONY: $(1)-early
-$(1)-early: build/$(1)/3_2_chains.odb
-	signoff run signoff/$(1).toml --early build/$(1)/3_2_chains.odb
+# Picture of the placed design, cells coloured by unit
+.PHONY: $(1)-picture
+$(1)-picture: build/$(1)/3_4_place.odb
+	STAGE_INPUT=$$< STAGE_OUTPUT=build/$(1)/layout.txt openroad -exit -no_init flow/stages/picture.tcl
+	python3 flow/stages/picture.py build/$(1)/layout.txt build/$(1)/layout.png 900
+
+# Constraints and taps before routing, on the placed design or, where CI
+# places nothing, on the synthesized netlist
+.PHONY: $(1)-early $(1)-early-synth
+$(1)-early: build/$(1)/3_4_place.odb
+	signoff run signoff/$(1).toml --early build/$(1)/3_4_place.odb
+
+$(1)-early-synth: build/$(1)/synth.v $$($(1)_MACRO_VIEWS)
+	signoff run signoff/$(1).toml --early build/$(1)/synth.v
 endef
 
 $(eval $(call flow_level,bf_part))
@@ -100,15 +111,17 @@ $(athwart_bf_MACRO_VIEWS) &: build/bf_part/abstract.hash
 .PHONY: bf_part-abstract
 bf_part-abstract: $(athwart_bf_MACRO_VIEWS)
 
-# CI: the partition through global placement and scan stitching, held to
-# its constraints, macro legality and supply connections
+# CI: the partition through global placement, scan stitching, repair and
+# legalization, held to its constraints, macro legality and supply
+# connections, then to the floorplan and scan targets and to signoff's
+# early checks
 .PHONY: bf_part-ci
-bf_part-ci: build/bf_part/3_2_chains.odb
+bf_part-ci: build/bf_part/3_4_place.odb
 	$(STAGE_SHELL) 'LEVEL=bf_part NUM_THREADS=$(FLOW_THREADS) STAGE_INPUT=$< \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/stages/checks.tcl 2>&1 | tee build/bf_part/logs/checks.log'
 	$(MAKE) --no-print-directory bf_part-check-floorplan bf_part-early
 
 # Deliberately broken copies must fail the floorplan check
 .PHONY: check-floorplan-selftest
-check-floorplan-selftest: build/bf_part/3_2_chains.odb
-	CHECK_DATABASE=build/bf_part/3_2_chains.odb tclsh scripts/check_floorplan_selftest.tcl
+check-floorplan-selftest: build/bf_part/3_4_place.odb
+	CHECK_DATABASE=build/bf_part/3_4_place.odb tclsh scripts/check_floorplan_selftest.tcl

@@ -37,11 +37,11 @@ Cell counts
      - 4,186
    * - ``athwart_bf``, LANES = 1
      - 33,831
-     - see the top's run record
-     -
-     -
-     -
-     -
+     - 2,501
+     - 31,329
+     - 522,894 um2
+     - 608,636 um2
+     - 5,907
 
 Standard cells only; the four 512x64 SRAMs (600,410 um2) and, at the top,
 the three SRAMs and the four partitions are not counted. The largest units

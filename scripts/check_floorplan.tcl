@@ -1,7 +1,7 @@
 # Floorplan and scan check
 
 # Run from the project's root:
-#   LEVEL=bf_part CHECK_DATABASE=build/bf_part/3_2_chains.odb openroad -exit -no_init scripts/check_floorplan.tcl
+#   LEVEL=bf_part CHECK_DATABASE=build/bf_part/3_4_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 # CHECK_SETTINGS, if set, is sourced after the level's settings.
 
 set level $::env(LEVEL)

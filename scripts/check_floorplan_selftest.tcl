@@ -1,7 +1,7 @@
 # Floorplan check on broken inputs
 
 # Run from the project's root with tclsh:
-#   CHECK_DATABASE=build/bf_part/3_2_chains.odb tclsh scripts/check_floorplan_selftest.tcl
+#   CHECK_DATABASE=build/bf_part/3_4_place.odb tclsh scripts/check_floorplan_selftest.tcl
 # Each case breaks a copy of the partition's placed database, or its
 # settings, and the check must then fail with the expected message.
 

@@ -11,23 +11,23 @@ gds = "build/athwart_bf/6_final.gds"
 # and TAP data-register selects are registers
 [[mode]]
 name = "func"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/partitions.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/athwart_bf/clock_shift.sdc", "constraints/athwart_bf/mode_shift.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
+sdc = ["constraints/athwart_bf/clock_shift.sdc", "constraints/athwart_bf/mode_shift.sdc", "constraints/athwart_bf/partitions.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_capture.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset_scan.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_capture.sdc", "constraints/athwart_bf/partitions.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/partitions.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
+sdc = ["constraints/athwart_bf/clock_core.sdc", "constraints/athwart_bf/mode_func.sdc", "constraints/athwart_bf/partitions.sdc", "constraints/athwart_bf/crossings.sdc", "constraints/athwart_bf/drivers.sdc", "constraints/athwart_bf/interface.sdc", "constraints/athwart_bf/scan.sdc", "constraints/athwart_bf/reset.sdc"]
 
 # Ports that the locked limits leave out, budgeted from the requirements:
 # in shift the functional interfaces keep their own budgets, and every other
@@ -72,7 +72,7 @@ model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 name = "bf_part"
 lef = "build/bf_part/abstract/bf_part.lef"
 gds = "build/bf_part/6_final.gds"
-lib = { slow = "build/bf_part/abstract/bf_part_slow.lib", fast = "build/bf_part/abstract/bf_part_fast.lib" }
+lib = { slow = "build/bf_part/abstract/bf_part_slow.lib", typical = "build/bf_part/abstract/bf_part_typ.lib", fast = "build/bf_part/abstract/bf_part_fast.lib" }
 
 [[allow]]
 what = "latch"

@@ -19,7 +19,7 @@ sdc = ["constraints/bf_part/clock_shift.sdc", "constraints/bf_part/mode_shift.sd
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_capture.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc", "constraints/bf_part/reset_scan.sdc"]
+sdc = ["constraints/bf_part/clock_core.sdc", "constraints/bf_part/mode_capture.sdc", "constraints/bf_part/drivers.sdc", "constraints/bf_part/interface.sdc", "constraints/bf_part/scan.sdc"]
 
 [[mode]]
 name = "mbist"

@@ -3,6 +3,7 @@
 # Leave scan_mode and scan_en free, so that repair sees the shift paths.
 # Paths count from the project's root, where every tool is started.
 source constraints/athwart_bf/clock_core.sdc
+source constraints/athwart_bf/partitions.sdc
 source constraints/athwart_bf/crossings.sdc
 source constraints/athwart_bf/drivers.sdc
 source constraints/athwart_bf/interface.sdc
@@ -15,3 +16,19 @@ source constraints/athwart_bf/reset.sdc
 # at speed.
 set_multicycle_path -setup 4 -from [get_ports {scan_en scan_mode}]
 set_multicycle_path -hold 3 -from [get_ports {scan_en scan_mode}]
+
+# Bound the scan controls to four core periods into the APB and TAP
+# registers too, where the crossing bound of one core period would
+# otherwise take over from the multicycle path
+set_max_delay 34.04 -from [get_ports {scan_en scan_mode}]
+
+# Time the chains into the partitions at the shift rate too. Only shift
+# uses them, and the top's last register of a segment may stand far from
+# its partition's pins.
+set_multicycle_path -setup 4 -to [get_pins {u_part*/scan_in[*]}]
+set_multicycle_path -hold 3 -to [get_pins {u_part*/scan_in[*]}]
+
+# Time the raw resets at the shift rate as well. With scan_mode free both
+# synchronizers' bypasses are live, and a reset through a bypass runs only
+# under the tester's control while shifting.
+set_max_delay 34.04 -from [get_ports {rst_n presetn}]

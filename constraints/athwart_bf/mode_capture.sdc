@@ -1,5 +1,13 @@
 # athwart_bf scan capture mode
 
-# Capture at speed with the tester's reset control
+# Capture at speed with the resets held off. The tester changes rst_n and
+# presetn only while shifting, through the synchronizers' scan bypass, so
+# no reset edge is launched in a capture cycle.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
+# Drop the paths into the partitions' scan inputs. scan_en is 0, so no
+# partition register takes its scan input, but the partition's timing
+# view keeps the arc, which case analysis at the top cannot reach.
+set_false_path -to [get_pins {u_part*/scan_in[*]}]

@@ -5,3 +5,8 @@
 # inputs of every select mux at speed.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# Drop the paths into the partitions' scan inputs. scan_en is 0, so no
+# partition register takes its scan input, but the partition's timing
+# view keeps the arc, which case analysis at the top cannot reach.
+set_false_path -to [get_pins {u_part*/scan_in[*]}]

@@ -27,9 +27,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells $partition -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 stripes across their upright Metal4 supply pins
+# SRAMs: Metal5 stripes across their upright Metal4 supply pins, close
+# enough to cross the replica's short array-supply pins
 define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.2 -offset 6.3
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 12.6 -offset 3.15
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -62,4 +62,15 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 puts [format "fuse keep-out (%.2f, %.2f) to (%.2f, %.2f)" {*}$fuse_keepout]
 
+# Keep global placement out of the channels between partitions, which
+# belong to the wires that rise through them. The blockages are soft, so
+# the legalizer may still put repair buffers there.
+set partitions [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]] : [continue]}
+}]]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set blockage [odb::dbBlockage_create $block [lindex $west 1] [lindex $west 2] [lindex $east 0] [lindex $west 3]]
+  $blockage setSoft
+}
+
 save_stage

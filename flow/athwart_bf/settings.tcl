@@ -62,14 +62,22 @@ set max_routing_layer TopMetal1
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
-# Placement and repair
+# Placement. Cells that global placement leaves on a partition or in a
+# channel go north, into the strip below the band: a channel's rows are
+# 14.88 um wide, narrower than a scan flip-flop, and hold only buffers.
 set place_density 0.55
+set escape_sides {bf_part north channel north}
+set legalize_displacement {500 100}
+
+# Repair
 set setup_margin 0.0
 set hold_margin 0.05
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+
+# Scan
 set scan_flop_family sg13g2_sdfrbpq_*
 set clock_gate_cell sg13g2_slgcp_1
 set lockup_cell sg13g2_dllrq_1
 set scan_chains 16
 set synchronizer_modules {bf_sync bf_reset_sync}
 set chain_band_height 37.8
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}

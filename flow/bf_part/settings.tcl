@@ -55,7 +55,6 @@ set channel_groups {
 }
 
 # Pins in one field at the west end of the north edge
-set pin_side north
 set pin_field_start 5.0
 set pin_field_length 140.0
 set pin_layers {Metal2 Metal4}
@@ -66,13 +65,20 @@ set max_routing_layer Metal5
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
-# Placement and repair
+# Placement
 set place_density 0.62
-set setup_margin 0.0
+set escape_sides {}
+set legalize_displacement {500 100}
+
+# Repair setup with 0.3 ns in hand: the first fenced layout lost 0.65 ns
+# between placement and global route, where repair is slow
+set setup_margin 0.3
 set hold_margin 0.05
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+
+# Scan
 set scan_flop_family sg13g2_sdfrbpq_*
 set clock_gate_cell sg13g2_slgcp_1
 set scan_chains 4
 set synchronizer_modules {bf_sync bf_reset_sync}
 set chain_band_height 37.8
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}

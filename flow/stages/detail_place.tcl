@@ -8,7 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Repair places new buffers along a net's route, which may lie over an
 # SRAM, and the legalizer then moves them to whichever side is nearest,
 # so that the net crosses the SRAM where no track is free. Move each such
-# cell to the edge of the SRAM's halo that faces the pins it connects.
+# cell to the edge of the SRAM's halo that faces the pins it connects, or
+# to the side that the settings name for a macro. At the top, registers
+# that global placement leaves in a channel between partitions move out
+# too, since a scan flip-flop is wider than the channel's rows.
 proc connection_centroid {inst} {
   set sum_x 0.0
   set sum_y 0.0
@@ -36,19 +39,35 @@ proc connection_centroid {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-set halo [expr {round($macro_halo * $dbu) + $dbu}]
-set moved 0
+# Zones to clear: each macro, and each soft blockage, from which only
+# logic and registers move while repair buffers may stay. The legalizer
+# clears the halos itself.
+set zones {}
 foreach macro [$block getInsts] {
-  if {![$macro isBlock]} {
-    continue
+  if {[$macro isBlock]} {
+    set box [$macro getBBox]
+    set side [expr {[dict exists $escape_sides [[$macro getMaster] getName]] ? [dict get $escape_sides [[$macro getMaster] getName]] : "nearest"}]
+    lappend zones [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $side all]
   }
-  set box [$macro getBBox]
-  set x1 [expr {[$box xMin] - $halo}]
-  set y1 [expr {[$box yMin] - $halo}]
-  set x2 [expr {[$box xMax] + $halo}]
-  set y2 [expr {[$box yMax] + $halo}]
+}
+if {[dict exists $escape_sides channel]} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend zones [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $escape_sides channel] logic]
+    }
+  }
+}
+
+set moved 0
+foreach zone $zones {
+  lassign $zone x1 y1 x2 y2 side which
   foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {$which eq "logic" && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -62,24 +81,28 @@ foreach macro [$block getInsts] {
     lassign $centroid target_x target_y
     set target_x [expr {min(max($target_x, $x1), $x2)}]
     set target_y [expr {min(max($target_y, $y1), $y2)}]
-    set distances [list [expr {$target_x - $x1}] [expr {$x2 - $target_x}] [expr {$target_y - $y1}] [expr {$y2 - $target_y}]]
-    set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-    set master [$inst getMaster]
-    switch $side {
-      0 { set target_x [expr {$x1 - [$master getWidth]}] }
-      1 { set target_x $x2 }
-      2 { set target_y [expr {$y1 - [$master getHeight]}] }
-      3 { set target_y $y2 }
+    if {$side eq "nearest"} {
+      set distances [list [expr {$target_x - $x1}] [expr {$x2 - $target_x}] [expr {$target_y - $y1}] [expr {$y2 - $target_y}]]
+      set side_index [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+    } else {
+      set side_index [lsearch {west east south north} $side]
+    }
+    set margin [expr {round($macro_halo * $dbu)}]
+    switch $side_index {
+      0 { set target_x [expr {$x1 - $margin - [$master getWidth]}] }
+      1 { set target_x [expr {$x2 + $margin}] }
+      2 { set target_y [expr {$y1 - $margin - [$master getHeight]}] }
+      3 { set target_y [expr {$y2 + $margin}] }
     }
     $inst setLocation [expr {round($target_x)}] [expr {round($target_y)}]
     incr moved
   }
 }
-puts "moved $moved cells off the SRAMs toward their connections"
+puts "moved $moved cells off macros and out of channels"
 
 # Legalize
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 set violations [check_placement -verbose]
 puts "placement violations $violations"

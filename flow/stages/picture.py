@@ -1,4 +1,4 @@
-"""Draw a layout dump from picture.tcl as a PNG."""
+# Layout picture from a picture.tcl dump
 import struct
 import sys
 import zlib

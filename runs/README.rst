@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow to the stage given, with the figures that
+the stage reports. Times are in ns at the slow corner for setup and the
+fast corner for hold, with ideal clocks (no tree is built before global
+route) and placement or global-route parasitics. Area is standard-cell
+area after placement repair, the SRAMs and partitions left out. No run has
+reached detailed routing, so no DRC count is given. The records beside this
+file say what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Area (um2)
+     - Record
+   * - Unfenced, LANES = 2
+     - bf_part
+     - global route
+     - -1.856
+     - -183.8
+     - -0.051
+     - 0
+     - 741,676
+     - 01, 02
+   * - Fenced over the whole core
+     - bf_part
+     - global placement (GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     - 02
+   * - Fenced in bands with SRAMs inside
+     - bf_part
+     - detailed placement (DPL-0017)
+     -
+     -
+     -
+     -
+     -
+     - 02
+   * - Fenced channels, LANES = 1
+     - bf_part
+     - global route
+     -
+     -
+     - +0.049
+     - 1,676
+     - 662,500
+     - 02
+   * - Buffers moved off SRAMs, gap blocked
+     - bf_part
+     - global route
+     - -0.718
+     - -17.55
+     - -0.334
+     - 122
+     - 662,696
+     - 02
+   * - Layer adjustments 0.3
+     - bf_part
+     - global route
+     - -0.811
+     - -31.87
+     - -0.350
+     - 0
+     - 662,696
+     - 02
+   * - Setup repaired with 0.3 ns in hand
+     - bf_part
+     - global route
+     - -0.470
+     - -15.97
+     - -0.350
+     - 0
+     - 662,807
+     - 02
+   * - Only cells on an SRAM moved (final)
+     - bf_part
+     - global route
+     - -0.534
+     - -20.03
+     - +0.002
+     - 0
+     - 662,807
+     - 02
+   * - Top, registers moved out of channels
+     - athwart_bf
+     - global route
+     - -3.129
+     - -98.54
+     - -0.087
+     - 0
+     - 670,500
+     - 03
+   * - Top, APB, reset and scan bounds corrected
+     - athwart_bf
+     - global route
+     - -1.049
+     - -2.415
+     - -0.017
+     - 0
+     - 670,526
+     - 03
