@@ -81,14 +81,18 @@ Top athwart_bf
 Outline
 ~~~~~~~
 
-Four partitions stand in a row on the south edge, all in R0, with 30.24 um
-channels and 20.16 um margins, so the die is 4 x 1,114.56 + 3 x 30.24 +
-2 x 20.16 = 4,589.28 um wide. The fuse keep-out is the north-east corner,
-a fifth of the width by a quarter of the height, and its lower edge stands
-at least 60 um above the partitions' top at 1,803.06 um. The die must
-therefore be at least (1,803.06 + 60) / 0.75 = 2,484 um high; 658 rows give
-2,487.24 um. This is larger than the planned 3.97 x 2.21 mm, because the
-measured partition is larger than the planned one.
+Four partitions stand in a row on the south edge, all in R0, with 29.76 um
+channels (62 sites, within the 30 um limit) and 20.16 um margins, so the die
+is 4 x 1,114.56 + 3 x 29.76 + 2 x 20.16 = 4,587.84 um wide. A strip of
+30.24 um (eight rows) below the partitions holds the TAP beside its pins,
+because its TDO registers change on the falling edge of tck and leave only
+2.5 ns to the pins. The partitions' top is then at 1,833.30 um. The fuse
+keep-out is the north-east corner, a fifth of the width by a quarter of the
+height, and its lower edge stands at least 60 um above the partitions. The
+die must therefore be at least (1,833.30 + 60) / 0.75 = 2,524.4 um high;
+658 rows and the margins give 2,525.04 um. This is larger than the planned
+3.97 x 2.21 mm, because the measured partition is larger than the planned
+one.
 
 The band along the north edge, about 610 um high, holds the top's logic and
 its three SRAMs. From west to east: the sample input registers and their
@@ -101,7 +105,9 @@ Pins
 
 Samples enter on the west edge within the band, AXI4-Stream leaves on the
 east edge between the partitions and the keep-out, and APB, TAP and scan
-enter on the south edge and rise through the channels. No partition pin lies
+enter on the south edge and rise through the channels. Registers that
+global placement leaves in a channel move south into the strip, since a
+scan flip-flop (16.8 um) is wider than a channel's rows. No partition pin lies
 under the keep-out's footprint, because every pin field is at its
 partition's west end.
 

@@ -8,10 +8,13 @@ registers in the Athwart-BF interface.
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout into build/. The
-views of the top are its GDS, LEF, netlist, SPEF and the SDC by mode; the
-partition ``bf_part`` is delivered inside the top's GDS and netlist, with its
-own LEF, Liberty (one file per corner) and SPEF for hierarchical timing.
+The block is handed over as GDS, LEF, netlist, SPEF and the SDC by mode for
+the top, with the partition ``bf_part`` inside the top's GDS and netlist and
+its own LEF, Liberty (one file per corner) and SPEF for hierarchical timing.
+The flow reaches global route at both levels today; the paths below are
+where the views will be written once routing and ``make signoff`` exist.
+The partition's abstract LEF and timing views are already written, from its
+placed database, for the top's placement (``make bf_part-abstract``).
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +33,6 @@ own LEF, Liberty (one file per corner) and SPEF for hierarchical timing.
      - constraints/athwart_bf/ (func, shift, capture, mbist, tap)
 
 The run records in runs/ say which of these the current commit has built.
-Routing, GDS and the timing views are not built yet for either level (see
-the README's open items).
 
 Clocks and resets
 -----------------
@@ -49,8 +50,10 @@ Test
 
 In shift mode the tester drives clk, pclk and tck from one 25 MHz source with
 scan_mode and scan_en high. scan_in[15:0] and scan_out[15:0] are 16 chains
-through the top and the four partitions. In the present netlist the chains
-are not stitched yet, and scan_out is tied low.
+through the top and the four partitions. The RTL ties scan_out low; the
+flow stitches the chains in placement order after global placement, with
+lockup latches where a chain crosses clock trees. The chain definitions are
+read from the placed database; no shift simulation has been run yet.
 
 MBIST is run through the TAP: load MBIST_CTRL with START, wait about 5,300
 core cycles, and read MBIST_STATUS until DONE. Software must reload the

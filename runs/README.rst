@@ -111,3 +111,21 @@ file say what each run decided.
      - 0
      - 670,526
      - 03
+   * - Top, TAP in a narrow strip, channel cells north
+     - athwart_bf
+     - global route
+     - -15.855
+     - -78.00
+     - -0.070
+     - 65
+     - 671,000
+     - 04
+   * - Top, TAP strip, 29.76 um channels (final)
+     - athwart_bf
+     - global route
+     - 0.000
+     - 0
+     - -0.068
+     - 0
+     - 671,074
+     - 04

@@ -243,10 +243,10 @@ if {$level eq "bf_part"} {
     if {[$inst getOrient] ne "R0"} {
       fail "$name is [$inst getOrient], the plan gives R0"
     }
-    if {$y1 - $core_y1 > 10.0} {
-      fail [format "%s stands %.2f um above the core's south edge" $name [expr {$y1 - $core_y1}]]
+    if {abs($y1 - $core_y1 - $south_strip) > 0.005} {
+      fail [format "%s stands %.2f um above the core's south edge, the TAP strip is %.2f" $name [expr {$y1 - $core_y1}] $south_strip]
     }
-    if {$previous_x2 ne "" && $x1 - $previous_x2 > $channel_limit + 0.5} {
+    if {$previous_x2 ne "" && $x1 - $previous_x2 > $channel_limit + 0.005} {
       fail [format "channel west of %s is %.2f um, over %.0f" $name [expr {$x1 - $previous_x2}] $channel_limit]
     }
     set previous_x2 $x2

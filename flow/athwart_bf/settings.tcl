@@ -21,27 +21,38 @@ set fast_libs [concat [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Floorplan
 #
-# Four partitions of 1,114.56 x 1,784.16 um stand in a row on the south
-# edge with 30.24 um channels and 20.16 um margins, which makes the die
-# 4,589.28 um wide. The fuse keep-out fills the north-east corner, a fifth
-# of the die's width by a quarter of its height, and its lower edge must
-# stand 60 um above the partitions' top at 1,803.06 um, so the die is at
-# least 2,484 um high: 658 rows give 2,487.24 um. The band of about 610 um
-# along the north edge holds the top's logic and SRAMs. The partitions sit
-# on the core's south-west corner, and the margin holds the supply ring.
-set die_width 4589.28
-set die_height 2487.24
+# Four partitions of 1,114.56 x 1,784.16 um stand in a row with 29.76 um
+# channels (62 sites, within the 30 um limit) and 20.16 um margins, which
+# makes the die 4,587.84 um wide. A
+# strip of 30.24 um (eight rows) below them holds the TAP, whose TDO
+# registers change on the falling edge of tck and must stand by their pins
+# on the south edge. The partitions' top is then at 1,833.30 um. The fuse
+# keep-out fills the north-east corner, a fifth of the die's width by a
+# quarter of its height, and its lower edge must stand 60 um above the
+# partitions, so the die is at least 1,893.30 / 0.75 = 2,524.4 um high:
+# 658 rows and the margins give 2,525.04 um. The band of about 610 um
+# along the north edge holds the top's logic and SRAMs, and the margin
+# holds the supply ring.
+set die_width 4587.84
+set die_height 2525.04
 set core_margin_x 20.16
 set core_margin_y 18.9
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 set partition_origins {
-  u_part0 {20.16 18.9}
-  u_part1 {1164.96 18.9}
-  u_part2 {2309.76 18.9}
-  u_part3 {3454.56 18.9}
+  u_part0 {20.16 49.14}
+  u_part1 {1164.48 49.14}
+  u_part2 {2308.80 49.14}
+  u_part3 {3453.12 49.14}
 }
 set channel_limit 30.0
+set south_strip 30.24
+
+# Units moved into the south strip after global placement, beside their
+# pins in the channel between u_part1 and u_part2
+set strip_units {
+  u_tap/* {1500.0 18.9 3100.0 49.14}
+}
 
 # SRAMs against the north edge, west to east: the replica table near the
 # middle beside the sequencer, and the line buffers west of the keep-out
@@ -62,11 +73,12 @@ set max_routing_layer TopMetal1
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
-# Placement. Cells that global placement leaves on a partition or in a
-# channel go north, into the strip below the band: a channel's rows are
-# 14.88 um wide, narrower than a scan flip-flop, and hold only buffers.
+# Placement. Cells that global placement leaves on a partition go north,
+# into the strip below the band, and cells left in a channel go south,
+# into the strip below the partitions beside the pins: a channel's rows
+# are 14.88 um wide, narrower than a scan flip-flop, and hold only buffers.
 set place_density 0.55
-set escape_sides {bf_part north channel north}
+set escape_sides {bf_part north channel south}
 set legalize_displacement {500 100}
 
 # Repair

@@ -20,4 +20,25 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Move the units that the settings name into their strip by the pins, so
+# that repair buffers their links to the band. The legalizer spreads them.
+if {[info exists strip_units]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {pattern box} $strip_units {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock] || ![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set x [expr {$x1 + ($moved * 2411) % ($x2 - $x1 - 20 * $dbu)}]
+      set y [expr {$y1 + ($moved * 977) % ($y2 - $y1 - 4 * $dbu)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+    puts "moved $moved cells of $pattern into the strip at [lmap value $box {format %.1f $value}]"
+  }
+  estimate_parasitics -placement
+}
+
 save_stage

@@ -9,11 +9,30 @@ their magnitudes. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as the top
 level `athwart_bf` with one hardened partition `bf_part` placed four times,
 with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
-STATUS_PICTURE
+![Placed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 04)](runs/athwart_bf_placed.png)
 
 ## Targets and results
 
-STATUS_TABLE
+The figures come from the commit that adds this table (the runs in runs/ and
+the bench through `signoff run --only lock,design,bench,coverage,mutants`).
+No level is routed yet, so nothing is signed off.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns, placed WNS no worse than -0.43 ns | bf_part: placement WNS 0.000 ns, global route -0.534 ns; athwart_bf: placement and global route WNS 0.000 ns (ideal clocks) | runs 02, 04 |
+| Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
+| Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
+| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL; netlists not run | bench `test=mbist` |
+| Size | about 84,000 placed cells | 4 x 48,747 + 39,191 = 234,179 placed cells (LANES = 1, the smallest setting) | runs 01 to 04 |
+| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 48.9% placed (64.6% by signoff's definition, which counts the SRAMs) | run 02 |
+| Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | run 01 |
+| Channels between partitions | at most 30 um | 29.76 um | run 04 |
+| Global route overflow | zero in the column and near the keep-out | 0 at both levels; west column at most 58% of Metal4 tracks | runs 02, 04 |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | top segments 369 to 370 flops, 18 lockup latches; flush not simulated | run 03, floorplan check |
+| Bench | passes on RTL, mutants caught | 10 runs pass; mutants 27 of 30 and 17 of 20; lines 100%, branches 99.8% | CI |
+| Static IR drop | 1.0% top, 0.6% partition | not run | |
+| DRC, LVS, antennas | clean | not run: no routed layout | |
+
 
 ## Using the repository
 
@@ -48,4 +67,30 @@ of its own on a large disk before the first run if you like.
 | runs/README.rst | The table of runs, with a record of each run that decided something. |
 | signoff/pending | Every open sign-off item with its figure. |
 
-STATUS_OPEN
+## What is closed and open
+
+Closed: the specification, interface and design review documents; the
+reference model with its delay sweep; the whole RTL of both levels; the
+self-checking bench with mutants and coverage in CI; constraints for the
+five modes at both levels; the flow of both levels through global route with
+zero overflow, meeting setup at placement with ideal clocks; scan
+replacement and stitching in placement order; the floorplan check and
+`signoff run --early` at both levels in CI.
+
+Open, each listed in signoff/pending with its figure:
+
+- Clock trees, detailed routing, GDS, the hand-off views and a whole
+  `signoff run` have not been run at either level, so every layout, timing
+  and deck check is open. `make signoff` does not exist yet.
+- The partition's global route misses setup by 0.534 ns in the focus
+  engine's anchor arithmetic (u_focus/anchor_delay to step_stored, 39 cells
+  deep); an RTL register stage is the planned fix.
+- The design is 234,179 placed cells against the planned 84,000, at the
+  smallest LANES setting. The normalizer (316,800 um2) and the focus engine
+  (120,600 um2 per partition) are the largest units.
+- The scan shift simulation, the four-state Icarus simulation (the RTL does
+  not elaborate in Icarus 13 yet), flat timing and MBIST on the final
+  netlists have not run.
+- The `signoff` command is the project's sign-off and is not wrapped or
+  copied; no item is pending against the tool itself.
+
