@@ -13,7 +13,7 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 ## Targets and results
 
-The figures come from the commit that adds this table (the runs in runs/ and
+The figures come from commit 13db787 (the runs in runs/ and
 the bench through `signoff run --only lock,design,bench,coverage,mutants`).
 No level is routed yet, so nothing is signed off.
 
