@@ -6,7 +6,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test cases cases-check bench mutants clean
+.PHONY: all ci model-test cases cases-check bench mutants checks-selftest clean
 
 all: ci
 
@@ -33,8 +33,12 @@ mutants:
 
 -include flow/flow.mk
 
+# the CI placement checks must fail on broken copies
+checks-selftest: build/bf_part/3_4_place.odb
+	CHECK_DATABASE=build/bf_part/3_4_place.odb tclsh scripts/checks_selftest.tcl
+
 ci: model-test cases-check bench mutants
-	$(MAKE) --no-print-directory bf_part-ci check-floorplan-selftest FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory bf_part-ci check-floorplan-selftest checks-selftest FLOW_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory athwart_bf-early-synth FLOW_THREADS=$(THREADS)
 
 clean:

@@ -45,6 +45,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
 }
 
 puts "== constraints"
+
+# Take another SDC when the self test asks for one
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
 read_sdc $sdc_file
 foreach query $unmatched {
   fail "constraint matches nothing: $query"
