@@ -69,3 +69,72 @@ clearance above the partitions makes 2,487 um, against the plan's 3,970 x
 The first outline, 1,223 x 1,958 um, had been derived the same way from
 the LANES = 2 netlist (669,228 um2); the revision above follows the change
 to LANES = 1.
+
+Units alone
+-----------
+
+Before the levels, each unit was synthesized alone with Yosys (read_slang,
+synth -flatten, abc -D 8510 against the slow Liberty) to measure the
+arithmetic that the design review's R2 questioned. Cells count every
+mapped cell; each SRAM counts as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - bf_compress, LANES = 1
+     - 5,609
+     - 514
+   * - bf_compress, LANES = 2
+     - 10,915
+     - 876
+   * - bf_compress, LANES = 4
+     - 20,746
+     - 1,446
+   * - bf_rotate (one channel, direct four-product form)
+     - 6,300
+     - 346
+   * - bf_frontend (one channel)
+     - 2,035
+     - 311
+   * - bf_focus (segment queue of 16)
+     - 7,761
+     - 2,792
+   * - bf_delay
+     - 608
+     - 103
+   * - bf_psum
+     - 713
+     - 218
+   * - bf_part, LANES = 1, 2, 4
+     - 30,545 / 35,933 / 45,703
+     -
+   * - bf_normalize
+     - 17,193
+     - 2,440
+   * - bf_combine
+     - 1,796
+     - 125
+   * - bf_linebuf
+     - 1,079
+     - 344
+   * - bf_apb, bf_tap, bf_mbist
+     - 166, 245, 238
+     - 131, 87, 68
+   * - athwart_bf without the partitions
+     - 26,203
+     -
+
+A compressor lane costs about 5,050 cells against the plan's 3,500, and a
+rotator 6,300 against 3,500. The three-multiplier form of the rotation was
+larger and slower than the direct form at 8.51 ns (8,346 cells, -1.92 ns),
+so the direct form with Booth digits of the table constants is used. The
+focus queue was then cut from 16 segments to 4 (3 or 4 are in use at
+32-pixel lines), which saves about 2,200 cells per partition.
+
+LANES is set to 1. Every setting is above the planned 84,000 placed cells
+(about 4 x 48,700 + 39,200 at LANES = 1), and the smallest is nearest. The
+design is neither padded nor cut; the specification's size table is
+replaced by these counts.
