@@ -323,7 +323,7 @@ Segment queue
 bf_focus starts on pix_start, works through the image in line and segment
 order, and stalls while its queue of 4 segments is full. A pix_start in mid
 image drops the roots in flight, empties the queue and restarts. The first
-segment is ready 39 cycles after pix_start, and with back-to-back lines of 32
+segment is ready 40 cycles after pix_start, and with back-to-back lines of 32
 or 33 pixels the queue holds 3 or 4 segments at every segment start, so 4 are
 enough. The top sends the
 first pix_valid no earlier than 128 cycles after pix_start, which covers the

@@ -6,6 +6,7 @@
 # compares the output's date against that file alone.
 
 FLOW_THREADS ?= 4
+PYTHON_EXE ?= python3
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 STAGE_SHELL = bash -o pipefail -c
 
@@ -15,6 +16,15 @@ athwart_bf_DESIGN ?= design.json
 # The top reads the partition's views from its placed database
 athwart_bf_MACRO_VIEWS = build/bf_part/abstract/bf_part.lef build/bf_part/abstract/bf_part_slow.lib \
   build/bf_part/abstract/bf_part_fast.lib build/bf_part/abstract/bf_part_typ.lib
+
+# LEF and GDS files of each level's cells and macros
+sram_views = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist.$(1)
+bf_part_LEFS = $(call sram_views,lef,512x64)
+athwart_bf_LEFS = $(call sram_views,lef,64x64) $(call sram_views,lef,512x32) build/bf_part/abstract/bf_part.lef
+bf_part_GDS = $(call sram_views,gds,512x64)
+athwart_bf_GDS = $(call sram_views,gds,64x64) $(call sram_views,gds,512x32) build/bf_part/6_final.gds
+level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $($(1)_LEFS)
+level_gds = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $($(1)_GDS)
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 common_inputs = flow/stages/common.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
@@ -70,7 +80,23 @@ $(call flow_stage,$(1),gplace,flow/stages/global_place.tcl,build/$(1)/2_5_grid.o
 $(call flow_stage,$(1),chains,flow/$(1)/chains.tcl,build/$(1)/3_1_gplace.odb,3_2_chains.odb)
 $(call flow_stage,$(1),resize,flow/stages/resize.tcl,build/$(1)/3_2_chains.odb,3_3_resize.odb)
 $(call flow_stage,$(1),place,flow/stages/detail_place.tcl,build/$(1)/3_3_resize.odb,3_4_place.odb)
-$(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/3_4_place.odb,5_1_groute.odb,flow/$(1)/congestion.tcl)
+$(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb)
+$(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl)
+$(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb)
+$(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_2_route.odb,6_final.odb)
+
+# Stream the routed DEF with the cells' and macros' layouts. The layer
+# file finds its LEFs relative to the DEF's folder.
+build/$(1)/6_final.gds: build/$(1)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files $$(call level_lefs,$(1)) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	$(STAGE_SHELL) 'klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	  -rd in_files="$$(call level_gds,$(1))" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log'
+
+.PHONY: $(1)-gds
+$(1)-gds: build/$(1)/6_final.gds
 
 # Hold the placed design to the floorplan and scan targets
 .PHONY: $(1)-check-floorplan
@@ -96,14 +122,16 @@ endef
 $(eval $(call flow_level,bf_part))
 $(eval $(call flow_level,athwart_bf))
 
-# Partition views for the top, from the placed partition
-build/bf_part/abstract.hash: build/bf_part/3_4_place.odb FORCE
+# Partition views for the top, from the routed partition, or from an
+# earlier stage's database (without parasitics) to start the top early
+ABSTRACT_SOURCE ?= 6_final
+build/bf_part/abstract.hash: build/bf_part/$(ABSTRACT_SOURCE).odb FORCE
 	@cat $(call common_inputs,bf_part) flow/stages/abstract.tcl $< | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(athwart_bf_MACRO_VIEWS) &: build/bf_part/abstract.hash
 	for corner in slow fast typ; do \
-	  LEVEL=bf_part CORNER=$$corner STAGE_INPUT=build/bf_part/3_4_place.odb STAGE_OUTPUT=build/bf_part/abstract \
+	  LEVEL=bf_part CORNER=$$corner STAGE_INPUT=build/bf_part/$(ABSTRACT_SOURCE).odb STAGE_OUTPUT=build/bf_part/abstract \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/stages/abstract.tcl \
 	    > build/bf_part/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done

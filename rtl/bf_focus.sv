@@ -33,7 +33,8 @@ module bf_focus (
 );
 
   // Root pipeline: issue, magnitude, byte products, radicand, digit steps with
-  // a register after each marked step, anchor sum, queue write
+  // a register after each marked step, anchor sum, anchor multiples, queue
+  // write
   localparam int ROOT_STEPS = 19;
   localparam logic [ROOT_STEPS-1:0] ROOT_STAGE_END = 19'b1011010101010100100;
   localparam int QUEUE_DEPTH = 4;
@@ -124,7 +125,15 @@ module bf_focus (
   logic signed       [21:0] anchor_delay;
   logic                     anchor_channel;
   logic signed       [19:0] channel_offset;
+  logic                     scaled_valid;
+  anchor_kind_t             scaled_kind;
+  logic                     scaled_channel;
+  logic signed       [21:0] scaled_delay;
+  logic signed       [23:0] scaled_triple;
+  logic signed       [23:0] scaled_eleven;
+  logic signed       [23:0] scaled_fourteen;
   logic signed       [21:0] first_anchor [0:1];
+  logic signed       [23:0] first_eleven [0:1];
   logic signed       [23:0] partial_step [0:1];
   logic signed       [21:0] partial_curve [0:1];
   logic signed       [21:0] segment_first;
@@ -146,7 +155,8 @@ module bf_focus (
   // run while roots are issued or in flight, hold while the queue is full
   assign queue_full = (queue_count == (POINTER_BITS + 1)'(QUEUE_DEPTH));
   assign busy       = issuing || magnitude_tag.valid || product_tag.valid
-                   || radicand_tag.valid || roots_in_flight || anchor_valid;
+                   || radicand_tag.valid || roots_in_flight || anchor_valid
+                   || scaled_valid;
   assign advance    = busy && !queue_full;
 
   bf_clock_gate u_pipe_gate (
@@ -470,12 +480,33 @@ module bf_focus (
     anchor_delay   <= 22'(transmit_root) + 22'(root_value) + 22'(channel_offset);
   end
 
+  // Register the anchor's multiples, so that every queue write needs one
+  // two-operand add: the single-cycle five-operand sum missed the clock
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+    end else if (pix_start) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= anchor_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    scaled_kind     <= anchor_kind;
+    scaled_channel  <= anchor_channel;
+    scaled_delay    <= anchor_delay;
+    scaled_triple   <= 24'(anchor_delay) + (24'(anchor_delay) <<< 1);
+    scaled_eleven   <= 24'(anchor_delay) + (24'(anchor_delay) <<< 1) + (24'(anchor_delay) <<< 3);
+    scaled_fourteen <= (24'(anchor_delay) <<< 4) - (24'(anchor_delay) <<< 1);
+  end
+
   // Fold A0 and A1 into the differences at the middle anchor, so that the
   // last anchor needs only one short add per difference:
   // d1 = (14 A1 - 11 A0) - 3 A2 and d2 / 2 = (A0 - 2 A1) + A2
-  assign segment_first        = first_anchor[anchor_channel];
-  assign middle_partial_step  = 24'(24'sd14 * 24'(anchor_delay) - 24'sd11 * 24'(segment_first));
-  assign middle_partial_curve = segment_first - (anchor_delay <<< 1);
+  assign segment_first        = first_anchor[scaled_channel];
+  assign middle_partial_step  = scaled_fourteen - first_eleven[scaled_channel];
+  assign middle_partial_curve = segment_first - (scaled_delay <<< 1);
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     logic               first_write;
@@ -483,15 +514,16 @@ module bf_focus (
     logic               first_clk;
     logic               middle_clk;
     logic signed [21:0] first_stored;
+    logic signed [23:0] eleven_stored;
     logic signed [23:0] step_stored;
     logic signed [21:0] curve_stored;
 
-    assign first_write  = advance && anchor_valid && anchor_channel == channel
-                       && anchor_kind != ANCHOR_ODD;
-    assign middle_write = advance && anchor_valid && anchor_channel == channel
-                       && anchor_kind == ANCHOR_ODD;
-    assign half_write[channel] = advance && anchor_valid && anchor_channel == channel
-                              && anchor_kind == ANCHOR_EVEN;
+    assign first_write  = advance && scaled_valid && scaled_channel == channel
+                       && scaled_kind != ANCHOR_ODD;
+    assign middle_write = advance && scaled_valid && scaled_channel == channel
+                       && scaled_kind == ANCHOR_ODD;
+    assign half_write[channel] = advance && scaled_valid && scaled_channel == channel
+                              && scaled_kind == ANCHOR_EVEN;
 
     bf_clock_gate u_first_gate (
       .clk       (clk),
@@ -510,7 +542,8 @@ module bf_focus (
     );
 
     always_ff @(posedge first_clk) begin
-      first_stored <= anchor_delay;
+      first_stored  <= scaled_delay;
+      eleven_stored <= scaled_eleven;
     end
 
     always_ff @(posedge middle_clk) begin
@@ -519,6 +552,7 @@ module bf_focus (
     end
 
     assign first_anchor[channel]  = first_stored;
+    assign first_eleven[channel]  = eleven_stored;
     assign partial_step[channel]  = step_stored;
     assign partial_curve[channel] = curve_stored;
   end
@@ -526,8 +560,8 @@ module bf_focus (
   // Complete the segment at its last anchor. With A1 - A0 and A2 - A1
   // bounded by the anchor pitch, d1 fits 22 bits and d2 / 2 fits 20 bits.
   assign segment.anchor = segment_first;
-  assign segment.step   = 22'(partial_step[anchor_channel] - 24'sd3 * 24'(anchor_delay));
-  assign segment.curve  = 20'(partial_curve[anchor_channel] + anchor_delay);
+  assign segment.step   = 22'(partial_step[scaled_channel] - scaled_triple);
+  assign segment.curve  = 20'(partial_curve[scaled_channel] + scaled_delay);
 
   // write each channel's half of the entry, push after channel 1
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_entry

@@ -11,12 +11,10 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Route and keep the congestion report and guides beside the database.
 # Finish with overflow too, so that its places can be read and measured.
-# Leave out the clock nets, which have no tree yet and would take a
-# thousand-pin route that the tree replaces.
 set stem [file rootname $::env(STAGE_OUTPUT)]
 file delete ${stem}_congestion.rpt
 pin_access
-global_route -congestion_report_file ${stem}_congestion.rpt -allow_congestion -skip_large_fanout_nets 1000 -verbose
+global_route -congestion_report_file ${stem}_congestion.rpt -allow_congestion -verbose
 write_guides ${stem}.guides
 
 # Read the guides back as boxes per net
@@ -71,9 +69,33 @@ if {[file exists ${stem}_congestion.rpt]} {
 }
 puts "overflowing cells: $overflow"
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage "global route"
 report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
+
+# Repair what the routes' parasitics show, then route the changed nets
+set_dont_use $dont_use_cells
+set_placement_padding -global -left 0 -right 0
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file ${stem}_congestion_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_stage "global route after repair"
+
+# Protect long nets with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+set violations [check_placement -verbose]
+puts "placement violations $violations"
+check_antennas
+write_guides ${stem}.guides
+
+# Fill the rows with plain fillers: decap cells break Metal1 spacing
+filler_placement $filler_cells
 
 save_stage
