@@ -6,7 +6,9 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci model-test cases cases-check bench mutants checks-selftest clean
+.PHONY: all ci model-test cases cases-check bench mutants checks-selftest clean \
+  layout handoff signoff project-checks final-checks scan-paths flat-timing netsim \
+  project-selftests ci-sims
 
 all: ci
 
@@ -39,7 +41,85 @@ checks-selftest: build/bf_part/3_4_place.odb
 
 ci: model-test cases-check bench mutants
 	$(MAKE) --no-print-directory bf_part-ci check-floorplan-selftest checks-selftest FLOW_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory athwart_bf-early-synth FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory ci-sims athwart_bf-early-synth FLOW_THREADS=$(THREADS)
+
+# The simulations that need no routed layout, with their self-tests, and
+# the scan-path proof on the placed partition
+ci-sims: build/bf_part/3_4_place.odb
+	tclsh scripts/netsim/scan_shift.tcl bf_part build/bf_part/3_4_place.odb
+	tclsh scripts/netsim/scan_shift.tcl --selftest bf_part build/bf_part/3_4_place.odb
+	tclsh scripts/netsim/four_state.tcl
+	tclsh scripts/netsim/four_state.tcl --selftest
+	tclsh scripts/netsim/latency.tcl
+	tclsh scripts/netsim/latency.tcl --selftest
+	LEVEL=bf_part CHECK_DATABASE=build/bf_part/3_4_place.odb openroad -exit -no_init scripts/check_scan_paths.tcl
+
+# Both levels to GDS, the partition's views written from its routed
+# database between them
+layout:
+	$(MAKE) --no-print-directory build/bf_part/6_final.gds FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory bf_part-abstract FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory build/athwart_bf/6_final.gds FLOW_THREADS=$(THREADS)
+
+# The partition's hand-off views, as the top and a chip team read them
+HANDOFF = build/handoff/bf_part
+handoff: layout
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp build/bf_part/6_final.gds build/bf_part/6_final.v build/bf_part/6_final.spef $(HANDOFF)/
+	cp build/bf_part/abstract/bf_part.lef build/bf_part/abstract/bf_part_*.lib $(HANDOFF)/
+	cp constraints/bf_part/*.sdc $(HANDOFF)/constraints/
+
+# Sign-off of both levels, then the project's own checks. Every step runs,
+# and the target fails if any of them failed.
+signoff: layout handoff
+	status=0; \
+	$(SIGNOFF) run signoff/bf_part.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/athwart_bf.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
+
+project-checks: final-checks scan-paths flat-timing netsim project-selftests
+
+FINAL = CHECK_DATABASE=build/athwart_bf/6_final.odb CHECK_PARTITION_DATABASE=build/bf_part/6_final.odb
+
+# Layout targets that sign-off does not measure, on both final databases
+final-checks:
+	LEVEL=bf_part CHECK_DATABASE=build/bf_part/6_final.odb openroad -exit -no_init scripts/check_final.tcl
+	LEVEL=athwart_bf CHECK_DATABASE=build/athwart_bf/6_final.odb openroad -exit -no_init scripts/check_final.tcl
+	LEVEL=bf_part CHECK_DATABASE=build/bf_part/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=athwart_bf CHECK_DATABASE=build/athwart_bf/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The false path into the partitions' scan inputs, proved on the layouts
+scan-paths:
+	LEVEL=bf_part CHECK_DATABASE=build/bf_part/6_final.odb openroad -exit -no_init scripts/check_scan_paths.tcl
+	LEVEL=athwart_bf CHECK_DATABASE=build/athwart_bf/6_final.odb openroad -exit -no_init scripts/check_scan_paths.tcl
+
+# Both levels timed as one netlist, every mode at both corners
+flat-timing:
+	scripts/flat_timing.sh
+
+# Scan shift on the stitched and the final netlists, four-state reset on
+# the RTL, MBIST through the TAP and the partition latency
+netsim:
+	tclsh scripts/netsim/scan_shift.tcl bf_part build/bf_part/3_2_chains.odb
+	tclsh scripts/netsim/scan_shift.tcl bf_part build/bf_part/6_final.v
+	tclsh scripts/netsim/scan_shift.tcl athwart_bf build/athwart_bf/3_2_chains.odb build/bf_part/3_2_chains.odb
+	tclsh scripts/netsim/scan_shift.tcl athwart_bf build/athwart_bf/6_final.v build/bf_part/6_final.v
+	tclsh scripts/netsim/four_state.tcl
+	tclsh scripts/netsim/mbist_netlist.tcl build/athwart_bf/6_final.v build/bf_part/6_final.v
+	tclsh scripts/netsim/latency.tcl
+	tclsh scripts/netsim/latency.tcl build/bf_part/6_final.v
+
+# Each project check must fail on a broken copy of its input
+project-selftests:
+	$(FINAL) tclsh scripts/check_final_selftest.tcl
+	$(FINAL) tclsh scripts/check_scan_paths_selftest.tcl
+	tclsh scripts/flat_timing_selftest.tcl
+	tclsh scripts/netsim/scan_shift.tcl --selftest bf_part build/bf_part/6_final.v
+	tclsh scripts/netsim/four_state.tcl --selftest
+	tclsh scripts/netsim/mbist_netlist.tcl --selftest build/athwart_bf/6_final.v build/bf_part/6_final.v
+	tclsh scripts/netsim/latency.tcl --selftest
 
 clean:
 	rm -rf build/*

@@ -748,3 +748,9 @@ another. The stages of each synchronizer are stitched as one unit, and a
 lockup latch, partition port or chain end follows only its last stage. The
 scan ports exist in the RTL of both levels, with scan_out driven low until
 stitching.
+
+While scan_mode is high, every SRAM is held idle: A_MEN, A_BIST_EN and
+A_BIST_MEN are forced low at the macro. The collars' registers are on the
+chains, and shifted data would otherwise switch A_BIST_EN next to an access.
+The SRAMs are tested by MBIST, not by scan, and their read data is unknown
+to a scan pattern.

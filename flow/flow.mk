@@ -27,7 +27,7 @@ level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
 level_gds = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $($(1)_GDS)
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
-common_inputs = flow/stages/common.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
+common_inputs = flow/stages/common.tcl flow/stages/clear_macros.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -81,9 +81,10 @@ $(call flow_stage,$(1),chains,flow/$(1)/chains.tcl,build/$(1)/3_1_gplace.odb,3_2
 $(call flow_stage,$(1),resize,flow/stages/resize.tcl,build/$(1)/3_2_chains.odb,3_3_resize.odb)
 $(call flow_stage,$(1),place,flow/stages/detail_place.tcl,build/$(1)/3_3_resize.odb,3_4_place.odb)
 $(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb)
-$(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl)
+$(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl $(wildcard flow/$(1)/before_route.tcl))
 $(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb)
-$(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_2_route.odb,6_final.odb)
+$(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb)
+$(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_3_eco.odb,6_final.odb)
 
 # Stream the routed DEF with the cells' and macros' layouts. The layer
 # file finds its LEFs relative to the DEF's folder.

@@ -336,6 +336,7 @@ module athwart_bf #(
   bf_replica u_replica (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
     .apb_access (replica_access),
     .apb_write  (replica_write),
     .apb_word   (replica_word),
@@ -371,9 +372,14 @@ module athwart_bf #(
   end
 
   // Carry the taken samples east, one stage per partition. Stage p drives
-  // partition p and holds only the channels of partition p and those east of it.
-  logic [3:0] sample_valid_stage;
-  logic [3:0] sample_first_stage;
+  // partition p and holds only the channels of partition p and those east
+  // of it. Each stage reads the one before it through sample_stages, which
+  // holds the stages one after another from stage 0 up, because Icarus
+  // cannot resolve a reference into the previous generate iteration.
+  logic [3:0]   sample_valid_stage;
+  logic [3:0]   sample_first_stage;
+  logic [3:0]   sample_stage_enable;
+  logic [239:0] sample_stages;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -385,8 +391,12 @@ module athwart_bf #(
     end
   end
 
+  assign sample_stage_enable = {sample_valid_stage[2:0], sample_take};
+
   for (genvar p = 0; p < 4; p++) begin : g_sample
     localparam int BITS = 24 * (4 - p);
+    localparam int OFFSET = 24 * (4 * p - p * (p - 1) / 2);
+    localparam int PREVIOUS = OFFSET - BITS - 24;
 
     logic            stage_clk;
     logic [BITS-1:0] stage_data;
@@ -394,7 +404,7 @@ module athwart_bf #(
     bf_clock_gate u_gate_stage (
       .clk       (clk),
       .rst_n     (core_rst_n),
-      .enable    (p == 0 ? sample_take : sample_valid_stage[p > 0 ? p - 1 : 0]),
+      .enable    (sample_stage_enable[p]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -405,11 +415,12 @@ module athwart_bf #(
       end
     end else begin : g_next
       always_ff @(posedge stage_clk) begin
-        stage_data <= g_sample[p - 1].stage_data[BITS + 23:24];
+        stage_data <= sample_stages[PREVIOUS + 24 +: BITS];
       end
     end
 
-    assign part_smp_data[p] = stage_data[23:0];
+    assign sample_stages[OFFSET +: BITS] = stage_data;
+    assign part_smp_data[p] = sample_stages[OFFSET +: 24];
   end
 
   assign part_smp_valid = sample_valid_stage;
@@ -597,9 +608,11 @@ module athwart_bf #(
     localparam int PIXELS = FAR ? 2 : 3;
     localparam int SUMS = FAR ? 2 : 1;
 
-    logic [PIXELS-1:0]  start_pipe;
-    logic [PIXELS-1:0]  valid_pipe;
-    logic [SUMS-1:0]    psum_valid_pipe;
+    logic [PIXELS-1:0]       start_pipe;
+    logic [PIXELS-1:0]       valid_pipe;
+    logic [SUMS-1:0]         psum_valid_pipe;
+    logic [SUMS-1:0]         psum_enable;
+    logic [SUMS-1:0][113:0]  psum_data_pipe;
 
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -609,9 +622,11 @@ module athwart_bf #(
       end else begin
         start_pipe      <= PIXELS'({start_pipe, seq_pix_start});
         valid_pipe      <= PIXELS'({valid_pipe, seq_pix_valid});
-        psum_valid_pipe <= SUMS'({psum_valid_pipe, part_psum_valid[p]});
+        psum_valid_pipe <= psum_enable;
       end
     end
+
+    assign psum_enable = SUMS'({psum_valid_pipe, part_psum_valid[p]});
 
     for (genvar s = 0; s < SUMS; s++) begin : g_stage
       logic         stage_clk;
@@ -620,7 +635,7 @@ module athwart_bf #(
       bf_clock_gate u_gate_psum (
         .clk       (clk),
         .rst_n     (core_rst_n),
-        .enable    (s == 0 ? part_psum_valid[p] : psum_valid_pipe[s > 0 ? s - 1 : 0]),
+        .enable    (psum_enable[s]),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
       );
@@ -631,15 +646,17 @@ module athwart_bf #(
         end
       end else begin : g_carry
         always_ff @(posedge stage_clk) begin
-          stage_data <= g_stage[s - 1].stage_data;
+          stage_data <= psum_data_pipe[s - 1];
         end
       end
+
+      assign psum_data_pipe[s] = stage_data;
     end
 
     assign part_pix_start[p] = start_pipe[PIXELS-1];
     assign part_pix_valid[p] = valid_pipe[PIXELS-1];
     assign combine_valid[p]  = psum_valid_pipe[SUMS-1];
-    assign combine_data[p]   = g_stage[SUMS-1].stage_data;
+    assign combine_data[p]   = psum_data_pipe[SUMS-1];
   end
 
   // Carry the bist bus from the controller east past the partitions, the
@@ -871,6 +888,7 @@ module athwart_bf #(
   bf_linebuf u_linebuf (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .in_valid    (pixel_valid),
     .in_pixel    (pixel_data),

@@ -3,6 +3,7 @@
 module bf_linebuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
 
   // pixels from the normalizer
@@ -111,6 +112,7 @@ module bf_linebuf (
   ) u_ring_even (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .men       (write_even | read_even),
     .wen       (write_even),
     .ren       (read_even),
@@ -135,6 +137,7 @@ module bf_linebuf (
   ) u_ring_odd (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .men       (write_odd | read_odd),
     .wen       (write_odd),
     .ren       (read_odd),

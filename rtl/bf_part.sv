@@ -306,6 +306,7 @@ module bf_part #(
   ) u_raw0 (
     .clk       (clk),
     .rst_n     (part_rst_n),
+    .scan_mode (scan_mode),
     .men       (raw_write[0] | raw_read[0]),
     .wen       (raw_write[0]),
     .ren       (raw_read[0]),
@@ -330,6 +331,7 @@ module bf_part #(
   ) u_raw1 (
     .clk       (clk),
     .rst_n     (part_rst_n),
+    .scan_mode (scan_mode),
     .men       (raw_write[1] | raw_read[1]),
     .wen       (raw_write[1]),
     .ren       (raw_read[1]),
@@ -355,6 +357,7 @@ module bf_part #(
   ) u_comp0 (
     .clk       (clk),
     .rst_n     (part_rst_n),
+    .scan_mode (scan_mode),
     .men       (comp_write[0] | comp_read[0]),
     .wen       (comp_write[0]),
     .ren       (comp_read[0]),
@@ -379,6 +382,7 @@ module bf_part #(
   ) u_comp1 (
     .clk       (clk),
     .rst_n     (part_rst_n),
+    .scan_mode (scan_mode),
     .men       (comp_write[1] | comp_read[1]),
     .wen       (comp_write[1]),
     .ren       (comp_read[1]),

@@ -3,6 +3,7 @@
 module bf_replica (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // APB window, one 32-bit half per access
   input  logic        apb_access,
@@ -54,6 +55,7 @@ module bf_replica (
   ) u_sram (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .men       (sram_men),
     .wen       (sram_wen),
     .ren       (sram_ren),

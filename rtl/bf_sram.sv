@@ -7,6 +7,7 @@ module bf_sram #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // functional port
   input  logic        men,
@@ -30,6 +31,9 @@ module bf_sram #(
 );
 
   logic        men_guarded;
+  logic        macro_men;
+  logic        macro_bist_en;
+  logic        macro_bist_men;
   logic        sram_bist_en;
   logic        sram_bist_men;
   logic        sram_bist_wen;
@@ -67,12 +71,19 @@ module bf_sram #(
     .bist_fail        (bist_fail)
   );
 
+  // Hold the macro idle in scan test. The collar's registers are on the
+  // chains, and shifted data would otherwise switch A_BIST_EN next to an
+  // access, which the macro does not allow.
+  assign macro_men      = men_guarded && !scan_mode;
+  assign macro_bist_en  = sram_bist_en && !scan_mode;
+  assign macro_bist_men = sram_bist_men && !scan_mode;
+
   // A_DLY high and A_BIST_CLK on the functional clock, as the datasheet asks
   generate
     if (WORDS == 64 && WIDTH == 64) begin : g_64x64
       RM_IHPSG13_1P_64x64_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (men_guarded),
+        .A_MEN       (macro_men),
         .A_WEN       (wen),
         .A_REN       (ren),
         .A_ADDR      (addr),
@@ -81,8 +92,8 @@ module bf_sram #(
         .A_DOUT      (sram_dout),
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
-        .A_BIST_EN   (sram_bist_en),
-        .A_BIST_MEN  (sram_bist_men),
+        .A_BIST_EN   (macro_bist_en),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (sram_bist_wen),
         .A_BIST_REN  (sram_bist_ren),
         .A_BIST_ADDR (sram_bist_addr),
@@ -92,7 +103,7 @@ module bf_sram #(
     end else if (WORDS == 512 && WIDTH == 32) begin : g_512x32
       RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (men_guarded),
+        .A_MEN       (macro_men),
         .A_WEN       (wen),
         .A_REN       (ren),
         .A_ADDR      (addr),
@@ -101,8 +112,8 @@ module bf_sram #(
         .A_DOUT      (sram_dout),
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
-        .A_BIST_EN   (sram_bist_en),
-        .A_BIST_MEN  (sram_bist_men),
+        .A_BIST_EN   (macro_bist_en),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (sram_bist_wen),
         .A_BIST_REN  (sram_bist_ren),
         .A_BIST_ADDR (sram_bist_addr),
@@ -112,7 +123,7 @@ module bf_sram #(
     end else begin : g_512x64
       RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (men_guarded),
+        .A_MEN       (macro_men),
         .A_WEN       (wen),
         .A_REN       (ren),
         .A_ADDR      (addr),
@@ -121,8 +132,8 @@ module bf_sram #(
         .A_DOUT      (sram_dout),
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
-        .A_BIST_EN   (sram_bist_en),
-        .A_BIST_MEN  (sram_bist_men),
+        .A_BIST_EN   (macro_bist_en),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (sram_bist_wen),
         .A_BIST_REN  (sram_bist_ren),
         .A_BIST_ADDR (sram_bist_addr),

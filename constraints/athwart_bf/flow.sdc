@@ -22,6 +22,11 @@ set_multicycle_path -hold 3 -from [get_ports {scan_en scan_mode}]
 # otherwise take over from the multicycle path
 set_max_delay 34.04 -from [get_ports {scan_en scan_mode}]
 
+# Time the chains' inputs at the shift rate. A chain may start on a pclk
+# or tck register, which the crossing bound of one core period would
+# otherwise hold to the at-speed clock.
+set_max_delay 34.04 -from [get_ports {scan_in[*]}]
+
 # Time the chains into the partitions at the shift rate too. Only shift
 # uses them, and the top's last register of a segment may stand far from
 # its partition's pins.

@@ -94,12 +94,14 @@ set scan_chains 16
 set synchronizer_modules {bf_sync bf_reset_sync}
 set chain_band_height 37.8
 
-# Clock tree: Liberty's fanout limit of 8 binds clock nets too
+# Clock tree: Liberty's fanout limit of 8 binds clock nets too. Trunk
+# buffers stand up to 500 um apart: at 100 um the tree across the band
+# was 20 levels deep, and hold repair took 1,802 buffers against 1,320.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 500
 
 # Plain fillers only: decap cells break Metal1 spacing
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

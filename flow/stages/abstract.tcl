@@ -12,9 +12,19 @@ foreach lib $libraries {
 read_db $::env(STAGE_INPUT)
 read_sdc $view_sdc_file
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
-# Views from a placed, unclocked partition: ideal clock, no latency
+# Time the routed partition with its extracted parasitics and its clock
+# tree; an earlier stage's database gives estimates
+set spef [file rootname $::env(STAGE_INPUT)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {[llength [get_cells -hierarchical clkbuf*]] > 0} {
+  set_propagated_clock [all_clocks]
+}
+report_clock_latency
 file mkdir $::env(STAGE_OUTPUT)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_OUTPUT)/${design}_$corner.lib
 puts "wrote $::env(STAGE_OUTPUT)/${design}_$corner.lib"

@@ -12,13 +12,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage "clock tree"
 report_clock_latency -include_internal_latency
 
-# Place the tree's buffers before timing is repaired against them
+# Place the tree's buffers before timing is repaired against them. The
+# tree builder puts some over macros, which the legalizer cannot clear.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/stages/clear_macros.tcl
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement $legalize_displacement
 
@@ -32,6 +36,7 @@ estimate_parasitics -placement
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+source flow/stages/clear_macros.tcl
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 set violations [check_placement -verbose]

@@ -19,6 +19,12 @@ proc read_libraries {} {
 proc open_stage {} {
   read_libraries
   read_db $::env(STAGE_INPUT)
+
+  # Once the tree is built, the port budgets count from the registers'
+  # mean clock arrival, which the constraints read with clocks propagated
+  if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
 }

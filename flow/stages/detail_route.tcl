@@ -7,7 +7,6 @@ set stem [file rootname $::env(STAGE_OUTPUT)]
 
 # Route, then protect what the antenna check still finds and route again
 detailed_route -output_drc ${stem}_drc.rpt -output_maze ${stem}_maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -drc_report_iter_step 10 -verbose 1
 for {set round 1} {$round <= 2} {incr round} {
   set antenna_nets [check_antennas]
@@ -16,9 +15,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-  detailed_route -output_drc ${stem}_drc.rpt -output_maze ${stem}_maze.log \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -verbose 1
+  detailed_route -output_drc ${stem}_drc.rpt -output_maze ${stem}_maze.log -verbose 1
 }
 check_antennas -report_file ${stem}_antennas.rpt
 

@@ -9,7 +9,7 @@ set stem [file rootname $::env(STAGE_OUTPUT)]
 global_connect
 write_db $::env(STAGE_OUTPUT)
 write_def ${stem}.def
-write_verilog ${stem}.v -remove_cells [find_physical_only_masters]
+write_verilog ${stem}.v -remove_cells $filler_cells
 puts "wrote $::env(STAGE_OUTPUT), ${stem}.def and ${stem}.v"
 
 # Extract at each corner's rules and time the routed layout

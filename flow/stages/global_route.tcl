@@ -13,6 +13,9 @@ foreach {layer adjustment} $layer_adjustments {
 # Finish with overflow too, so that its places can be read and measured.
 set stem [file rootname $::env(STAGE_OUTPUT)]
 file delete ${stem}_congestion.rpt
+if {[file exists flow/$level/before_route.tcl]} {
+  source flow/$level/before_route.tcl
+}
 pin_access
 global_route -congestion_report_file ${stem}_congestion.rpt -allow_congestion -verbose
 write_guides ${stem}.guides
@@ -60,14 +63,18 @@ proc report_crossings {title x1 y1 x2 y2 direction cuts} {
 }
 source flow/$level/congestion.tcl
 
-# Count the overflowing global-route cells that the report lists
-set overflow 0
-if {[file exists ${stem}_congestion.rpt]} {
-  set channel [open ${stem}_congestion.rpt]
-  set overflow [regexp -all {violation type} [read $channel]]
-  close $channel
+# Count the overflowing global-route cells that a report lists
+proc count_overflow {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "overflowing cells: $overflow"
+  return $overflow
 }
-puts "overflowing cells: $overflow"
+count_overflow ${stem}_congestion.rpt
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -76,24 +83,35 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
-# Repair what the routes' parasitics show, then route the changed nets
+# Repair setup with the routes' parasitics. Hold waits for the extracted
+# layout: here it took minutes a buffer and still left misses.
 set_dont_use $dont_use_cells
 set_placement_padding -global -left 0 -right 0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -congestion_report_file ${stem}_congestion_repair.rpt -allow_congestion
-estimate_parasitics -global_routing
-report_stage "global route after repair"
+global_route -end_incremental -allow_congestion
 
-# Protect long nets with diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Protect long nets with diodes, which the antenna repair legalizes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
 set violations [check_placement -verbose]
 puts "placement violations $violations"
+
+# Route everything again, since the incremental routes after repair left
+# overflow by the pin field. With the stock 50 congestion iterations a
+# clock trunk still crossed an SRAM; 150 cleared it.
+file delete ${stem}_congestion_final.rpt
+global_route -congestion_report_file ${stem}_congestion_final.rpt -allow_congestion \
+  -congestion_iterations 150 -verbose
+if {[count_overflow ${stem}_congestion_final.rpt] > 0} {
+  write_db ${stem}_overflow.odb
+  error "global route overflows after repair, see ${stem}_overflow.odb"
+}
 check_antennas
 write_guides ${stem}.guides
+estimate_parasitics -global_routing
+report_stage "global route after repair"
 
 # Fill the rows with plain fillers: decap cells break Metal1 spacing
 filler_placement $filler_cells

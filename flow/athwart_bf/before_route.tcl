@@ -1,0 +1,50 @@
+# athwart_bf antenna diodes at the partitions
+
+# The partitions' abstract has no antenna values, so the antenna check
+# cannot see a long top net that ends on a partition's gate, nor a gate
+# of the top that a partition drives. Put a diode beside each partition
+# input pin and beside each gate that a partition output drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {net x y} {
+  global block diode_master diodes
+  incr diodes
+  set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      add_diode $net [expr {$x - 720}] [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    } else {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {$load_inst ne $inst && [$load isInputSignal] && ![$load_inst isBlock]} {
+          lassign [$load_inst getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "added $diodes diodes at the partitions"
+
+# Legalize the diodes beside their pins and gates
+source flow/stages/clear_macros.tcl
+detailed_placement -max_displacement $legalize_displacement
+global_connect

@@ -1,0 +1,67 @@
+# Timing ECO on the routed layout
+
+source flow/stages/common.tcl
+open_stage
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set stem [file rootname $::env(STAGE_OUTPUT)]
+
+# Time the routed layout with extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+report_stage "routed, extracted"
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# Leave a layout that meets timing as it is
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+  puts "no timing ECO needed"
+  save_stage
+  return
+}
+
+# Note every cell's place, so that moved cells can be found
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair hold, then setup, in the row space that fillers leave
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin 0.0 -verbose
+detailed_placement -max_displacement $legalize_displacement
+
+# Unroute every net whose cells were added or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "rerouting [dict size $touched] nets"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc ${stem}_drc.rpt -verbose 1
+
+# Fill the rows again and protect what the reroute left long
+filler_placement $filler_cells
+check_antennas -report_file ${stem}_antennas.rpt
+estimate_parasitics -global_routing
+report_stage "after timing ECO"
+
+save_stage
