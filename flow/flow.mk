@@ -17,6 +17,9 @@ athwart_bf_DESIGN ?= design.json
 athwart_bf_MACRO_VIEWS = build/bf_part/abstract/bf_part.lef build/bf_part/abstract/bf_part_slow.lib \
   build/bf_part/abstract/bf_part_fast.lib build/bf_part/abstract/bf_part_typ.lib
 
+# The SRAM LEFs declare bit-cell kit cells that have no layout of their own
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 # LEF and GDS files of each level's cells and macros
 sram_views = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist.$(1)
 bf_part_LEFS = $(call sram_views,lef,512x64)
@@ -83,7 +86,7 @@ $(call flow_stage,$(1),place,flow/stages/detail_place.tcl,build/$(1)/3_3_resize.
 $(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb)
 $(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl $(wildcard flow/$(1)/before_route.tcl))
 $(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb)
-$(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb)
+$(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb,flow/stages/extract.tcl)
 $(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_3_eco.odb,6_final.odb)
 
 # Stream the routed DEF with the cells' and macros' layouts. The layer
@@ -92,7 +95,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
 	  --lef-files $$(call level_lefs,$(1)) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	$(STAGE_SHELL) 'klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	$(STAGE_SHELL) 'GDS_ALLOW_EMPTY="$$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
 	  -rd in_files="$$(call level_gds,$(1))" -rd seal_file= -rd out_file=$$@ \
 	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log'
 

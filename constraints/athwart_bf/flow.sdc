@@ -1,7 +1,10 @@
 # athwart_bf implementation constraints
 
 # Leave scan_mode and scan_en free, so that repair sees the shift paths.
-# Paths count from the project's root, where every tool is started.
+# Paths count from the project's root, where every tool is started. The
+# multicycle paths and bounds below stand in this file alone. They relax
+# only paths that run in shift, which sign-off's shift mode times at the
+# tester's 40 ns period, longer than the four core periods given here.
 source constraints/athwart_bf/clock_core.sdc
 source constraints/athwart_bf/partitions.sdc
 source constraints/athwart_bf/crossings.sdc
@@ -26,6 +29,11 @@ set_max_delay 34.04 -from [get_ports {scan_en scan_mode}]
 # or tck register, which the crossing bound of one core period would
 # otherwise hold to the at-speed clock.
 set_max_delay 34.04 -from [get_ports {scan_in[*]}]
+
+# Time the chains' outputs at the shift rate as well, for the same reason:
+# the last register of a chain may be a partition's, far from the pins
+set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]
 
 # Time the chains into the partitions at the shift rate too. Only shift
 # uses them, and the top's last register of a segment may stand far from

@@ -48,3 +48,15 @@ puts "added $diodes diodes at the partitions"
 source flow/stages/clear_macros.tcl
 detailed_placement -max_displacement $legalize_displacement
 global_connect
+
+# Take the tree's non-default rules off its nets. With them, repair at
+# global route stopped in the maze router (GRT-0183, heap underflow) on a
+# net beside a clock net whose rule the router had already dropped.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "removed the non-default rule from $ruled clock nets"

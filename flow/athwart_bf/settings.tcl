@@ -81,7 +81,10 @@ set place_density 0.55
 set escape_sides {bf_part north channel south}
 set legalize_displacement {500 100}
 
-# Repair
+# Repair. The top's incremental global route after repair stops on its
+# congestion by the south pins (GRT-0232), so the top repairs after the
+# tree and in the ECO stage alone.
+set route_repair 0
 set setup_margin 0.0
 set hold_margin 0.05
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}

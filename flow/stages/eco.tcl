@@ -7,9 +7,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
-# Time the routed layout with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Time the routed layout with parasitics extracted in another session
+exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) STAGE_INPUT=$::env(STAGE_INPUT) STAGE_OUTPUT=${stem}_routed.spef \
+  openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
+read_spef ${stem}_routed.spef
 set_propagated_clock [all_clocks]
 report_stage "routed, extracted"
 set setup_slack [sta::worst_slack_cmd max]

@@ -83,15 +83,18 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
-# Repair setup with the routes' parasitics. Hold waits for the extracted
-# layout: here it took minutes a buffer and still left misses.
+# Repair setup with the routes' parasitics where the settings ask for it.
+# Hold waits for the extracted layout: here it took minutes a buffer and
+# still left misses.
 set_dont_use $dont_use_cells
 set_placement_padding -global -left 0 -right 0
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -allow_congestion
+if {![info exists route_repair] || $route_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental -allow_congestion
+}
 
 # Protect long nets with diodes, which the antenna repair legalizes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
