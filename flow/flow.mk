@@ -85,8 +85,8 @@ $(call flow_stage,$(1),resize,flow/stages/resize.tcl,build/$(1)/3_2_chains.odb,3
 $(call flow_stage,$(1),place,flow/stages/detail_place.tcl,build/$(1)/3_3_resize.odb,3_4_place.odb)
 $(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb)
 $(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl $(wildcard flow/$(1)/before_route.tcl))
-$(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb)
-$(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb,flow/stages/extract.tcl)
+$(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb,flow/stages/antenna_rounds.tcl)
+$(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb,flow/stages/extract.tcl flow/stages/antenna_rounds.tcl $(wildcard flow/$(1)/eco.tcl))
 $(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_3_eco.odb,6_final.odb)
 
 # Stream the routed DEF with the cells' and macros' layouts. The layer
@@ -107,9 +107,11 @@ $(1)-gds: build/$(1)/6_final.gds
 $(1)-check-floorplan: build/$(1)/3_4_place.odb
 	LEVEL=$(1) CHECK_DATABASE=build/$(1)/3_4_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Picture of the placed design, cells coloured by unit
+# Picture of the final design, or of another stage's, cells coloured by
+# unit and fillers left out
+PICTURE_SOURCE ?= 6_final
 .PHONY: $(1)-picture
-$(1)-picture: build/$(1)/3_4_place.odb
+$(1)-picture: build/$(1)/$$(PICTURE_SOURCE).odb
 	STAGE_INPUT=$$< STAGE_OUTPUT=build/$(1)/layout.txt openroad -exit -no_init flow/stages/picture.tcl
 	python3 flow/stages/picture.py build/$(1)/layout.txt build/$(1)/layout.png 900
 

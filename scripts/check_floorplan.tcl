@@ -155,7 +155,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }

@@ -51,6 +51,20 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
+# The partition's reset enters through its own two-stage synchronizer,
+# asserted at once and released on clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "mbist", "tap"]
+reason = "rst_n is asynchronous to clk; the synchronizer releases it after two clk edges"
+
+[[allow]]
+what = "constant_output"
+names = ["psum_data[56]", "psum_data[113]"]
+reason = "the top bit of each 19-bit amplitude field (fields 2 and 5) is its zero extension: amplitudes add unsigned"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -16,9 +16,18 @@ report_stage "routed, extracted"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
-# Leave a layout that meets timing as it is
+# Leave a layout that meets timing as it is, or one whose level's
+# settings turn the repair off
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts "no timing ECO needed"
+  save_stage
+  return
+}
+if {[info exists eco_repair] && !$eco_repair} {
+  puts "timing ECO turned off for $level"
   save_stage
   return
 }
@@ -61,7 +70,8 @@ detailed_route -output_drc ${stem}_drc.rpt -verbose 1
 
 # Fill the rows again and protect what the reroute left long
 filler_placement $filler_cells
-check_antennas -report_file ${stem}_antennas.rpt
+source flow/stages/antenna_rounds.tcl
+repair_routed_antennas $stem 3
 estimate_parasitics -global_routing
 report_stage "after timing ECO"
 

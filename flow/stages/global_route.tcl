@@ -17,7 +17,8 @@ if {[file exists flow/$level/before_route.tcl]} {
   source flow/$level/before_route.tcl
 }
 pin_access
-global_route -congestion_report_file ${stem}_congestion.rpt -allow_congestion -verbose
+set route_flags [expr {[info exists route_cugr] && $route_cugr ? "-use_cugr" : ""}]
+global_route -congestion_report_file ${stem}_congestion.rpt -allow_congestion -verbose {*}$route_flags
 write_guides ${stem}.guides
 
 # Read the guides back as boxes per net
@@ -96,8 +97,11 @@ if {![info exists route_repair] || $route_repair} {
   global_route -end_incremental -allow_congestion
 }
 
-# Protect long nets with diodes, which the antenna repair legalizes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
+# Protect long nets with diodes, which the antenna repair legalizes,
+# where the settings ask for it
+if {![info exists route_antennas] || $route_antennas} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
+}
 set violations [check_placement -verbose]
 puts "placement violations $violations"
 
@@ -106,8 +110,9 @@ puts "placement violations $violations"
 # clock trunk still crossed an SRAM; 150 cleared it.
 file delete ${stem}_congestion_final.rpt
 global_route -congestion_report_file ${stem}_congestion_final.rpt -allow_congestion \
-  -congestion_iterations 150 -verbose
-if {[count_overflow ${stem}_congestion_final.rpt] > 0} {
+  -congestion_iterations 150 -verbose {*}$route_flags
+set overflow_allowed [expr {[info exists route_overflow_allowed] ? $route_overflow_allowed : 0}]
+if {[count_overflow ${stem}_congestion_final.rpt] > $overflow_allowed} {
   write_db ${stem}_overflow.odb
   error "global route overflows after repair, see ${stem}_overflow.odb"
 }

@@ -20,7 +20,7 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     box macro [$inst getBBox] [[$inst getMaster] getName]
-  } elseif {[[$inst getMaster] isCore]} {
+  } elseif {[[$inst getMaster] isCore] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     set name [$inst getName]
     set module [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
     box cell [$inst getBBox] [regsub -all {\\\[[0-9]+\\\]} $module ""]

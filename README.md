@@ -38,12 +38,14 @@ No level is routed yet, so nothing is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, test cases against their generator, `signoff run --only lock,design,bench` on both levels, mutants, the partition's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check with its self test. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model tests, test cases against their generator, `signoff run --only lock,design,bench,coverage` on both levels, mutants, the partition's flow through placement with its checks, the scan shift, four-state and latency simulations with their self-tests, the scan-path proof on the placed partition, `signoff run --early` on the top, and the floorplan check with its self-tests. CI runs it through `.ci/run`. |
+| `make signoff` | Both levels from the RTL to GDS (`make layout`), the partition's hand-off views (`make handoff`), `signoff run` on the partition and then the top, and the project's own checks (`make project-checks`) with their self-tests. Every step runs; the target fails if any of them failed. |
+| `make layout` | The partition to GDS, its abstract LEF and Liberty for each corner from the routed database, then the top to GDS. |
+| `make project-checks` | The checks that `signoff` does not make: `final-checks` (layout targets), `scan-paths` (the proof behind the false path into the partitions' scan inputs), `flat-timing` (both levels as one netlist, every mode, slow and fast), `netsim` (scan flush through all chains, four-state reset, MBIST on the final netlists, partition latency) and `project-selftests`. |
 | `make model-test` | The reference model's own tests. |
 | `make cases` | Regenerates tests/cases from the model. |
 | `make bench` | The bench on RTL at both levels. |
-| `make bf_part-place`, `make bf_part-groute` | The partition's flow to placement or global route; results in build/bf_part/. |
-| `make athwart_bf-place` | The top's flow to placement. |
+| `make bf_part-STAGE`, `make athwart_bf-STAGE` | One level's flow to a stage: synth, floorplan, macros, pins, scan, grid, gplace, chains, resize, place, cts, groute, droute, eco, final, gds. Results in build/LEVEL/. |
 
 The project needs the machine's installed tools: Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform, Verilator,
