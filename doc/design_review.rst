@@ -70,10 +70,11 @@ records are in runs/.
      - high
      - Depth-aware collars, MBIST only while idle or refused, enables held
        low around every A_BIST_EN edge.
-     - Bench ``test=mbist`` on RTL with all 19 macro models (netlists not
-       yet run), the SRAM models' assertion on the enables, and MBIST
-       requested during acquisition, compression and beamforming in
-       ``test=backpressure``.
+     - Bench ``test=mbist`` on RTL with all 19 macro models, the same bench
+       on the netlists through ``scripts/netsim/mbist_netlist.tcl`` with the
+       TRST case and an SRAM fault, the SRAM models' assertion on the
+       enables, and MBIST requested during acquisition, compression and
+       beamforming in ``test=backpressure``.
    * - R8
      - A synchronizer on trst_n makes the TAP miss its first two TCK edges.
      - high
@@ -99,15 +100,18 @@ records are in runs/.
        check.
      - medium
      - Synchronizer stages stitched as one unit.
-     - The CI scan check of the stitched placed design and ``signoff run
-       --only crossings`` on the first routed top (not yet run).
+     - The CI scan check of the stitched placed design, the crossings
+       check of the partition's sign-off run, and the crossings check of the
+       routed top.
    * - R12
      - Registered scan enable and reset at the partition ports corrupt the
        chains in shift.
      - medium
      - clk, rst_n, scan_en, scan_mode and chain ports buffered; own reset
        synchronizer with scan bypass.
-     - The scan shift simulation through all 16 chains (not yet run).
+     - ``scripts/netsim/scan_shift.tcl`` through the 4 chains of the
+       partition and the 16 chains of the top, on the stitched and the
+       final netlists.
    * - D1
      - Two register sets cannot serve a shot that is acquired while the
        previous image is still being formed.

@@ -80,3 +80,79 @@ The first detailed route of the partition ended with no violations, and the
 antenna check found 49 nets. Repair could not place its diodes in rows
 full of fillers (DPL-0036), and the stage stopped. The fillers are now
 removed for the repair and placed again before the router's next pass.
+
+Partition results
+-----------------
+
+The partition ran from synthesis to GDS at commit ac86c3a, with the ECO
+and GDS stages of commit 0536cd3, and ``signoff run signoff/bf_part.toml
+--record`` at commit bc7ff2a ended in SIGNOFF OPEN: 23 checks pass,
+including DRC, LVS, routing, grid, IR drop, power, equivalence, crossings,
+gatesim, bench, coverage and mutants, and five are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS / TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router markers
+   * - Placement (ideal clock)
+     - 0.000 / 0
+     - +0.055
+     -
+     -
+   * - Clock tree, after repair
+     - 0.000 / 0
+     - +0.041
+     -
+     -
+   * - Global route, after setup repair
+     - -0.290 / -3.23
+     - -0.371
+     - 0
+     -
+   * - Detailed route, extracted (ECO input)
+     - -1.269 / -34.6
+     - -0.203
+     -
+     - 0
+   * - Final, extracted in the flow
+     - -0.047 / -0.05
+     - -0.029
+     -
+     - 0
+   * - Sign-off, slow max RC / fast min RC
+     - -0.674 / -33.0
+     - -0.045
+     -
+     - 0
+
+The ECO inserted 96 hold buffers and 30 resized cells and rerouted 3,272
+nets. Sign-off's slow corner reads 0.63 ns worse than the flow's nominal
+extraction, since it scales wire capacitance by 1.12: its 160 failing
+endpoints lie in the delay generator's one-cycle update from the segment
+queue head (u_focus/read_pointer to g_channel[1].u_delay/delay). The ECO's
+reroute left 15 nets over the antenna limit, worst 741.8 on a hold buffer's
+input, because the ECO stage checked antennas without repairing them; it now
+repairs them, and has not run again on the partition.
+
+Other sign-off figures: 51,079 placed cells, 725,163 um2 of cells (53.5%
+of the core less the SRAMs by the plan's definition, 67.8% by signoff's),
+4,315 registers, 779 hold buffers (1.8% of cell area), 2.99 m of wire,
+23.8 mW on the workload, static IR drop 0.109% (limit 0.6%), clock latency
+2.44 ns and skew 0.56 ns at the slow corner. Clock-pin slew reaches 321 ps on
+7 pins of the u_raw0 collar (limit 150 ps), 116 pins exceed the library slew
+limit, and one clock buffer drives 16 loads (limit 8). The RTL check finds
+208 registers whose next state differs from the RTL's in random cycles;
+four frontend accumulator bits of the RTL have no partner in the netlist,
+which points to a constant register that synthesis removed, and the
+mismatch is not traced yet. The bench passes on the final netlist.
+
+.. image:: bf_part_routed.png
+
+The project's checks on the final partition: the scan shift simulation
+flushes the 4 chains (1,078 to 1,079 cycles), the latency simulation
+measures 8 cycles on the final netlist, the scan-path proof holds, hold
+buffers are 1.76% of cell area, and the floorplan check passes.

@@ -70,8 +70,3 @@ set route_antennas 0
 # nets of the south strip round the partitions (1.68 pF on a trst_n
 # branch, setup -13.8 ns); CUGR routes them straight (-0.85 ns).
 set route_cugr 1
-
-# Allow the four overflowing cells at the mouth of the channel between
-# u_part1 and u_part2, where 63 nets rise on 62 tracks. Detailed routing
-# resolves them.
-set route_overflow_allowed 4

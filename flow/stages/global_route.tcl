@@ -105,14 +105,20 @@ if {![info exists route_antennas] || $route_antennas} {
 set violations [check_placement -verbose]
 puts "placement violations $violations"
 
-# Route everything again, since the incremental routes after repair left
-# overflow by the pin field. With the stock 50 congestion iterations a
-# clock trunk still crossed an SRAM; 150 cleared it.
-file delete ${stem}_congestion_final.rpt
-global_route -congestion_report_file ${stem}_congestion_final.rpt -allow_congestion \
-  -congestion_iterations 150 -verbose {*}$route_flags
+# Route everything again after repair or diodes, since the incremental
+# routes after repair left overflow by the pin field. With the stock 50
+# congestion iterations a clock trunk still crossed an SRAM; 150 cleared
+# it. Where neither ran, the first route stands.
 set overflow_allowed [expr {[info exists route_overflow_allowed] ? $route_overflow_allowed : 0}]
-if {[count_overflow ${stem}_congestion_final.rpt] > $overflow_allowed} {
+set changed [expr {![info exists route_repair] || $route_repair || ![info exists route_antennas] || $route_antennas}]
+set final_report ${stem}_congestion.rpt
+if {$changed} {
+  set final_report ${stem}_congestion_final.rpt
+  file delete $final_report
+  global_route -congestion_report_file $final_report -allow_congestion \
+    -congestion_iterations 150 -verbose {*}$route_flags
+}
+if {[count_overflow $final_report] > $overflow_allowed} {
   write_db ${stem}_overflow.odb
   error "global route overflows after repair, see ${stem}_overflow.odb"
 }
