@@ -39,9 +39,12 @@ mutants:
 checks-selftest: build/bf_part/3_4_place.odb
 	CHECK_DATABASE=build/bf_part/3_4_place.odb tclsh scripts/checks_selftest.tcl
 
+# CI routes nothing, so the top's early check reads the partition's views
+# from its placed database
 ci: model-test cases-check bench mutants
 	$(MAKE) --no-print-directory bf_part-ci check-floorplan-selftest checks-selftest FLOW_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory ci-sims athwart_bf-early-synth FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory ci-sims FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory athwart_bf-early-synth FLOW_THREADS=$(THREADS) ABSTRACT_SOURCE=3_4_place
 
 # The simulations that need no routed layout, with their self-tests, and
 # the scan-path proof on the placed partition

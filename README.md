@@ -13,26 +13,28 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 ## Targets and results
 
-The figures come from commit 13db787 (the runs in runs/ and
-the bench through `signoff run --only lock,design,bench,coverage,mutants`).
-No level is routed yet, so nothing is signed off.
+The partition's figures come from its sign-off run at commit bc7ff2a
+(layout from the flow at commits ac86c3a and 0536cd3, runs/05); the top's
+from the runs at commit 51e00be. Nothing is signed off: the partition's run
+ends in SIGNOFF OPEN with the misses listed in signoff/pending.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.51 ns, placed WNS no worse than -0.43 ns | bf_part: placement WNS 0.000 ns, global route -0.534 ns; athwart_bf: placement and global route WNS 0.000 ns (ideal clocks) | runs 02, 04 |
+| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -0.674 ns (160 endpoints in the delay generator's update), hold -0.045 ns at the fast corner; athwart_bf: TOP_SLACK | signoff runs, run 05 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
-| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL; netlists not run | bench `test=mbist` |
-| Size | about 84,000 placed cells | 4 x 48,747 + 39,191 = 234,179 placed cells (LANES = 1, the smallest setting) | runs 01 to 04 |
-| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 48.9% placed (64.6% by signoff's definition, which counts the SRAMs) | run 02 |
+| Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on the final netlist | `scripts/netsim/latency.tcl` |
+| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL and on the placed netlists; TOP_MBIST | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl` |
+| Size | about 84,000 placed cells | bf_part 51,079 placed cells; TOP_CELLS | signoff runs |
+| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 53.5% (67.8% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition |
 | Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | run 01 |
 | Channels between partitions | at most 30 um | 29.76 um | run 04 |
-| Global route overflow | zero in the column and near the keep-out | 0 at both levels; west column at most 58% of Metal4 tracks | runs 02, 04 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | top segments 369 to 370 flops, 18 lockup latches; flush not simulated | run 03, floorplan check |
-| Bench | passes on RTL, mutants caught | 10 runs pass; mutants 27 of 30 and 17 of 20; lines 100%, branches 99.8% | CI |
-| Static IR drop | 1.0% top, 0.6% partition | not run | |
-| DRC, LVS, antennas | clean | not run: no routed layout | |
-
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | partition: 4 chains of 1,078 to 1,079 flip-flops flushed on the final netlist; TOP_SCAN | `scripts/netsim/scan_shift.tcl` |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; TOP_IR | signoff runs |
+| Hold buffers | under 10% of cell area | bf_part 1.76%; TOP_HOLD | `scripts/check_final.tcl` |
+| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; TOP_DECKS | signoff runs |
+| Antennas | clean | bf_part: 15 nets over the limit after the ECO; TOP_ANTENNA | signoff runs |
+| Bench | passes on RTL and netlists, mutants caught | 10 runs pass; gatesim passes on the partition's netlists; mutants 86.7% and 90%; lines 100%, branches 99.5% | signoff runs |
 
 ## Using the repository
 
@@ -69,30 +71,41 @@ of its own on a large disk before the first run if you like.
 | runs/README.rst | The table of runs, with a record of each run that decided something. |
 | signoff/pending | Every open sign-off item with its figure. |
 
+## RTL freeze
+
+The RTL is frozen at commit 51e00be. Later RTL changes need a reason from a
+report, a review or a failing test. The outlines, for the limits:
+
+| Level | Die (um) | Core (um) | Derivation |
+|---|---|---|---|
+| bf_part | 1,114.56 x 1,784.16 | 1,104.96 x 1,769.04 | 597,561 um2 of cells after scan replacement, plus 20% for repair, the tree and hold buffers, at 53% of the core less the four SRAMs (600,410 um2): 1.2 x 597,561 / 0.53 + 600,410 = 1,953,400 um2, at 1:1.6 with the long side north to south (2,302 sites by 468 rows), with margins of 4.8 and 7.56 um. The final layout measures 53.5%. |
+| athwart_bf | 4,587.84 x 2,525.04 | 4,547.52 x 2,487.24 | Four partitions in a row with 29.76 um channels and 20.16 um margins give the width. A 30.24 um TAP strip below them puts their top at 1,833.30 um, and the fuse keep-out (a fifth of the width by a quarter of the height) must stand 60 um above them, so the height is at least 1,893.30 / 0.75 um. The north band of about 610 um holds the top's 39,000 cells and three SRAMs. |
+
+The Athwart-BF floorplan and clocking document derives them in full, in its sections Partition bf_part and Top athwart_bf.
+
 ## What is closed and open
 
 Closed: the specification, interface and design review documents; the
-reference model with its delay sweep; the whole RTL of both levels; the
-self-checking bench with mutants and coverage in CI; constraints for the
-five modes at both levels; the flow of both levels through global route with
-zero overflow, meeting setup at placement with ideal clocks; scan
-replacement and stitching in placement order; the floorplan check and
-`signoff run --early` at both levels in CI.
+reference model; the RTL of both levels, frozen; the bench with mutants and
+coverage in CI; constraints for the five modes at both levels; the flow of
+both levels from RTL to GDS with clock trees, routing, a timing ECO stage,
+extraction and streaming; `make signoff`; the partition's hand-off views;
+the project's own checks (scan flush, four-state reset, MBIST on netlists,
+partition latency, scan-path proof, layout targets, flat timing), each with
+a self-test that must fail on a broken input; a whole `signoff run` of the
+partition in every mode, which passes 23 checks, DRC and LVS among them.
 
 Open, each listed in signoff/pending with its figure:
 
-- Clock trees, detailed routing, GDS, the hand-off views and a whole
-  `signoff run` have not been run at either level, so every layout, timing
-  and deck check is open. `make signoff` does not exist yet.
-- The partition's global route misses setup by 0.534 ns in the focus
-  engine's anchor arithmetic (u_focus/anchor_delay to step_stored, 39 cells
-  deep); an RTL register stage is the planned fix.
-- The design is 234,179 placed cells against the planned 84,000, at the
-  smallest LANES setting. The normalizer (316,800 um2) and the focus engine
-  (120,600 um2 per partition) are the largest units.
-- The scan shift simulation, the four-state Icarus simulation (the RTL does
-  not elaborate in Icarus 13 yet), flat timing and MBIST on the final
-  netlists have not run.
+- The partition misses setup by 0.674 ns at the slow corner with max RC in
+  the delay generator's one-cycle update, and hold by 0.045 ns at an SRAM
+  address pin; 15 nets break the antenna rule after the ECO; slew,
+  capacitance, fanout and clock-pin slew limits are broken at a few pins;
+  208 registers' next states differ from the RTL in signoff's random
+  cycles, not yet traced.
+- TOP_OPEN
+- The mutant that holds the SRAMs' scan-mode gate open survives.
+- The design is far above the planned 84,000 cells, at the smallest LANES
+  setting.
 - The `signoff` command is the project's sign-off and is not wrapped or
   copied; no item is pending against the tool itself.
-
