@@ -156,3 +156,62 @@ The project's checks on the final partition: the scan shift simulation
 flushes the 4 chains (1,078 to 1,079 cycles), the latency simulation
 measures 8 cycles on the final netlist, the scan-path proof holds, hold
 buffers are 1.76% of cell area, and the floorplan check passes.
+
+Top results
+-----------
+
+The top was built against the routed partition's views, written one corner
+a session (clock tree paths of 1.82 to 2.44 ns at the slow corner and 0.84
+to 1.22 ns at the fast one). Its first global route with the stock router
+had no overflow only after sending the south strip's nets round the
+partitions, and the repair's incremental route then stopped (GRT-0232):
+
+::
+
+    3    1.684    5.608    2.449   26.248 ^ u_tap/fanout1829/X (sg13g2_buf_1)
+    u_tap/tap_tdo_en$_DFF_NN0_/RESET_B (sg13g2_sdfrbpq_1)   25.68   39.44  -13.77 (VIOLATED)
+
+Routed with CUGR, the same placement gave no overflow and -0.854 ns, and
+the top now skips repair and diodes at global route (its antennas are
+repaired after detailed routing) and the timing ECO's repair, since the
+ECO would reroute through the same incremental global route, which was
+not tried there. The stages from global route to the
+final views ran with the stage scripts of commit 51e00be and the ECO's
+early exit of the commit after it, called by hand in make's order, because
+make would have rebuilt the partition's ECO first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS / TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router markers
+   * - Clock tree, after repair (1,410 hold buffers)
+     - 0.000 / 0
+     - +0.022
+     -
+     -
+   * - Global route, CUGR
+     - -0.854 / -2.37
+     - -0.111
+     - 0
+     -
+   * - Detailed route, two antenna rounds (372 and 17 nets)
+     -
+     -
+     -
+     - 0
+   * - Final, extracted in the flow
+     - -2.575 / -3.47
+     - -0.206
+     -
+     - 0
+
+The worst path is the bound on a crossing from clk into the TAP's status
+register (u_tap/status[22], 2.58 ns over its 8.51 ns bound); in clk the
+worst is -0.23 ns at u_regs/reg_rdata. The top holds 8,952,668 um2 of
+cells and macros over its core (79%, partitions included).
+
+.. image:: athwart_bf_routed.png

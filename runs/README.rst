@@ -4,10 +4,12 @@ Runs
 Each row is one run of the flow to the stage given, with the figures that
 the stage reports. Times are in ns at the slow corner for setup and the
 fast corner for hold, with ideal clocks (no tree is built before global
-route) and placement or global-route parasitics. Area is standard-cell
-area after placement repair, the SRAMs and partitions left out. No run has
-reached detailed routing, so no DRC count is given. The records beside this
-file say what each run decided.
+route) and placement or global-route parasitics, except the rows of record
+05, which give sign-off's figures (slow corner with max RC, fast with min
+RC, propagated clocks) where a sign-off run finished. Area is standard-cell
+area after placement repair, the SRAMs and partitions left out. The DRC
+column counts the kit deck's markers. The records beside this file say what
+each run decided.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,7 @@ file say what each run decided.
      - TNS
      - Hold
      - Overflow
+     - DRC
      - Area (um2)
      - Record
    * - Unfenced, LANES = 2
@@ -28,6 +31,7 @@ file say what each run decided.
      - -183.8
      - -0.051
      - 0
+     -
      - 741,676
      - 01, 02
    * - Fenced over the whole core
@@ -64,6 +68,7 @@ file say what each run decided.
      - -17.55
      - -0.334
      - 122
+     -
      - 662,696
      - 02
    * - Layer adjustments 0.3
@@ -73,6 +78,7 @@ file say what each run decided.
      - -31.87
      - -0.350
      - 0
+     -
      - 662,696
      - 02
    * - Setup repaired with 0.3 ns in hand
@@ -82,6 +88,7 @@ file say what each run decided.
      - -15.97
      - -0.350
      - 0
+     -
      - 662,807
      - 02
    * - Only cells on an SRAM moved (final)
@@ -91,6 +98,7 @@ file say what each run decided.
      - -20.03
      - +0.002
      - 0
+     -
      - 662,807
      - 02
    * - Top, registers moved out of channels
@@ -100,6 +108,7 @@ file say what each run decided.
      - -98.54
      - -0.087
      - 0
+     -
      - 670,500
      - 03
    * - Top, APB, reset and scan bounds corrected
@@ -109,6 +118,7 @@ file say what each run decided.
      - -2.415
      - -0.017
      - 0
+     -
      - 670,526
      - 03
    * - Top, TAP in a narrow strip, channel cells north
@@ -118,6 +128,7 @@ file say what each run decided.
      - -78.00
      - -0.070
      - 65
+     -
      - 671,000
      - 04
    * - Top, TAP strip, 29.76 um channels (final)
@@ -127,5 +138,36 @@ file say what each run decided.
      - 0
      - -0.068
      - 0
+     -
      - 671,074
      - 04
+   * - Partition, RTL and flow of the first full pass
+     - bf_part
+     - GDS, sign-off OPEN
+     - -0.674
+     - -33.0
+     - -0.045
+     - 0
+     - 0
+     - 725,163
+     - 05
+   * - Top, stock router, repair at global route
+     - athwart_bf
+     - global route (GRT-0232)
+     - -13.766
+     -
+     - -19.637
+     - 4
+     -
+     -
+     - 05
+   * - Top, CUGR, no repair after the tree (final)
+     - athwart_bf
+     - GDS, sign-off run unfinished
+     - -3.760
+     -
+     - -0.144
+     - 0
+     -
+     -
+     - 05

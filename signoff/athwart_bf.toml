@@ -75,6 +75,11 @@ gds = "build/bf_part/6_final.gds"
 lib = { slow = "build/bf_part/abstract/bf_part_slow.lib", typical = "build/bf_part/abstract/bf_part_typ.lib", fast = "build/bf_part/abstract/bf_part_fast.lib" }
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the APB slave follows the transfer phases from apb_psel and its registers are 32-bit words, so the access phase and the byte offset are not read (Athwart-BF specification, section Resets)"
+
+[[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one clock tree to another"

@@ -24,12 +24,12 @@ if {[file exists flow/$level/eco.tcl]} {
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts "no timing ECO needed"
   save_stage
-  return
+  exit 0
 }
 if {[info exists eco_repair] && !$eco_repair} {
   puts "timing ECO turned off for $level"
   save_stage
-  return
+  exit 0
 }
 
 # Note every cell's place, so that moved cells can be found

@@ -9,7 +9,7 @@ their magnitudes. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as the top
 level `athwart_bf` with one hardened partition `bf_part` placed four times,
 with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
-![Placed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 04)](runs/athwart_bf_placed.png)
+![Routed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 05, commit 51e00be)](runs/athwart_bf_routed.png)
 
 ## Targets and results
 
@@ -20,20 +20,20 @@ ends in SIGNOFF OPEN with the misses listed in signoff/pending.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -0.674 ns (160 endpoints in the delay generator's update), hold -0.045 ns at the fast corner; athwart_bf: TOP_SLACK | signoff runs, run 05 |
+| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -0.674 ns (160 endpoints in the delay generator's update), hold -0.045 ns at the fast corner; athwart_bf: setup -3.76 ns (a clk to tck crossing bound), hold -0.14 ns, with no timing ECO | signoff runs, run 05 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on the final netlist | `scripts/netsim/latency.tcl` |
-| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL and on the placed netlists; TOP_MBIST | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl` |
-| Size | about 84,000 placed cells | bf_part 51,079 placed cells; TOP_CELLS | signoff runs |
+| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL and on the final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl` |
+| Size | about 84,000 placed cells | bf_part 51,079 placed cells, so 204,316 in the four copies, and the top's own | signoff runs |
 | Partition utilization (cells over core less SRAMs) | 53% on the final layout | 53.5% (67.8% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition |
 | Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | run 01 |
 | Channels between partitions | at most 30 um | 29.76 um | run 04 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | partition: 4 chains of 1,078 to 1,079 flip-flops flushed on the final netlist; TOP_SCAN | `scripts/netsim/scan_shift.tcl` |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; TOP_IR | signoff runs |
-| Hold buffers | under 10% of cell area | bf_part 1.76%; TOP_HOLD | `scripts/check_final.tcl` |
-| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; TOP_DECKS | signoff runs |
-| Antennas | clean | bf_part: 15 nets over the limit after the ECO; TOP_ANTENNA | signoff runs |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,447 to 1,449 shift cycles (0.1%) flushed on the final netlists of both levels | `scripts/netsim/scan_shift.tcl` |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; top not reached in the session | signoff runs |
+| Hold buffers | under 10% of cell area | bf_part 1.76%; top not measured in the session | `scripts/check_final.tcl` |
+| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; the top's deck run did not finish in the session | signoff runs |
+| Antennas | clean | bf_part: 15 nets over the limit after the ECO; top: 5 nets | signoff runs |
 | Bench | passes on RTL and netlists, mutants caught | 10 runs pass; gatesim passes on the partition's netlists; mutants 86.7% and 90%; lines 100%, branches 99.5% | signoff runs |
 
 ## Using the repository
@@ -103,7 +103,13 @@ Open, each listed in signoff/pending with its figure:
   capacitance, fanout and clock-pin slew limits are broken at a few pins;
   208 registers' next states differ from the RTL in signoff's random
   cycles, not yet traced.
-- TOP_OPEN
+- The top reaches GDS with no timing ECO: setup misses up to 3.76 ns on
+  crossing bounds into the TAP and 7.2 ns in shift, slew and capacitance
+  misses on long south-strip nets, fanout 32 on eight clock-gate roots,
+  117 crossings without a [[crossing]] entry, and 5 antenna nets. Its first
+  whole sign-off run (commit 51e00be) did not finish in the session: power,
+  IR drop, DRC, LVS, the RTL match and the record are not reached, and
+  neither are flat timing and the final-layout checks at the top.
 - The mutant that holds the SRAMs' scan-mode gate open survives.
 - The design is far above the planned 84,000 cells, at the smallest LANES
   setting.
