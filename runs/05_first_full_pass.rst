@@ -215,3 +215,27 @@ worst is -0.23 ns at u_regs/reg_rdata. The top holds 8,952,668 um2 of
 cells and macros over its core (79%, partitions included).
 
 .. image:: athwart_bf_routed.png
+
+``signoff run signoff/athwart_bf.toml --record`` at commit 51e00be, with
+drc and lvs split into a run of their own, passed 10 checks (lock, design,
+size, bench, coverage, mutants, constrained, exceptions, sdc, goals). Every
+check that failed did so only on a pending row that the run showed stale,
+except these, now pending with their figures: setup -3.76 ns at the slow
+corner in func (a clk to tck crossing bound into u_tap/status) and -7.22 ns
+in shift (scan_en to the TDO registers), hold -3.31 ns in shift and
+-0.14 ns in func, static IR drop 2.44% on VDD (limit 1.0%) at 145 mW,
+slew on 125 pins and capacitance on 84, fanout 32 at eight clock-gate tree
+roots, clock-pin slew up to 1,278 ps, 5 antenna nets, 117 crossings
+without an entry, and 92 registers whose next states differ from the RTL in
+random cycles. The top has 45,843 placed cells, 2,696 hold buffers (5.6% of
+cell area) and 3.88 m of wire; its clock latency is 4.66 ns and skew 1.15 ns.
+The decks' run had not finished when this record was written.
+
+The project's checks on the final netlists: the 16 chains flush in 1,447 to
+1,449 shift cycles, MBIST through the TAP passes in 5,590 core cycles with
+the TRST case and an SRAM fault, the scan-path proof holds at both levels,
+18 lockup latches stand at the 18 tree crossings, and TopMetal2 keeps the
+TM2.bR spacing. Flat timing fails in every mode (func setup -2.825 ns and
+hold -0.193 ns at the slow corner), the levels' IR drops add to 2.55%
+(limit 1.6%), and the partitions' registers lie up to 0.598 ns from the
+top's mean arrival (limit 0.5 ns).

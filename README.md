@@ -25,13 +25,13 @@ ends in SIGNOFF OPEN with the misses listed in signoff/pending.
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on the final netlist | `scripts/netsim/latency.tcl` |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL and on the final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl` |
-| Size | about 84,000 placed cells | bf_part 51,079 placed cells, so 204,316 in the four copies, and the top's own | signoff runs |
+| Size | about 84,000 placed cells | bf_part 51,079 placed cells; athwart_bf 45,843; 191,983 at both levels by signoff's count | signoff runs |
 | Partition utilization (cells over core less SRAMs) | 53% on the final layout | 53.5% (67.8% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition |
 | Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | run 01 |
 | Channels between partitions | at most 30 um | 29.76 um | run 04 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,447 to 1,449 shift cycles (0.1%) flushed on the final netlists of both levels | `scripts/netsim/scan_shift.tcl` |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; top not reached in the session | signoff runs |
-| Hold buffers | under 10% of cell area | bf_part 1.76%; top not measured in the session | `scripts/check_final.tcl` |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; athwart_bf 2.44% on VDD and 2.08% on VSS, over its 1.0% | signoff runs |
+| Hold buffers | under 10% of cell area | bf_part 1.76%, athwart_bf 5.59% | `scripts/check_final.tcl` |
 | DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; the top's deck run did not finish in the session | signoff runs |
 | Antennas | clean | bf_part: 15 nets over the limit after the ECO; top: 5 nets | signoff runs |
 | Bench | passes on RTL and netlists, mutants caught | 10 runs pass; gatesim passes on the partition's netlists; mutants 86.7% and 90%; lines 100%, branches 99.5% | signoff runs |
@@ -106,10 +106,13 @@ Open, each listed in signoff/pending with its figure:
 - The top reaches GDS with no timing ECO: setup misses up to 3.76 ns on
   crossing bounds into the TAP and 7.2 ns in shift, slew and capacitance
   misses on long south-strip nets, fanout 32 on eight clock-gate roots,
-  117 crossings without a [[crossing]] entry, and 5 antenna nets. Its first
-  whole sign-off run (commit 51e00be) did not finish in the session: power,
-  IR drop, DRC, LVS, the RTL match and the record are not reached, and
-  neither are flat timing and the final-layout checks at the top.
+  117 crossings without a [[crossing]] entry, 5 antenna nets, static IR
+  drop of 2.44% (limit 1.0%), and 92 registers whose next states differ
+  from the RTL in signoff's random cycles. Its sign-off run at commit
+  51e00be passed 10 checks, mutants, bench and SDC among them, and the other
+  failures are pending rows that the run showed stale; its DRC and LVS run
+  did not finish in the session. Flat timing fails in every mode (func
+  setup -2.825 ns, shift setup -6.387 ns).
 - The mutant that holds the SRAMs' scan-mode gate open survives.
 - The design is far above the planned 84,000 cells, at the smallest LANES
   setting.
