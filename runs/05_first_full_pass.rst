@@ -229,7 +229,8 @@ roots, clock-pin slew up to 1,278 ps, 5 antenna nets, 117 crossings
 without an entry, and 92 registers whose next states differ from the RTL in
 random cycles. The top has 45,843 placed cells, 2,696 hold buffers (5.6% of
 cell area) and 3.88 m of wire; its clock latency is 4.66 ns and skew 1.15 ns.
-The decks' run had not finished when this record was written.
+In the decks' run LVS passed (partitions and SRAMs as black boxes); DRC had
+not finished after 42 minutes when this record was written.
 
 The project's checks on the final netlists: the 16 chains flush in 1,447 to
 1,449 shift cycles, MBIST through the TAP passes in 5,590 core cycles with

@@ -32,7 +32,7 @@ ends in SIGNOFF OPEN with the misses listed in signoff/pending.
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,447 to 1,449 shift cycles (0.1%) flushed on the final netlists of both levels | `scripts/netsim/scan_shift.tcl` |
 | Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; athwart_bf 2.44% on VDD and 2.08% on VSS, over its 1.0% | signoff runs |
 | Hold buffers | under 10% of cell area | bf_part 1.76%, athwart_bf 5.59% | `scripts/check_final.tcl` |
-| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; the top's deck run did not finish in the session | signoff runs |
+| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; athwart_bf: LVS clean, DRC not finished in the session | signoff runs |
 | Antennas | clean | bf_part: 15 nets over the limit after the ECO; top: 5 nets | signoff runs |
 | Bench | passes on RTL and netlists, mutants caught | 10 runs pass; gatesim passes on the partition's netlists; mutants 86.7% and 90%; lines 100%, branches 99.5% | signoff runs |
 
@@ -110,8 +110,8 @@ Open, each listed in signoff/pending with its figure:
   drop of 2.44% (limit 1.0%), and 92 registers whose next states differ
   from the RTL in signoff's random cycles. Its sign-off run at commit
   51e00be passed 10 checks, mutants, bench and SDC among them, and the other
-  failures are pending rows that the run showed stale; its DRC and LVS run
-  did not finish in the session. Flat timing fails in every mode (func
+  failures are pending rows that the run showed stale; its LVS passed and
+  its DRC run did not finish in the session. Flat timing fails in every mode (func
   setup -2.825 ns, shift setup -6.387 ns).
 - The mutant that holds the SRAMs' scan-mode gate open survives.
 - The design is far above the planned 84,000 cells, at the smallest LANES
