@@ -84,8 +84,80 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one clock tree to another"
 
+# Crossings at the top (Athwart-BF specification, section Clocks, resets
+# and modes). Test modes come first: in scan mode the reset synchronizers
+# pass the tester's reset straight through.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_apb.core_reset_seen", "u_apb.u_core_reset.stage1", "u_apb.u_core_reset.stage2"]
+modes = ["shift", "capture"]
+reason = "in scan mode bf_reset_sync passes rst_n to the pclk side directly, so the tester's reset reaches these flops as data and as reset; the tester holds rst_n steady through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_regs.irq_core", "u_mbist.mbist_status_toggle", "u_tap.mbist_request", "u_tap.mbist_status_ack"]
+reason = "single-bit handshake levels and the interrupt, each into a two-stage bf_sync of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func", "mbist", "tap"]
+reason = "rst_n is asynchronous to clk; the top's synchronizer releases it after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_apb_reset.stage1", "u_apb.u_apb_reset.stage2"]
+modes = ["func", "mbist", "tap"]
+reason = "presetn is asynchronous to pclk; the APB slave's synchronizer releases it after two pclk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_apb.u_core_reset.stage1", "u_apb.u_core_reset.stage2"]
+modes = ["func", "mbist", "tap"]
+reason = "the core reset reaches the pclk side through a reset synchronizer of pclk, which asserts at once and releases after two pclk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "each partition releases the rst_n it receives through its own synchronizer u_reset_sync, whose reset crossing is checked at the partition's level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_status"]
+to = ["u_tap.status"]
+reason = "held data: bf_mbist holds the status word and toggles mbist_status_toggle, and the TAP loads it only when the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_start", "u_tap.mbist_clear"]
+to = ["u_mbist.command_start", "u_mbist.command_clear"]
+reason = "held data: the TAP holds the command bits and toggles mbist_request, and bf_mbist loads them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_pwrite", "apb_paddr", "apb_pwdata"]
+to = ["u_apb.reg_write", "u_apb.reg_addr", "u_apb.reg_wdata"]
+reason = "held data: the APB master holds address, data and direction from apb_psel until apb_pready, and the core side captures them through a clock gate enabled by the synchronized request (u_apb.u_request_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data", "u_apb.response_error"]
+to = ["u_apb.apb_prdata", "u_apb.error"]
+reason = "held data: the core side holds the response until the request falls, and the pclk side takes it only on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after global placement; the RTL ties scan_out low"
+
+# The kit's extra rules on the top's 11.6 mm2 die take over an hour; a
+# release run of over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
