@@ -116,8 +116,38 @@ Power
 
 TopMetal2 straps carry power over the whole die and join the partitions'
 TopMetal1 pins by vias. They are fed from five taps per rail, three on the
-south edge and two on the west edge. TopMetal2 lines wider than 5 um keep
-5 um to a neighbour that runs beside them for more than 50 um.
+south edge and two on the west edge, each 40 um long. TopMetal2 lines wider
+than 5 um keep 5 um to a neighbour that runs beside them for more than
+50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch per rail
+   * - TopMetal2
+     - horizontal straps over the whole die
+     - 16 um
+     - 50.4 um
+   * - TopMetal2, TopMetal1
+     - ring in the die margin
+     - 4.8 um
+     -
+   * - TopMetal1
+     - vertical straps in the band and channels
+     - 6 um
+     - 50.4 um
+   * - Metal5
+     - straps over the top's SRAMs
+     - 2 um
+     - 12.6 um
+
+The straps are wide because the static drop gathers where current leaves
+the five taps: with 4.8 um straps the whole grid sat about 24 mV below the
+taps. At 16 um the straps cover 63% of TopMetal2, under the layer's 70%
+density limit, and stand 9.2 um apart.
 
 Clocking
 --------

@@ -13,13 +13,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails, TopMetal1 straps up the band and channels, and TopMetal2
-# straps across the die, with a ring in the margin. Lines on TopMetal2 are
-# 4.8 um wide, under the 5 um at which TM2.bR asks for wider spacing.
+# straps across the die, with a ring in the margin. With 4.8 um straps the
+# grid sat 24 mV below the taps (2.44%), most of it on the way out of the
+# five taps, so the TopMetal2 straps are 16 um wide: 9.2 um apart, over the
+# 5 um that TM2.bR asks beside lines wider than 5 um, and 63% of the layer.
+# The ring stays at 4.8 um, within the margin at 2 um spacing.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {4.8 4.8} -spacings {2.0 2.0} -core_offsets {3.0 3.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 12.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.8 -pitch 50.4 -offset 25.2 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.4 -offset 12.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -pitch 50.4 -offset 25.2 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -37,7 +40,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # Supply taps: five per rail on TopMetal2, three on the ring's south side
-# and two where straps meet the ring's west side
+# and two where straps meet the ring's west side. Each is 40 um long, the
+# size of a pad's landing, since the drop gathers where the current leaves
+# a tap.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -62,7 +67,7 @@ foreach net_name {VDD VSS} {
   foreach fraction {0.17 0.5 0.83} {
     lassign $south x1 y1 x2 y2
     set x [expr {$x1 + $fraction * ($x2 - $x1)}]
-    lappend taps [list [expr {$x - 2.4}] $y1 [expr {$x + 2.4}] $y2]
+    lappend taps [list [expr {$x - 20.0}] $y1 [expr {$x + 20.0}] $y2]
   }
   set west_ends [lsort -real -index 1 [lmap shape $shapes {
     expr {[lindex $shape 2] - [lindex $shape 0] > 1000.0 && [lindex $shape 1] > $die_height * 0.3 ? $shape : [continue]}
@@ -70,7 +75,7 @@ foreach net_name {VDD VSS} {
   foreach fraction {0.33 0.67} {
     set shape [lindex $west_ends [expr {int($fraction * [llength $west_ends])}]]
     lassign $shape x1 y1 x2 y2
-    lappend taps [list $x1 $y1 [expr {$x1 + 4.8}] $y2]
+    lappend taps [list $x1 $y1 [expr {$x1 + 40.0}] $y2]
   }
   foreach tap $taps {
     set pin [odb::dbBPin_create $bterm]

@@ -38,11 +38,16 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair hold, then setup, in the row space that fillers leave
+# Repair slew and capacitance, then hold, then setup, in the row space
+# that fillers leave. Sign-off found slew and capacitance misses on routed
+# nets at both levels that placement's estimates had not shown.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -verbose
-repair_timing -setup -setup_margin 0.0 -verbose
+repair_design -verbose
+set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 detailed_placement -max_displacement $legalize_displacement
 
 # Unroute every net whose cells were added or moved
