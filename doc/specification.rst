@@ -754,3 +754,13 @@ A_BIST_MEN are forced low at the macro. The collars' registers are on the
 chains, and shifted data would otherwise switch A_BIST_EN next to an access.
 The SRAMs are tested by MBIST, not by scan, and their read data is unknown
 to a scan pattern.
+
+With scan_mode high and scan_en low, the logic runs at its functional clocks
+as in func mode, except that the reset synchronizers pass the reset ports
+straight through and every SRAM stays idle. A write that reaches an SRAM in
+that state, such as an APB replica write in idle, completes as in func mode
+(no PSLVERR) and leaves the SRAM unchanged, and a read returns unknown data.
+SRAM contents written before scan_mode rose are kept. Once scan_en has been
+high, the logic state is undefined, so rst_n, presetn and trst_n must be
+applied at their minimum lengths before functional use. Raw word w of every shot is stored at
+address w of the raw SRAMs.
