@@ -59,6 +59,7 @@
       "+test=mbist",
       "+test=trst",
       "+test=protocol",
+      "+test=scanidle",
       "+test=mbist +sram_fault=u_part2"
     ]
   },

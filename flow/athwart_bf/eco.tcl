@@ -29,9 +29,14 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc ${stem}_drc.rpt -verbose 1
 
-# Fill the rows again and protect what the reroute left long
+# Fill the rows again and protect what the reroute left long, accepting
+# congestion in the antenna repair's reroute as the shared stage does
 filler_placement $filler_cells
 source flow/stages/antenna_rounds.tcl
+rename repair_antennas repair_antennas_strict
+proc repair_antennas {args} {
+  repair_antennas_strict {*}$args -allow_congestion
+}
 repair_routed_antennas $stem 3
 estimate_parasitics -global_routing
 report_stage "after timing ECO"

@@ -73,9 +73,16 @@ puts "rerouting [dict size $touched] nets"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc ${stem}_drc.rpt -verbose 1
 
-# Fill the rows again and protect what the reroute left long
+# Fill the rows again and protect what the reroute left long. The
+# incremental route above may end congested, and the router then refuses
+# the guides of the antenna repair's reroute (DRT-0352) unless that repair
+# accepts congestion too.
 filler_placement $filler_cells
 source flow/stages/antenna_rounds.tcl
+rename repair_antennas repair_antennas_strict
+proc repair_antennas {args} {
+  repair_antennas_strict {*}$args -allow_congestion
+}
 repair_routed_antennas $stem 3
 estimate_parasitics -global_routing
 report_stage "after timing ECO"
