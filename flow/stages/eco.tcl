@@ -34,8 +34,10 @@ if {[info exists eco_repair] && !$eco_repair} {
 
 # Note every cell's place, so that moved cells can be found
 set places {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair slew and capacitance, then hold, then setup, in the row space
@@ -48,7 +50,24 @@ set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $h
 set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
+
+# Lock every cell that repair left as it was, so that legalization moves
+# only new and resized cells. Unlocked, it moved cells to make room for
+# 617 hold buffers, and the reroute of 6,152 nets cost the partition
+# 1.8 ns of setup.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "locked [llength $locked] cells for legalization"
 detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Unroute every net whose cells were added or moved
 set touched {}
