@@ -90,9 +90,9 @@ reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one clock tr
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_apb.core_reset_seen", "u_apb.u_core_reset.stage1", "u_apb.u_core_reset.stage2"]
+to = ["u_apb.u_core_reset.stage1", "u_apb.u_core_reset.stage2"]
 modes = ["shift", "capture"]
-reason = "in scan mode bf_reset_sync passes rst_n to the pclk side directly, so the tester's reset reaches these flops as data and as reset; the tester holds rst_n steady through shift and capture"
+reason = "in scan mode bf_reset_sync passes rst_n to the pclk side directly, so the tester's reset reaches these flops; the tester holds rst_n steady through shift and capture"
 
 [[crossing]]
 scheme = "synchroniser"
