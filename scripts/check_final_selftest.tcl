@@ -53,6 +53,12 @@ puts "== baseline: the unbroken top"
 lassign [run_check athwart_bf $top_database {hold_buffers lockup_latches topmetal2_spacing}] status output
 puts [join [lsearch -all -inline -regexp [split $output \n] {^(PASS|FAIL) }] \n]
 
+# Read the wide TopMetal2 area of the grid itself, which the edits below add to
+if {![regexp {([0-9]+) um2 of metal wider than 5 um} $output -> baseline_wide_area]} {
+  puts "FAIL baseline: no wide TopMetal2 area in the topmetal2_spacing line"
+  exit 1
+}
+
 puts "== lockup_removed: a lockup latch bypassed"
 set copy [broken_copy lockup_removed $top_database {
   foreach inst [$block getInsts] {
@@ -121,7 +127,7 @@ expect topmetal2_close $output topmetal2_spacing FAIL "gaps under 5 um"
 puts "== topmetal2_apart: the same lines 5.5 um apart must pass"
 set copy [broken_copy topmetal2_apart $top_database [string map {GAP 5.5} $topmetal2_edit]]
 lassign [run_check athwart_bf $copy topmetal2_spacing] status output
-expect topmetal2_apart $output topmetal2_spacing PASS "600 um2 of metal wider than 5 um, none within 5 um"
+expect topmetal2_apart $output topmetal2_spacing PASS "[expr {$baseline_wide_area + 600}] um2 of metal wider than 5 um, none within 5 um"
 
 puts "== clock_slew_limited: a clock-path slew limit of 1 ps in func"
 set channel [open $work/clock_limit.sdc w]
