@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow to the stage given, with the figures that
 the stage reports. Times are in ns at the slow corner for setup and the
 fast corner for hold, with ideal clocks (no tree is built before global
-route) and placement or global-route parasitics, except the rows of record
-05, which give sign-off's figures (slow corner with max RC, fast with min
+route) and placement or global-route parasitics, except the rows of records
+05 and 06 that reached sign-off, which give sign-off's figures (slow corner with max RC, fast with min
 RC, propagated clocks) where a sign-off run finished. Area is standard-cell
 area after placement repair, the SRAMs and partitions left out. The DRC
 column counts the kit deck's markers. The records beside this file say what
@@ -171,3 +171,43 @@ each run decided.
      -
      -
      - 05
+   * - Partition, ECO with hold margin 0.1 ns, cells free to move
+     - bf_part
+     - GDS, sign-off FAIL (stale pending rows)
+     - -2.278
+     - -119.4
+     - +0.006
+     - 0
+     - 0
+     - 733,130
+     - 06
+   * - Partition ECO trial, unchanged cells locked
+     - bf_part
+     - ECO, extracted in the flow
+     - 0.000
+     - 0
+     - +0.060
+     -
+     -
+     -
+     - 06
+   * - Top ECO trial on record 05's layout, every net rerouted
+     - athwart_bf
+     - ECO, router estimate
+     - 0.000
+     - 0
+     - -0.986
+     -
+     -
+     -
+     - 06
+   * - Top, 16 um TopMetal2 straps, first detailed route, no ECO
+     - athwart_bf
+     - GDS, sign-off FAIL (one stale crossing name)
+     - -5.484
+     - -94.63
+     - -0.275
+     - 0
+     - 8
+     - 782,591
+     - 06

@@ -79,7 +79,8 @@ foreach net_name {VDD VSS} {
   }
   foreach tap $taps {
     set pin [odb::dbBPin_create $bterm]
-    lassign [lmap value $tap {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    # Snap to the kit's 5 nm drawing grid, which the deck checks on pins too
+    lassign [lmap value $tap {expr {round($value * $dbu / 5.0) * 5}}] x1 y1 x2 y2
     odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
     $pin setPlacementStatus FIRM
     puts [format "%s tap on TopMetal2 at (%.1f, %.1f)" $net_name [expr {([lindex $tap 0] + [lindex $tap 2]) / 2}] [expr {([lindex $tap 1] + [lindex $tap 3]) / 2}]]

@@ -9,32 +9,33 @@ their magnitudes. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as the top
 level `athwart_bf` with one hardened partition `bf_part` placed four times,
 with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
-![Routed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 05, commit 51e00be)](runs/athwart_bf_routed.png)
+![Routed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 06, commit 743ff64)](runs/athwart_bf_routed_06.png)
 
 ## Targets and results
 
-The partition's figures come from its sign-off run at commit bc7ff2a
-(layout from the flow at commits ac86c3a and 0536cd3, runs/05); the top's
-from the runs at commit 51e00be. Nothing is signed off: the partition's run
-ends in SIGNOFF OPEN with the misses listed in signoff/pending.
+The figures come from the sign-off runs of record 06: the partition's
+layout from the flow at commit a307936, the top's layout from the stage
+scripts of commit 743ff64 run by hand on its first detailed route, and both
+sign-off runs at commit 743ff64. Nothing is signed off: every miss stands in
+signoff/pending with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -0.674 ns (160 endpoints in the delay generator's update), hold -0.045 ns at the fast corner; athwart_bf: setup -3.76 ns (a clk to tck crossing bound), hold -0.14 ns, with no timing ECO | signoff runs, run 05 |
+| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -2.278 ns in the front end's accumulators after an ECO that moved unchanged cells (record 05: -0.674 ns), hold +0.006 ns at the fast corner; athwart_bf, with no timing ECO: setup -5.48 ns on a crossing bound into the APB slave, recovery -11.9 ns from trst_n into the TAP, hold -0.33 ns | signoff runs, run 06 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on the final netlist | `scripts/netsim/latency.tcl` |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL and on the final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl` |
-| Size | about 84,000 placed cells | bf_part 51,079 placed cells; athwart_bf 45,843; 191,983 at both levels by signoff's count | signoff runs |
-| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 53.5% (67.8% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition |
+| Size | about 84,000 placed cells | bf_part 51,614 placed cells; athwart_bf 45,158 (signoff's figures) | signoff runs |
+| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 54.1% (68.2% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition, run 06 |
 | Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | run 01 |
 | Channels between partitions | at most 30 um | 29.76 um | run 04 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,447 to 1,449 shift cycles (0.1%) flushed on the final netlists of both levels | `scripts/netsim/scan_shift.tcl` |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; athwart_bf 2.44% on VDD and 2.08% on VSS, over its 1.0% | signoff runs |
-| Hold buffers | under 10% of cell area | bf_part 1.76%, athwart_bf 5.59% | `scripts/check_final.tcl` |
-| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; athwart_bf: LVS clean, DRC not finished in the session | signoff runs |
-| Antennas | clean | bf_part: 15 nets over the limit after the ECO; top: 5 nets | signoff runs |
-| Bench | passes on RTL and netlists, mutants caught | 10 runs pass; gatesim passes on the partition's netlists; mutants 86.7% and 90%; lines 100%, branches 99.5% | signoff runs |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; athwart_bf 1.033% on VDD, VSS within the limit (record 05: 2.44% with 4.8 um TopMetal2 straps); both levels add to 1.142% of 1.6% | signoff runs, `scripts/check_final.tcl`, run 06 |
+| Hold buffers | under 10% of cell area | bf_part 2.69%, athwart_bf 5.22% | `scripts/check_final.tcl`, run 06 |
+| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; athwart_bf: LVS clean, DRC 8 markers of topmetal2_pin_Offgrid at the supply taps (fixed in the grid stage since, not run) | signoff runs, run 06 |
+| Antennas | clean | bf_part: 1 net over the limit after the ECO's three antenna rounds; athwart_bf: 350 nets on its first detailed route, which carries no antenna repair | signoff runs, run 06 |
+| Bench | passes on RTL and netlists, mutants caught | 11 runs pass; gatesim passes on the partition's netlists; partition mutants 90% with the scan-mode gate mutant caught by the scanidle run; lines and branches 100% | signoff runs |
 
 ## Using the repository
 
@@ -92,28 +93,35 @@ both levels from RTL to GDS with clock trees, routing, a timing ECO stage,
 extraction and streaming; `make signoff`; the partition's hand-off views;
 the project's own checks (scan flush, four-state reset, MBIST on netlists,
 partition latency, scan-path proof, layout targets, flat timing), each with
-a self-test that must fail on a broken input; a whole `signoff run` of the
-partition in every mode, which passes 23 checks, DRC and LVS among them.
+a self-test that must fail on a broken input; a whole `signoff run` of each
+level in every mode (record 06), the partition's passing 23 checks and the
+top's 20, LVS at both levels and DRC at the partition among them; the top's
+crossings, listed and passing.
 
 Open, each listed in signoff/pending with its figure:
 
-- The partition misses setup by 0.674 ns at the slow corner with max RC in
-  the delay generator's one-cycle update, and hold by 0.045 ns at an SRAM
-  address pin; 15 nets break the antenna rule after the ECO; slew,
-  capacitance, fanout and clock-pin slew limits are broken at a few pins;
-  208 registers' next states differ from the RTL in signoff's random
+- The partition of record 06 misses setup by 2.278 ns at the slow corner
+  with max RC in the front end's accumulators, because its timing ECO's
+  legalization moved unchanged cells to make room for 617 hold buffers.
+  The ECO stage now locks those cells; a trial on the same routed partition
+  read 0.000 ns and no antenna net in the flow, and has not run through
+  make or sign-off. Also open: recovery -0.282 ns, one antenna net, slew,
+  capacitance, fanout and clock-pin slew limits at a few hundred pins, and
+  208 registers whose next states differ from the RTL in signoff's random
   cycles, not yet traced.
-- The top reaches GDS with no timing ECO: setup misses up to 3.76 ns on
-  crossing bounds into the TAP and 7.2 ns in shift, slew and capacitance
-  misses on long south-strip nets, fanout 32 on eight clock-gate roots,
-  117 crossings without a [[crossing]] entry, 5 antenna nets, static IR
-  drop of 2.44% (limit 1.0%), and 92 registers whose next states differ
-  from the RTL in signoff's random cycles. Its sign-off run at commit
-  51e00be passed 10 checks, mutants, bench and SDC among them, and the other
-  failures are pending rows that the run showed stale; its LVS passed and
-  its DRC run did not finish in the session. Flat timing fails in every mode (func
-  setup -2.825 ns, shift setup -6.387 ns).
-- The mutant that holds the SRAMs' scan-mode gate open survives.
+- The top of record 06 ran without a timing ECO and without antenna repair,
+  since its second antenna round did not converge and the run took the
+  first detailed route. Its sign-off run finds setup -5.48 ns on a crossing
+  bound into the APB slave, recovery -11.9 ns from trst_n into the TAP over
+  a long strip net, hold misses up to 0.33 ns, slew and capacitance misses
+  on the south strip's nets, 350 antenna nets, clock-pin slew of 390 ps,
+  static IR drop of 1.033% on VDD (limit 1.0%, from 2.44% with the new
+  grid), and 92 registers that differ from the RTL. Its crossings pass with
+  the new entries. A trial on record 05's layout showed that the top's ECO
+  must route every net again (73 minutes with antenna rounds).
+- Make rebuilds the partition from its ECO and the top from its floorplan
+  at the current commit, since the ECO stage changed after the runs of
+  record.
 - The design is far above the planned 84,000 cells, at the smallest LANES
   setting.
 - The `signoff` command is the project's sign-off and is not wrapped or
