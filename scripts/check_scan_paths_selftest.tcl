@@ -23,8 +23,9 @@ set procedures {
   proc first_flop {block port} {
     set net [[$block findBTerm $port] getNet]
     for {set depth 0} {$depth < 100} {incr depth} {
+      # Follow the first load that is not an antenna diode
       foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
           break
         }
       }
