@@ -291,6 +291,29 @@ if {![info exists partition]} {
       check_follows $name/scan_en $enable scan_en
     }
   }
+
+  # Require every scan flip-flop of the top to follow scan_en at SCE
+  # without inversion. The shift mode drops the hold checks onto their D
+  # pins, since with scan_en held at 1 a scan flip-flop takes SCD and
+  # samples no D (next state (SCE*SCD)+(SCE'*D) in the cell library).
+  # One line stands for all that pass.
+  set followed 0
+  foreach inst [$block getInsts] {
+    if {![string match $scan_flop_family [master_of $inst]]} {
+      continue
+    }
+    lassign [origin [$inst findITerm SCE]] kind object buffers inverters
+    if {$kind eq "port" && [$object getName] eq "scan_en" && $inverters % 2 == 0} {
+      incr followed
+    } else {
+      check_follows "[$inst getName]/SCE" [$inst findITerm SCE] scan_en
+    }
+  }
+  if {$followed == 0} {
+    fail "$level scan flip-flops" "none follows scan_en at SCE"
+  } else {
+    pass "$level scan flip-flops" "SCE of $followed follows scan_en through buffers"
+  }
 }
 
 if {$diodes} {

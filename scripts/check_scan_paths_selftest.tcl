@@ -189,6 +189,17 @@ expect_fail top_chain_end_from_logic athwart_bf $top_database {
   [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
 } {u_part0/scan_in\[1\]: driven by selftest_and/X \(sg13g2_and2_1\) .* neither a lockup latch nor a scan flip-flop}
 
+expect_fail top_sce_from_scan_mode athwart_bf $top_database {
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  set enable [$inst findITerm SCE]
+  $enable disconnect
+  $enable connect [[$block findBTerm scan_mode] getNet]
+} {\S+/SCE: driven from port scan_mode through .*, not from scan_en}
+
 if {$failures} {
   puts "SELFTEST FAILED: $failures cases"
   exit 1

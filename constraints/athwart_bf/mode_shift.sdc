@@ -7,3 +7,11 @@
 # and capture.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# With scan_en held at 1 every scan flip-flop takes SCD and samples no D
+# (next state (SCE*SCD)+(SCE'*D) in the cell library); the scan-path proof
+# holds the SCE pin of each of the top's scan flip-flops to scan_en. Drop
+# the hold checks onto their D pins, which the core tree's 6.6 ns of
+# latency against pclk's 1.2 ns turned into misses of up to 4.7 ns on
+# paths that shift never captures. Setup keeps its bound.
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"]

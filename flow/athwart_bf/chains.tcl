@@ -10,6 +10,97 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
+# Place the strip's units by their connections before stitching, since
+# global placement leaves them spread over the whole strip in a fixed
+# pattern. In sweeps, each cell moves to the mean, over its nets, of the
+# other pins of each net, within its strip box, so that a unit gathers by
+# its ports and the logic it serves. Nets of more than 64 pins, such as
+# clocks and resets, pull every cell alike and are left out. Spread as
+# before, a TAP reset buffer stood 780 um west of its port and its loads,
+# and trst_n missed recovery by 11.9 ns (run record 06).
+proc pin_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+foreach {pattern box} $strip_units {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock] && [string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  for {set sweep 0} {$sweep < 40} {incr sweep} {
+    foreach inst $cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set nets 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set others {}
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend others [pin_xy $other]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set pin_box [$bterm getBBox]
+          lappend others [list [$pin_box xCenter] [$pin_box yCenter]]
+        }
+        if {[llength $others] == 0 || [llength $others] > 64} {
+          continue
+        }
+        set net_x 0.0
+        set net_y 0.0
+        foreach xy $others {
+          set net_x [expr {$net_x + [lindex $xy 0]}]
+          set net_y [expr {$net_y + [lindex $xy 1]}]
+        }
+        set sum_x [expr {$sum_x + $net_x / [llength $others]}]
+        set sum_y [expr {$sum_y + $net_y / [llength $others]}]
+        incr nets
+      }
+      if {$nets == 0} {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr {min(max(round($sum_x / $nets - [$master getWidth] / 2.0), $x1), $x2 - [$master getWidth])}]
+      set y [expr {min(max(round($sum_y / $nets - [$master getHeight] / 2.0), $y1), $y2 - [$master getHeight])}]
+      $inst setLocation $x $y
+    }
+  }
+
+  # Spread them in that order along the strip to a density of 0.3 about
+  # their middle. Gathered closer, they sent every TAP net up one channel,
+  # whose vertical tracks then ran out and the detours lengthened the APB
+  # crossings.
+  set area 0.0
+  set sum_x 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+  }
+  set span [expr {min($area / (($y2 - $y1) * 0.3), $x2 - $x1 - 20 * $dbu)}]
+  set start [expr {min(max($sum_x / [llength $cells] - $span / 2, $x1), $x2 - 20 * $dbu - $span)}]
+  set ordered [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
+  set rank 0
+  foreach entry $ordered {
+    set inst [lindex $entry 0]
+    $inst setLocation [expr {round($start + $rank * $span / [llength $cells])}] [lindex [$inst getLocation] 1]
+    incr rank
+  }
+  puts [format "placed %d cells of %s by their connections, x from %.1f to %.1f um" [llength $cells] $pattern \
+    [expr {$start / $dbu}] [expr {($start + $span) / $dbu}]]
+}
+
 proc pin {inst name} {
   return [$inst findITerm $name]
 }

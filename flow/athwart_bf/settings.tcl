@@ -108,3 +108,8 @@ set clock_buffer_distance 500
 
 # Plain fillers only: decap cells break Metal1 spacing
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# One round of antenna repair after detailed routing. The second round of
+# the first pass stalled at 58 markers for 28 minutes on the 24 diodes
+# that it added for 17 nets (run record 06); one round leaves those nets.
+set droute_antenna_rounds 1

@@ -10,7 +10,8 @@ source flow/stages/antenna_rounds.tcl
 detailed_route -output_drc ${stem}_drc.rpt -output_maze ${stem}_maze.log \
   -drc_report_iter_step 10 -verbose 1
 write_db ${stem}_first.odb
-repair_routed_antennas $stem 2
+set rounds [expr {[info exists droute_antenna_rounds] ? $droute_antenna_rounds : 2}]
+repair_routed_antennas $stem $rounds
 
 # Report the router's own markers
 set markers 0
