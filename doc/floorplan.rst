@@ -107,7 +107,11 @@ Samples enter on the west edge within the band, AXI4-Stream leaves on the
 east edge between the partitions and the keep-out, and APB, TAP and scan
 enter on the south edge and rise through the channels. Registers that
 global placement leaves in a channel move south into the strip, since a
-scan flip-flop (16.8 um) is wider than a channel's rows. No partition pin lies
+scan flip-flop (16.8 um) is wider than a channel's rows. After global
+placement the TAP's cells move along the strip to the mean of their
+connections and are then spread in that order at a density of 0.3 about
+their middle (about 800 um), which keeps its reset and status nets short
+without sending every TAP net up one channel. No partition pin lies
 under the keep-out's footprint, because every pin field is at its
 partition's west end.
 

@@ -58,7 +58,10 @@ lockup latches where a chain crosses clock trees. While scan_mode is high
 every SRAM is held idle, so the memories are tested by MBIST alone and
 their read data is unknown to a scan pattern. ``scripts/netsim/scan_shift.tcl``
 flushes a pattern through every chain of a netlist and reports each chain's
-length.
+length. The shift constraints drop the hold checks onto the D pins of the
+top's scan flip-flops, which sample no D while scan_en is high;
+``scripts/check_scan_paths.tcl`` holds the SCE pin of every one of them to
+scan_en through buffers alone.
 
 MBIST is run through the TAP: load MBIST_CTRL with START, wait about 5,300
 core cycles, and read MBIST_STATUS until DONE. Software must reload the
