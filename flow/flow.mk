@@ -56,7 +56,7 @@ endef
 define flow_level
 build/$(1)/synth.hash: $$($(1)_DESIGN) FORCE
 	@mkdir -p $$(@D)
-	@cat flow/$(1)/config.mk $$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) | sha256sum > $$@.new
+	@cat flow/$(1)/config.mk $(wildcard flow/$(1)/keep_registers.tcl) $$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Synthesize with OpenROAD-flow-scripts, then drop the parameters that

@@ -28,6 +28,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 # Use the delay-mapping ABC script; the stock one gives slow logic here
 export ABC_AREA = 1
 
+# Keep every register as the RTL writes it, the distribution branches'
+# stages among them (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/athwart_bf/keep_registers.tcl
+
 # Keep module names on cells for placement queries and reports
 export SYNTH_HIERARCHICAL = 1
 
