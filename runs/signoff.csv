@@ -4,20 +4,20 @@ athwart_bf,bench_compress_cycles,65578
 athwart_bf,bench_compress_lanes,1
 athwart_bf,bench_cycles,151528
 athwart_bf,bench_mbist_cycles,5590
-athwart_bf,cell_area_um2,782591
+athwart_bf,cell_area_um2,793582
 athwart_bf,compress_lane_cycles,65578
 athwart_bf,core_area_um2,1.13108e+07
 athwart_bf,die_area_um2,1.15845e+07
-athwart_bf,excepted_endpoints,1204
-athwart_bf,exceptions,23
-athwart_bf,hold_slack_ns,-4.675
+athwart_bf,excepted_endpoints,7128
+athwart_bf,exceptions,24
+athwart_bf,hold_slack_ns,-0.329331
 athwart_bf,max_delays_ns,28.51
 athwart_bf,period_ns,8.51
-athwart_bf,power_mw,145.802
-athwart_bf,setup_slack_ns,-12.4118
-athwart_bf,synth_cells,33998
-athwart_bf,timed_endpoints,70738
-athwart_bf,wire_length_um,4.16268e+06
+athwart_bf,power_mw,145.683
+athwart_bf,setup_slack_ns,-3.40142
+athwart_bf,synth_cells,34373
+athwart_bf,timed_endpoints,71049
+athwart_bf,wire_length_um,3.86727e+06
 bf_part,bench_beam_pixels_per_kcycle,1000
 bf_part,bench_compress_cycles,65578
 bf_part,bench_compress_lanes,1

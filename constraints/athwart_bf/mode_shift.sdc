@@ -13,5 +13,6 @@ set_case_analysis 1 [get_ports scan_en]
 # holds the SCE pin of each of the top's scan flip-flops to scan_en. Drop
 # the hold checks onto their D pins, which the core tree's 6.6 ns of
 # latency against pclk's 1.2 ns turned into misses of up to 4.7 ns on
-# paths that shift never captures. Setup keeps its bound.
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"]
+# paths that shift never captures. Setup keeps its bound, and paths from
+# the ports keep their hold checks, as a clocked port must.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"]
