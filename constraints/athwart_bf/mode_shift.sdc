@@ -14,5 +14,7 @@ set_case_analysis 1 [get_ports scan_en]
 # the hold checks onto their D pins, which the core tree's 6.6 ns of
 # latency against pclk's 1.2 ns turned into misses of up to 4.7 ns on
 # paths that shift never captures. Setup keeps its bound, and paths from
-# the ports keep their hold checks, as a clocked port must.
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] -filter "lib_pin_name == D"]
+# the ports keep their hold checks, as a clocked port must. The pattern
+# also names the synthesized netlist's flip-flops, which scan replacement
+# later turns into their scan twins.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfrbpq*"] -filter "lib_pin_name == D"]
