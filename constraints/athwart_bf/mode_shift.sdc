@@ -17,4 +17,4 @@ set_case_analysis 1 [get_ports scan_en]
 # the ports keep their hold checks, as a clocked port must. The pattern
 # also names the synthesized netlist's flip-flops, which scan replacement
 # later turns into their scan twins.
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfrbpq*"] -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers -clock_pins] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfrbpq*"] -filter "lib_pin_name == D"]
