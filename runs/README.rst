@@ -5,7 +5,7 @@ Each row is one run of the flow to the stage given, with the figures that
 the stage reports. Times are in ns at the slow corner for setup and the
 fast corner for hold, with ideal clocks (no tree is built before global
 route) and placement or global-route parasitics, except the rows of records
-05 and 06 that reached sign-off, which give sign-off's figures (slow corner with max RC, fast with min
+05, 06 and 07 that reached sign-off, which give sign-off's figures (slow corner with max RC, fast with min
 RC, propagated clocks) where a sign-off run finished. Area is standard-cell
 area after placement repair, the SRAMs and partitions left out. The DRC
 column counts the kit deck's markers. The records beside this file say what
@@ -42,10 +42,12 @@ each run decided.
      -
      -
      -
+     -
      - 02
    * - Fenced in bands with SRAMs inside
      - bf_part
      - detailed placement (DPL-0017)
+     -
      -
      -
      -
@@ -59,6 +61,7 @@ each run decided.
      -
      - +0.049
      - 1,676
+     -
      - 662,500
      - 02
    * - Buffers moved off SRAMs, gap blocked
@@ -211,3 +214,43 @@ each run decided.
      - 8
      - 782,591
      - 06
+   * - Top trial, TAP gathered to 163 um, on record 06's global placement
+     - athwart_bf
+     - global route
+     - -5.367
+     - -80.17
+     - -2.746
+     - 0
+     -
+     -
+     - 07
+   * - Top trial, TAP gathered and spread to 800 um, same placement
+     - athwart_bf
+     - global route
+     - -3.491
+     - -7.550
+     - -0.336
+     - 0
+     -
+     -
+     - 07
+   * - Partition, make layout, ECO with unchanged cells locked
+     - bf_part
+     - GDS, sign-off OPEN
+     - -0.431
+     - -2.372
+     - +0.032
+     - 0
+     - 0
+     - 733,157
+     - 07
+   * - Top, make layout, every register kept, TAP by its connections, one antenna round, no ECO
+     - athwart_bf
+     - GDS, sign-off OPEN
+     - -3.401
+     - -43.35
+     - -1.266
+     - 0
+     - 0
+     - 793,582
+     - 07

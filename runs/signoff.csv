@@ -8,9 +8,9 @@ athwart_bf,cell_area_um2,793582
 athwart_bf,compress_lane_cycles,65578
 athwart_bf,core_area_um2,1.13108e+07
 athwart_bf,die_area_um2,1.15845e+07
-athwart_bf,excepted_endpoints,7128
+athwart_bf,excepted_endpoints,6986
 athwart_bf,exceptions,24
-athwart_bf,hold_slack_ns,-0.329331
+athwart_bf,hold_slack_ns,-2.7432
 athwart_bf,max_delays_ns,28.51
 athwart_bf,period_ns,8.51
 athwart_bf,power_mw,145.683

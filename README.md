@@ -9,33 +9,36 @@ their magnitudes. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as the top
 level `athwart_bf` with one hardened partition `bf_part` placed four times,
 with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
-![Routed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 06, commit 743ff64)](runs/athwart_bf_routed_06.png)
+![Routed top: four partitions along the south edge, the top's band along the north edge, the fuse keep-out at the north-east corner and the TAP in the strip below the partitions (run record 07, make layout at commit 6acd78f)](runs/athwart_bf_routed_07.png)
 
 ## Targets and results
 
-The figures come from the sign-off runs of record 06: the partition's
-layout from the flow at commit a307936, the top's layout from the stage
-scripts of commit 743ff64 run by hand on its first detailed route, and both
-sign-off runs at commit 743ff64. Nothing is signed off: every miss stands in
-signoff/pending with its figure.
+The figures come from run record 07: both layouts built by `make layout`
+with the flow of commit 6acd78f, the partition's sign-off run at commit
+83b9d87's configuration and the top's at commit fb8b690, whose only
+change to the build is a constraint of the top's shift mode, which sign-off
+reads and the flow does not. Make still redoes the top's stages at that
+commit, since each stage's digest covers every constraint file of its
+level. Nothing is signed off: every miss stands in signoff/pending with its
+figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -2.278 ns in the front end's accumulators after an ECO that moved unchanged cells (record 05: -0.674 ns), hold +0.006 ns at the fast corner; athwart_bf, with no timing ECO: setup -5.48 ns on a crossing bound into the APB slave, recovery -11.9 ns from trst_n into the TAP, hold -0.33 ns | signoff runs, run 06 |
+| Core clock at the slow corner, max RC, 5% OCV, 250 ps uncertainty | 8.51 ns | bf_part: setup -0.431 ns on 19 endpoints (record 06: -2.278 ns), hold +0.032 ns; athwart_bf, with no timing ECO: setup -3.40 ns from the core reset into a clock gate's enable, recovery -2.06 ns into u_apb's registers in the south strip (record 06: -11.9 ns from trst_n), hold -0.329 ns at the slow corner and -0.148 ns at the fast in the at-speed modes, and in shift -2.74 ns from the APB input ports | signoff runs, run 07 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on the final netlist | `scripts/netsim/latency.tcl` |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on RTL and on the final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl` |
-| Size | about 84,000 placed cells | bf_part 51,614 placed cells; athwart_bf 45,158 (signoff's figures) | signoff runs |
-| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 54.1% (68.2% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition, run 06 |
+| Size | about 84,000 placed cells | bf_part 51,619 placed cells; athwart_bf 46,065 (signoff's figures) | signoff runs, run 07 |
+| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 54.1% (68.2% by signoff's definition, which counts the SRAMs) | floorplan check on the final partition, run 07 |
 | Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | run 01 |
 | Channels between partitions | at most 30 um | 29.76 um | run 04 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,447 to 1,449 shift cycles (0.1%) flushed on the final netlists of both levels | `scripts/netsim/scan_shift.tcl` |
-| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109%; athwart_bf 1.033% on VDD, VSS within the limit (record 05: 2.44% with 4.8 um TopMetal2 straps); both levels add to 1.142% of 1.6% | signoff runs, `scripts/check_final.tcl`, run 06 |
-| Hold buffers | under 10% of cell area | bf_part 2.69%, athwart_bf 5.22% | `scripts/check_final.tcl`, run 06 |
-| DRC, LVS | clean | bf_part: 0 DRC markers, LVS clean; athwart_bf: LVS clean, DRC 8 markers of topmetal2_pin_Offgrid at the supply taps (fixed in the grid stage since, not run) | signoff runs, run 06 |
-| Antennas | clean | bf_part: 1 net over the limit after the ECO's three antenna rounds; athwart_bf: 350 nets on its first detailed route, which carries no antenna repair | signoff runs, run 06 |
-| Bench | passes on RTL and netlists, mutants caught | 11 runs pass; gatesim passes on the partition's netlists; partition mutants 90% with the scan-mode gate mutant caught by the scanidle run; lines and branches 100% | signoff runs |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,448 to 1,450 shift cycles (0.1%) flushed on the final netlists of both levels, 18 lockup latches at 18 crossings | `scripts/netsim/scan_shift.tcl`, `scripts/check_final.tcl`, run 07 |
+| Static IR drop at the workload's power | 0.6% partition, 1.0% top | bf_part 0.109% (VSS); athwart_bf 1.0235% on VDD, VSS within the limit (record 05: 2.44% with 4.8 um TopMetal2 straps); both levels add to 1.132% of 1.6% | signoff runs, `scripts/check_final.tcl`, run 07 |
+| Hold buffers | under 10% of cell area | bf_part 2.69%, athwart_bf 5.48% | `scripts/check_final.tcl`, run 07 |
+| DRC, LVS | clean | both levels: no DRC marker (the kit's extra rules left out at the top, as at a release of over 10,000 cells), LVS clean | signoff runs, run 07 |
+| Antennas | clean | bf_part clean; athwart_bf: 11 nets over the limit after one antenna round (327 before it) | signoff runs, run 07 |
+| Bench | passes on RTL and netlists, mutants caught | every run passes; gatesim passes on the final netlists of both levels; partition mutants 90% with the scan-mode gate mutant caught by the scanidle run; lines and branches 100% | signoff runs, run 07 |
 
 ## Using the repository
 
@@ -90,39 +93,46 @@ Closed: the specification, interface and design review documents; the
 reference model; the RTL of both levels, frozen; the bench with mutants and
 coverage in CI; constraints for the five modes at both levels; the flow of
 both levels from RTL to GDS with clock trees, routing, a timing ECO stage,
-extraction and streaming; `make signoff`; the partition's hand-off views;
-the project's own checks (scan flush, four-state reset, MBIST on netlists,
+extraction and streaming, which `make layout` ran end to end for both
+levels (record 07); `make signoff`; the partition's hand-off views; the
+project's own checks (scan flush, four-state reset, MBIST on netlists,
 partition latency, scan-path proof, layout targets, flat timing), each with
 a self-test that must fail on a broken input; a whole `signoff run` of each
-level in every mode (record 06), the partition's passing 23 checks and the
-top's 20, LVS at both levels and DRC at the partition among them; the top's
-crossings, listed and passing.
+level in every mode on the layouts that make built, the partition's ending
+in SIGNOFF OPEN with 24 checks passing and the top's in SIGNOFF OPEN with 22, DRC
+and LVS clean at both levels; the top's crossings, listed and passing.
 
 Open, each listed in signoff/pending with its figure:
 
-- The partition of record 06 misses setup by 2.278 ns at the slow corner
-  with max RC in the front end's accumulators, because its timing ECO's
-  legalization moved unchanged cells to make room for 617 hold buffers.
-  The ECO stage now locks those cells; a trial on the same routed partition
-  read 0.000 ns and no antenna net in the flow, and has not run through
-  make or sign-off. Also open: recovery -0.282 ns, one antenna net, slew,
-  capacitance, fanout and clock-pin slew limits at a few hundred pins, and
-  208 registers whose next states differ from the RTL in signoff's random
-  cycles, not yet traced.
-- The top of record 06 ran without a timing ECO and without antenna repair,
-  since its second antenna round did not converge and the run took the
-  first detailed route. Its sign-off run finds setup -5.48 ns on a crossing
-  bound into the APB slave, recovery -11.9 ns from trst_n into the TAP over
-  a long strip net, hold misses up to 0.33 ns, slew and capacitance misses
-  on the south strip's nets, 350 antenna nets, clock-pin slew of 390 ps,
-  static IR drop of 1.033% on VDD (limit 1.0%, from 2.44% with the new
-  grid), and 92 registers that differ from the RTL. Its crossings pass with
-  the new entries. A trial on record 05's layout showed that the top's ECO
-  must route every net again (73 minutes with antenna rounds).
-- Make rebuilds the partition from its ECO and the top from its floorplan
-  at the current commit, since the ECO stage changed after the runs of
-  record.
+- The partition misses setup by 0.431 ns on 19 endpoints at the slow corner
+  with max RC, after its timing ECO (hold +0.032 ns). Also open: slew at
+  130 pins, an SRAM's data inputs behind hold buffers the worst,
+  capacitance at 9, fanout 16 at one clock buffer, clock-pin slew of
+  319 ps on 7 collar registers, and 208 registers whose next states differ
+  from the RTL in signoff's random cycles; 4 registers of the RTL have no
+  partner, which points to registers merged in synthesis, as the top's
+  were until its synthesis kept every register. The partition's synthesis
+  has not been rebuilt so.
+- The top has no timing ECO, since a repair on its routed layout must route
+  every net again (73 minutes in record 06's trial). Its sign-off run finds
+  setup -3.40 ns and recovery -2.06 ns on the core reset's long nets into
+  the south strip, which the router took round other channels, slew and
+  capacitance misses on the same kind of nets (96 and 100 pins), output
+  setup -3.35 ns at scan_out[0], hold -0.329 ns (in shift -2.74 ns from the
+  APB input ports), 11 antenna nets, clock-pin
+  slew of 398 ps on 3 pins, and static IR drop of 1.0235% on VDD (limit
+  1.0%).
+- Two items stand open against the tool: `signoff`'s list of inserted scan
+  ports takes only the top's own ports, so its equivalence checks (equiv
+  and rtl) compare the partitions' 16 scan_in pins, which stitching
+  connects to the chains and the RTL ties low. The pending rows start with
+  'tool:'; `scripts/check_scan_paths.tcl` (`make scan-paths`) stands in
+  for them: each such pin is driven only by a chain end that loads nothing
+  else, and inside the partition reaches only SCD pins of flip-flops whose
+  SCE follows scan_en. The rtl check finds no other register that differs.
+- Flat timing across both levels fails in every mode (func setup
+  -3.183 ns, hold -0.365 ns), and the partitions' registers lie further
+  from the top registers' mean clock arrival than the 0.5 ns allowed
+  (0.5125 ns, from 0.667 ns in record 06).
 - The design is far above the planned 84,000 cells, at the smallest LANES
   setting.
-- The `signoff` command is the project's sign-off and is not wrapped or
-  copied; no item is pending against the tool itself.
