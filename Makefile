@@ -49,8 +49,8 @@ ci: model-test cases-check bench mutants
 # The simulations that need no routed layout, with their self-tests, and
 # the scan-path proof on the placed partition
 ci-sims: build/bf_part/3_4_place.odb
-	tclsh scripts/netsim/scan_shift.tcl bf_part build/bf_part/3_4_place.odb
-	tclsh scripts/netsim/scan_shift.tcl --selftest bf_part build/bf_part/3_4_place.odb
+	tclsh scripts/netsim/scan_shift.tcl --chains $(CHAINS_CI) bf_part build/bf_part/3_4_place.odb
+	tclsh scripts/netsim/scan_shift.tcl --selftest --chains $(CHAINS_CI) bf_part build/bf_part/3_4_place.odb
 	tclsh scripts/netsim/four_state.tcl
 	tclsh scripts/netsim/four_state.tcl --selftest
 	tclsh scripts/netsim/latency.tcl
@@ -64,14 +64,22 @@ layout:
 	$(MAKE) --no-print-directory bf_part-abstract FLOW_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory build/athwart_bf/6_final.gds FLOW_THREADS=$(THREADS)
 
-# The partition's hand-off views, as the top and a chip team read them
-HANDOFF = build/handoff/bf_part
+# Hand-off views of both levels, with the chain definitions and test
+# settings that the scan simulation and the tester read
+HANDOFF = build/handoff
 handoff: layout
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp build/bf_part/6_final.gds build/bf_part/6_final.v build/bf_part/6_final.spef $(HANDOFF)/
-	cp build/bf_part/abstract/bf_part.lef build/bf_part/abstract/bf_part_*.lib $(HANDOFF)/
-	cp constraints/bf_part/*.sdc $(HANDOFF)/constraints/
+	$(MAKE) --no-print-directory handoff-partition handoff-top handoff-chains FLOW_THREADS=$(THREADS)
+
+.PHONY: handoff-partition
+handoff-partition:
+	rm -rf $(HANDOFF)/bf_part
+	mkdir -p $(HANDOFF)/bf_part/constraints
+	cp build/bf_part/6_final.gds build/bf_part/6_final.v build/bf_part/6_final.spef $(HANDOFF)/bf_part/
+	cp build/bf_part/abstract/bf_part.lef build/bf_part/abstract/bf_part_*.lib $(HANDOFF)/bf_part/
+	cp constraints/bf_part/*.sdc $(HANDOFF)/bf_part/constraints/
+
+-include flow/handoff.mk
+-include scripts/chains/chains.mk
 
 # Sign-off of both levels, then the project's own checks. Every step runs,
 # and the target fails if any of them failed.
@@ -93,7 +101,8 @@ final-checks:
 	LEVEL=bf_part CHECK_DATABASE=build/bf_part/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	LEVEL=athwart_bf CHECK_DATABASE=build/athwart_bf/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The false path into the partitions' scan inputs, proved on the layouts
+# Scan paths behind the false path into the partitions' scan inputs and
+# the chain ports' multicycle path, proved on the layouts
 scan-paths:
 	LEVEL=bf_part CHECK_DATABASE=build/bf_part/6_final.odb openroad -exit -no_init scripts/check_scan_paths.tcl
 	LEVEL=athwart_bf CHECK_DATABASE=build/athwart_bf/6_final.odb openroad -exit -no_init scripts/check_scan_paths.tcl
@@ -105,10 +114,10 @@ flat-timing:
 # Scan shift on the stitched and the final netlists, four-state reset on
 # the RTL, MBIST through the TAP and the partition latency
 netsim:
-	tclsh scripts/netsim/scan_shift.tcl bf_part build/bf_part/3_2_chains.odb
-	tclsh scripts/netsim/scan_shift.tcl bf_part build/bf_part/6_final.v
-	tclsh scripts/netsim/scan_shift.tcl athwart_bf build/athwart_bf/3_2_chains.odb build/bf_part/3_2_chains.odb
-	tclsh scripts/netsim/scan_shift.tcl athwart_bf build/athwart_bf/6_final.v build/bf_part/6_final.v
+	tclsh scripts/netsim/scan_shift.tcl --chains $(CHAINS_PART) bf_part build/bf_part/3_2_chains.odb
+	tclsh scripts/netsim/scan_shift.tcl --chains $(CHAINS_PART) bf_part build/bf_part/6_final.v
+	tclsh scripts/netsim/scan_shift.tcl --chains $(CHAINS_TOP) athwart_bf build/athwart_bf/3_2_chains.odb build/bf_part/3_2_chains.odb
+	tclsh scripts/netsim/scan_shift.tcl --chains $(CHAINS_TOP) athwart_bf build/athwart_bf/6_final.v build/bf_part/6_final.v
 	tclsh scripts/netsim/four_state.tcl
 	tclsh scripts/netsim/mbist_netlist.tcl build/athwart_bf/6_final.v build/bf_part/6_final.v
 	tclsh scripts/netsim/latency.tcl
@@ -118,6 +127,7 @@ netsim:
 project-selftests:
 	$(FINAL) tclsh scripts/check_final_selftest.tcl
 	$(FINAL) tclsh scripts/check_scan_paths_selftest.tcl
+	tclsh scripts/abstract_antenna_selftest.tcl build/bf_part/6_final.odb build/bf_part/selftest/abstract_antenna
 	tclsh scripts/flat_timing_selftest.tcl
 	tclsh scripts/netsim/scan_shift.tcl --selftest bf_part build/bf_part/6_final.v
 	tclsh scripts/netsim/four_state.tcl --selftest

@@ -56,7 +56,7 @@ endef
 define flow_level
 build/$(1)/synth.hash: $$($(1)_DESIGN) FORCE
 	@mkdir -p $$(@D)
-	@cat flow/$(1)/config.mk $(wildcard flow/$(1)/keep_registers.tcl) $$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) | sha256sum > $$@.new
+	@cat flow/$(1)/config.mk flow/stages/keep_registers.tcl $$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Synthesize with OpenROAD-flow-scripts, then drop the parameters that
@@ -84,7 +84,7 @@ $(call flow_stage,$(1),chains,flow/$(1)/chains.tcl,build/$(1)/3_1_gplace.odb,3_2
 $(call flow_stage,$(1),resize,flow/stages/resize.tcl,build/$(1)/3_2_chains.odb,3_3_resize.odb)
 $(call flow_stage,$(1),place,flow/stages/detail_place.tcl,build/$(1)/3_3_resize.odb,3_4_place.odb)
 $(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb)
-$(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl $(wildcard flow/$(1)/before_route.tcl))
+$(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl flow/stages/split_clock_fanout.tcl $(wildcard flow/$(1)/before_route.tcl))
 $(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb,flow/stages/antenna_rounds.tcl)
 $(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb,flow/stages/extract.tcl flow/stages/antenna_rounds.tcl $(wildcard flow/$(1)/eco.tcl))
 $(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_3_eco.odb,6_final.odb)
@@ -132,7 +132,7 @@ $(eval $(call flow_level,athwart_bf))
 # earlier stage's database (without parasitics) to start the top early
 ABSTRACT_SOURCE ?= 6_final
 build/bf_part/abstract.hash: build/bf_part/$(ABSTRACT_SOURCE).odb FORCE
-	@cat $(call common_inputs,bf_part) flow/stages/abstract.tcl $< | sha256sum > $@.new
+	@cat $(call common_inputs,bf_part) flow/stages/abstract.tcl flow/stages/abstract_antenna.py $< | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(athwart_bf_MACRO_VIEWS) &: build/bf_part/abstract.hash

@@ -1,4 +1,4 @@
-# Scan input paths
+# Scan paths
 
 # Run from the project's root on a level's placed or final database:
 #   LEVEL=bf_part CHECK_DATABASE=build/bf_part/6_final.odb openroad -exit -no_init scripts/check_scan_paths.tcl
@@ -9,7 +9,7 @@ source flow/$level/settings.tcl
 if {![info exists lockup_cell]} {
   set lockup_cell sg13g2_dllrq_1
 }
-puts "checking the scan input paths of $database at level $level"
+puts "checking the scan paths of $database at level $level"
 if {![file exists $database]} {
   puts "FAIL $level: $database is missing"
   exit 1
@@ -29,6 +29,7 @@ set block [ord::get_db_block]
 set items 0
 set failures 0
 set diodes 0
+set idle_cells 0
 
 proc pass {item message} {
   incr ::items
@@ -83,10 +84,11 @@ proc count_text {buffers inverters} {
 
 # Follow a net forward through buffers and inverters. Each load that is
 # neither comes back as {kind object buffers inverters}, kind being pin
-# or port. Antenna diodes carry no data and are only counted.
-proc loads {net} {
+# or port. Antenna diodes carry no data and are only counted, and so are
+# buffers and inverters whose output loads nothing.
+proc loads {start} {
   set found {}
-  set pending [list [list $net 0 0]]
+  set pending [list [list $start 0 0]]
   set seen {}
   while {[llength $pending]} {
     set pending [lassign $pending entry]
@@ -95,9 +97,11 @@ proc loads {net} {
       continue
     }
     dict set seen $net 1
+    set loaded 0
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] ne "INPUT"} {
         lappend found [list port $bterm $buffers $inverters]
+        set loaded 1
       }
     }
     foreach term [$net getITerms] {
@@ -109,6 +113,7 @@ proc loads {net} {
         incr ::diodes
         continue
       }
+      set loaded 1
       set role [role $inst]
       set outputs [signal_terms $inst output]
       if {$role eq "" || [llength $outputs] != 1} {
@@ -124,15 +129,21 @@ proc loads {net} {
         lappend pending [list $output $buffers [expr {$inverters + 1}]]
       }
     }
+    if {!$loaded && $net ne $start} {
+      incr ::idle_cells
+    }
   }
   return $found
 }
 
-# Follow a pin back through buffers and inverters to its source, given as
+# Follow a net back through buffers and inverters to its source, given as
 # {kind object buffers inverters}: kind is port, pin (the driving output
 # of any other cell), or none with the last net as object
 proc origin {term} {
-  set net [$term getNet]
+  return [net_origin [$term getNet]]
+}
+
+proc net_origin {net} {
   set buffers 0
   set inverters 0
   for {set depth 0} {$depth < 1000} {incr depth} {
@@ -292,6 +303,113 @@ if {![info exists partition]} {
     }
   }
 
+  # Require every scan_in port of the top to reach only chain starts. The
+  # at-speed modes give these ports a multicycle path of the shift period,
+  # which holds only while the data that they carry is sampled in shift
+  # alone.
+  set ports [lsort -dictionary [lmap bterm [$block getBTerms] {expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}}]]
+  if {![llength $ports]} {
+    fail $level "no scan_in port in the database"
+  }
+  set flops {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL"} {
+      fail $port "the port is not connected"
+      continue
+    }
+    set wrong {}
+    set good {}
+    foreach load [loads $net] {
+      lassign $load kind object buffers inverters
+      set path [count_text $buffers $inverters]
+      if {$kind eq "port"} {
+        lappend wrong "port [$object getName] through $path"
+        continue
+      }
+      set inst [$object getInst]
+      set pin [[$object getMTerm] getName]
+      if {[string match $scan_flop_family [master_of $inst]] && $pin eq "SCD"} {
+        lappend good "[describe $object] through $path"
+        if {$inst ni $flops} {
+          lappend flops $inst
+        }
+      } elseif {[master_of $inst] eq $lockup_cell && $pin eq "D"} {
+        lappend good "[describe $object] through $path"
+      } elseif {[$inst isBlock] && [master_of $inst] eq $partition && [string match scan_in* $pin]} {
+        lappend good "[describe $object] through $path"
+      } else {
+        lappend wrong "[describe $object] through $path"
+      }
+    }
+    if {[llength $wrong]} {
+      fail $port "reaches [join $wrong {, }], which is not a chain start"
+    } elseif {![llength $good]} {
+      fail $port "reaches no chain start"
+    } else {
+      pass $port "reaches only [join $good {, }]"
+    }
+  }
+  foreach flop $flops {
+    check_follows "[$flop getName]/SCE" [$flop findITerm SCE] scan_en
+  }
+
+  # Require every scan_out port to be driven by a chain end whose net
+  # loads nothing but the port, for the same multicycle path
+  set ports [lsort -dictionary [lmap bterm [$block getBTerms] {expr {[string match scan_out* [$bterm getName]] ? [$bterm getName] : [continue]}}]]
+  if {![llength $ports]} {
+    fail $level "no scan_out port in the database"
+  }
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      fail $port "the port is not connected"
+      continue
+    }
+    lassign [net_origin $net] kind object buffers inverters
+    set path [count_text $buffers $inverters]
+    if {$kind eq "none"} {
+      fail $port "traced through $path to $object"
+      continue
+    }
+    if {$kind eq "port"} {
+      fail $port "driven from port [$object getName] through $path, not by a chain end"
+      continue
+    }
+    set inst [$object getInst]
+    set pin [[$object getMTerm] getName]
+    if {!(([string match $scan_flop_family [master_of $inst]] && $pin eq "Q")
+          || ([master_of $inst] eq $lockup_cell && $pin eq "Q")
+          || ([$inst isBlock] && [master_of $inst] eq $partition && [string match scan_out* $pin]))} {
+      fail $port "driven by [describe $object] through $path, which is not a chain end"
+      continue
+    }
+    if {$inverters % 2} {
+      fail $port "driven by [describe $object] through $path, inverted"
+      continue
+    }
+    set wrong {}
+    set reached 0
+    foreach load [loads [$object getNet]] {
+      lassign $load load_kind load_object
+      if {$load_kind eq "port" && $load_object eq $bterm} {
+        set reached 1
+      } elseif {$load_kind eq "port"} {
+        lappend wrong "port [$load_object getName]"
+      } else {
+        lappend wrong [describe $load_object]
+      }
+    }
+    if {[llength $wrong]} {
+      fail $port "driven by [describe $object] through $path, which also loads [join $wrong {, }]"
+    } elseif {!$reached} {
+      fail $port "driven by [describe $object], whose loads do not include the port"
+    } else {
+      pass $port "driven by [describe $object] through $path, which loads only the port"
+    }
+  }
+
   # Require every scan flip-flop of the top to follow scan_en at SCE
   # without inversion. The shift mode drops the hold checks onto their D
   # pins, since with scan_en held at 1 a scan flip-flop takes SCD and
@@ -318,6 +436,9 @@ if {![info exists partition]} {
 
 if {$diodes} {
   puts "$diodes antenna diodes on the traced nets, counted as no load"
+}
+if {$idle_cells} {
+  puts "$idle_cells buffers or inverters on the traced nets drive nothing, counted as no load"
 }
 if {$failures} {
   puts "SCAN PATHS FAILED: $failures of $items items at $level"

@@ -15,27 +15,58 @@ if {[info exists ::env(CHECK_PARTITION_DATABASE)]} {
   set partition_database $::env(CHECK_PARTITION_DATABASE)
 }
 set work build/scanpath/selftest
+if {[info exists ::env(SELFTEST_WORK)]} {
+  set work $::env(SELFTEST_WORK)
+}
 file mkdir $work
 set failures 0
 
 # Shared by the edits: the scan flip-flop at the end of a port's buffers
 set procedures {
   proc first_flop {block port} {
-    set net [[$block findBTerm $port] getNet]
-    for {set depth 0} {$depth < 100} {incr depth} {
-      # Follow the first load that is not an antenna diode
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net in $seen} {
+        continue
+      }
+      lappend seen $net
+      # Search the buffers breadth first, since the top's scan_in nets
+      # also carry buffers whose outputs load nothing
       foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-          break
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SCD"} {
+          return $inst
+        }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
         }
       }
-      set inst [$term getInst]
-      if {[[$term getMTerm] getName] eq "SCD"} {
-        return $inst
-      }
-      set net [[$inst findITerm X] getNet]
     }
     error "no scan flip-flop behind $port"
+  }
+
+  proc first_flop_of {block master} {
+    foreach inst [$block getInsts] {
+      if {[string match $master [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+    error "no instance of $master"
+  }
+
+  proc port_driver {block port} {
+    foreach term [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        return [$term getInst]
+      }
+    }
+    error "no cell drives $port"
   }
 
   proc add_cell {block master name} {
@@ -199,6 +230,40 @@ expect_fail top_sce_from_scan_mode athwart_bf $top_database {
   $enable disconnect
   $enable connect [[$block findBTerm scan_mode] getNet]
 } {\S+/SCE: driven from port scan_mode through .*, not from scan_en}
+
+expect_fail top_scan_in_to_d athwart_bf $top_database {
+  set data [[first_flop_of $block sg13g2_sdfrbpq_*] findITerm D]
+  $data disconnect
+  $data connect [[$block findBTerm {scan_in[4]}] getNet]
+} {scan_in\[4\]: reaches .*/D \(sg13g2_sdfrbpq_\d\)}
+
+expect_fail top_scan_in_to_partition_control athwart_bf $top_database {
+  set control [[$block findInst u_part2] findITerm scan_mode]
+  $control disconnect
+  $control connect [[$block findBTerm {scan_in[9]}] getNet]
+} {scan_in\[9\]: reaches .*u_part2/scan_mode \(bf_part\)}
+
+expect_fail top_scan_in_sce_inverted athwart_bf $top_database {
+  set flop [first_flop $block {scan_in[2]}]
+  insert_before $block [$flop findITerm SCE] sg13g2_inv_1 selftest_inverter A Y
+} {\S+/SCE: scan_en through \d+ buffers and 1 inverter, inverted}
+
+expect_fail top_scan_out_from_logic athwart_bf $top_database {
+  set buffer [port_driver $block {scan_out[5]}]
+  set gate [insert_before $block [$buffer findITerm A] sg13g2_and2_1 selftest_and A X]
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+} {scan_out\[5\]: driven by selftest_and/X \(sg13g2_and2_1\) .* not a chain end}
+
+expect_fail top_scan_out_inverted athwart_bf $top_database {
+  set buffer [port_driver $block {scan_out[9]}]
+  insert_before $block [$buffer findITerm A] sg13g2_inv_1 selftest_inverter A Y
+} {scan_out\[9\]: driven by u_part2/scan_out\[1\] \(bf_part\) through \d+ buffers and 1 inverter, inverted}
+
+expect_fail top_scan_out_shared athwart_bf $top_database {
+  set data [[first_flop_of $block sg13g2_sdfrbpq_*] findITerm D]
+  $data disconnect
+  $data connect [[[$block findInst u_part1] findITerm {scan_out[2]}] getNet]
+} {scan_out\[6\]: driven by u_part1/scan_out\[2\] \(bf_part\) .* which also loads .*/D \(sg13g2_sdfrbpq_\d\)}
 
 if {$failures} {
   puts "SELFTEST FAILED: $failures cases"

@@ -152,10 +152,10 @@ to = ["u_apb.apb_prdata", "u_apb.error"]
 reason = "held data: the core side holds the response until the request falls, and the pclk side takes it only on the synchronized acknowledge"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_part0/scan_in[0]" = 0, "u_part0/scan_in[1]" = 0, "u_part0/scan_in[2]" = 0, "u_part0/scan_in[3]" = 0, "u_part1/scan_in[0]" = 0, "u_part1/scan_in[1]" = 0, "u_part1/scan_in[2]" = 0, "u_part1/scan_in[3]" = 0, "u_part2/scan_in[0]" = 0, "u_part2/scan_in[1]" = 0, "u_part2/scan_in[2]" = 0, "u_part2/scan_in[3]" = 0, "u_part3/scan_in[0]" = 0, "u_part3/scan_in[1]" = 0, "u_part3/scan_in[2]" = 0, "u_part3/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains and lockup latches are stitched after global placement; the RTL ties scan_out low and ties the partitions' scan inputs low, which stitching joins to chain ends, so equiv and rtl hold those pins at 0 (scripts/check_scan_paths.tcl proves that they reach only SCD pins of flip-flops whose SCE follows scan_en)"
 
 # The kit's extra rules on the top's 11.6 mm2 die take over an hour; a
 # release run of over 10,000 cells leaves them out as well

@@ -259,4 +259,26 @@ foreach entry $keyed {
 }
 puts "$lockups lockup latches"
 
+# Remove the buffers that joined each scan_in port to its partition's
+# scan input before stitching. Their outputs now drive nothing.
+set removed 0
+for {set chain_index 0} {$chain_index < $scan_chains} {incr chain_index} {
+  foreach term [[port_net "scan_in\[$chain_index\]"] getITerms] {
+    set inst [$term getInst]
+    if {[$inst isBlock] || ![$term isInputSignal]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {[$output isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "removed $removed buffers left without a load on the scan_in ports"
+
 save_stage

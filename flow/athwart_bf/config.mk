@@ -30,7 +30,7 @@ export ABC_AREA = 1
 
 # Keep every register as the RTL writes it, the distribution branches'
 # stages among them (see the hook)
-export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/athwart_bf/keep_registers.tcl
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/stages/keep_registers.tcl
 
 # Keep module names on cells for placement queries and reports
 export SYNTH_HIERARCHICAL = 1

@@ -42,7 +42,10 @@ pdngen
 # Supply taps: five per rail on TopMetal2, three on the ring's south side
 # and two where straps meet the ring's west side. Each is 40 um long, the
 # size of a pad's landing, since the drop gathers where the current leaves
-# a tap.
+# a tap. The south taps stand at half, three quarters and 95% of the width,
+# towards the east partitions, which the west taps do not reach: on the
+# layout of run record 07 this took the drop from 1.02% to 0.94%, against
+# 1.03% with the taps at 30, 60 and 90% and 1.01% at 60, 82 and 97%.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -64,7 +67,7 @@ foreach net_name {VDD VSS} {
   }
   set south [lindex [lsort -real -index 1 [lmap shape $shapes {expr {[lindex $shape 2] - [lindex $shape 0] > 1000.0 ? $shape : [continue]}}]] 0]
   set taps {}
-  foreach fraction {0.17 0.5 0.83} {
+  foreach fraction {0.5 0.75 0.95} {
     lassign $south x1 y1 x2 y2
     set x [expr {$x1 + $fraction * ($x2 - $x1)}]
     lappend taps [list [expr {$x - 20.0}] $y1 [expr {$x + 20.0}] $y2]

@@ -54,6 +54,19 @@ set strip_units {
   u_tap/* {1500.0 18.9 3100.0 49.14}
 }
 
+# Clock-domain units moved after global placement into the band above
+# the APB pins' channel, beside the clk-domain logic that they serve.
+# Pulled south to their pins, the core reset synchronizer drove 859
+# recovery endpoints over a 1.36 pF net detoured round the channels
+# (recovery -2.06 ns, run record 07), and the APB request synchronizer's
+# first stage stood in the strip, 2 mm from its second, on a clock branch
+# of its own. The box is small, since global placement cannot hold 9
+# cells to a region (GPL-0304).
+set band_units {
+  u_core_reset/* {2264.0 1845.0 2324.0 1875.0}
+  u_apb/u_request_sync/* {2264.0 1880.0 2324.0 1900.0}
+}
+
 # SRAMs against the north edge, west to east: the replica table near the
 # middle beside the sequencer, and the line buffers west of the keep-out
 # beside the AXI registers. Each entry gives the west edge in um.

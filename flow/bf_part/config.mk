@@ -26,6 +26,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 # Use the delay-mapping ABC script; the stock one gives slow logic here
 export ABC_AREA = 1
 
+# Keep every register as the RTL writes it (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/stages/keep_registers.tcl
+
 # Keep module names on cells for placement queries and reports
 export SYNTH_HIERARCHICAL = 1
 

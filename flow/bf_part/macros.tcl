@@ -80,19 +80,19 @@ odb::dbBlockage_create $block [expr {[$raw1_box xMin] - $halo}] [$raw1_box yMax]
   [expr {[$raw1_box xMax] + $halo}] [$comp0_box yMin]
 
 # Hold each unit in the channel that it serves, so that its nets never
-# detour round an SRAM row: the raw channel, the compressed channel, and
-# the north strip. Global placement takes a region as its bounding box and
-# does not count an SRAM inside it as taken, so each region is the channel
-# alone. The upper two leave out the west column, and the column and the
-# east strip hold the port registers, partial sums and repair buffers.
+# detour round an SRAM row: the raw channel or the compressed channel,
+# which comp1 closes at the north edge. Global placement takes a region as
+# its bounding box and does not count an SRAM inside it as taken, so each
+# region is the channel alone. The compressed one leaves out the west
+# column, and the column and the east strip hold the configuration and
+# port registers, partial sums and repair buffers.
 set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 set sram_x1 [expr {[[[lindex $stack 0 0] getBBox] xMin] / double($dbu) - $macro_halo}]
 set bottoms [lmap entry $stack {expr {[[[lindex $entry 0] getBBox] yMin] / double($dbu)}}]
 set bands [dict create \
   raw [list $core_x1 [expr {[lindex $tops 0] + $macro_halo}] [expr {[lindex $bottoms 1] - $macro_halo}]] \
-  compressed [list $sram_x1 [expr {[lindex $tops 2] + $macro_halo}] [expr {[lindex $bottoms 3] - $macro_halo}]] \
-  north [list $sram_x1 [expr {[lindex $tops 3] + $macro_halo}] $core_y2]]
+  compressed [list $sram_x1 [expr {[lindex $tops 2] + $macro_halo}] [expr {[lindex $bottoms 3] - $macro_halo}]]]
 
 foreach {name patterns} $channel_groups {
   lassign [dict get $bands $name] x1 y1 y2

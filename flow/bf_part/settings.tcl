@@ -41,17 +41,19 @@ set sram_rows {
 }
 set raw_channel_height 294.84
 set back_gap 22.68
-set compressed_channel_height 430.92
+set compressed_channel_height 681.84
 set west_column_width 150.0
 set macro_halo 7.56
 
-# Units held to the band of the stack that they serve: the raw pair, the
-# compressed pair, or the north strip. Port registers, the partial sums
-# and repair buffers are free.
+# Units held to the band of the stack that they serve: the raw pair or
+# the compressed pair. The focus engine shares the compressed channel with
+# the two delay generators that read it: from a north strip beyond comp1
+# its queue reads crossed that SRAM and missed setup by 0.43 ns (run
+# record 07), so comp1 stands against the north edge. Configuration and
+# port registers, the partial sums and repair buffers are free.
 set channel_groups {
   raw {u_raw0/* u_raw1/* u_compress/* g_frontend*}
-  compressed {u_comp0/* u_comp1/* g_channel*}
-  north {u_focus/* u_regs/*}
+  compressed {u_comp0/* u_comp1/* g_channel* u_focus/*}
 }
 
 # Pins in one field at the west end of the north edge
@@ -89,6 +91,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+set clock_wire_limit 300
 
 # Plain fillers only: decap cells break Metal1 spacing
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -29,6 +29,16 @@ file mkdir $::env(STAGE_OUTPUT)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_OUTPUT)/${design}_$corner.lib
 puts "wrote $::env(STAGE_OUTPUT)/${design}_$corner.lib"
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)/$design.lef
-  puts "wrote $::env(STAGE_OUTPUT)/$design.lef"
+  set lef $::env(STAGE_OUTPUT)/$design.lef
+  set plain_lef $::env(STAGE_OUTPUT)/${design}_plain.lef
+  file delete $lef
+  write_abstract_lef -bloat_occupied_layers $plain_lef
+
+  # Add each pin's antenna areas, which write_abstract_lef leaves out. The
+  # top's antenna check and repair see the partition's pins only through
+  # them, and a failed run leaves no LEF behind for make to take as current.
+  exec openroad -python -exit -no_init flow/stages/abstract_antenna.py \
+    $::env(STAGE_INPUT) $plain_lef $lef >@ stdout 2>@ stderr
+  file delete $plain_lef
+  puts "wrote $lef"
 }

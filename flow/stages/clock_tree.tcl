@@ -18,6 +18,15 @@ estimate_parasitics -placement
 report_stage "clock tree"
 report_clock_latency -include_internal_latency
 
+# Buffer long tree wires where the settings ask for it. In the partition
+# the tree joined branch points in the compressed channel to leaves in the
+# raw channel, across two SRAMs, by wires of up to 1,070 um, and 7
+# registers on them had a clock slew of 319 ps (run record 07).
+if {[info exists clock_wire_limit]} {
+  repair_clock_nets -max_wire_length $clock_wire_limit
+  estimate_parasitics -placement
+}
+
 # Place the tree's buffers before timing is repaired against them. The
 # tree builder puts some over macros, which the legalizer cannot clear.
 set block [ord::get_db_block]
@@ -36,6 +45,9 @@ estimate_parasitics -placement
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair slew again behind the hold buffers
+repair_design
 source flow/stages/clear_macros.tcl
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring

@@ -51,6 +51,10 @@ set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin :
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
+# Repair slew again behind the hold buffers. Sign-off found 2.05 ns at
+# an SRAM data input behind a chain of them (run record 07).
+repair_design -verbose
+
 # Lock every cell that repair left as it was, so that legalization moves
 # only new and resized cells. Unlocked, it moved cells to make room for
 # 617 hold buffers, and the reroute of 6,152 nets cost the partition

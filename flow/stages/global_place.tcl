@@ -20,11 +20,18 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Move the units that the settings name into their strip by the pins, so
-# that repair buffers their links to the band. The legalizer spreads them.
-if {[info exists strip_units]} {
+# Move the units that the settings name into their strip by the pins, or
+# into their box in the band, so that repair buffers their links. The
+# legalizer spreads them.
+set moved_units {}
+foreach setting {strip_units band_units} {
+  if {[info exists $setting]} {
+    lappend moved_units {*}[set $setting]
+  }
+}
+if {[llength $moved_units]} {
   set dbu [$block getDbUnitsPerMicron]
-  foreach {pattern box} $strip_units {
+  foreach {pattern box} $moved_units {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     set moved 0
     foreach inst [$block getInsts] {
@@ -36,7 +43,7 @@ if {[info exists strip_units]} {
       $inst setLocation $x $y
       incr moved
     }
-    puts "moved $moved cells of $pattern into the strip at [lmap value $box {format %.1f $value}]"
+    puts "moved $moved cells of $pattern into [lmap value $box {format %.1f $value}]"
   }
   estimate_parasitics -placement
 }
