@@ -249,11 +249,10 @@ Every register is 32 bits wide at a word address. Reserved bits read 0 and
 ignore writes; range checks look only at a field's own bits. Read data is 0 on
 an error. An interrupt event wins over a write-1-to-clear in the same cycle,
 and a count event in the cycle of a clearing write leaves the counter at 1.
-IR capture is 0001 and MBIST_CTRL captures 00. MBIST_STATUS.DONE and REFUSED
-are sticky until a CLEAR, and an accepted START clears DONE and the flags. An access to an unmapped address, a write to a read-only
-register and a refused write complete with PSLVERR and change nothing. The
-geometry registers are the staging set (see the specification, section
-"Register sets").
+An access to an unmapped address, a write to a read-only register and a
+refused write complete with PSLVERR and change nothing. The geometry
+registers are the staging set (see the specification, section "Register
+sets").
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +379,256 @@ Signed fields read back sign-extended to 32 bits. A replica write is one
 masked SRAM write of 32 bits, so the two halves of a word can be written in
 either order.
 
+TAP registers
+-------------
+
+The TAP is an IEEE 1149.1 controller on tck with a 4-bit instruction
+register. The block has no pads and so no boundary-scan register, and EXTEST
+and SAMPLE/PRELOAD select the bypass register. tap_tms and tap_tdi are
+sampled on the rising edge of tck, tap_tdo changes on the falling edge, and
+tap_tdo_en is high in Shift-IR and Shift-DR only. Every register shifts bit 0
+out first. A new instruction, and the command written to MBIST_CTRL, take
+effect on the rising edge of tck that leaves Update-IR or Update-DR.
+
+trst_n resets the TAP directly, without a synchronizer, so the controller
+moves on the first rising edge of tck after trst_n rises. Hold tap_tms high
+while trst_n rises. Test-Logic-Reset reached through tap_tms has the same
+effect on the instruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length (bits)
+   * - 0x0
+     - EXTEST
+     - BYPASS
+     - 1
+   * - 0x1
+     - SAMPLE/PRELOAD
+     - BYPASS
+     - 1
+   * - 0x2
+     - IDCODE, selected by trst_n and in Test-Logic-Reset
+     - IDCODE
+     - 32
+   * - 0x8
+     - MBIST_CTRL
+     - MBIST_CTRL
+     - 2
+   * - 0x9
+     - MBIST_STATUS
+     - MBIST_STATUS
+     - 23
+   * - 0xF, and 0x3 to 0x7 and 0xA to 0xE
+     - BYPASS
+     - BYPASS
+     - 1
+
+The instruction register captures 0001 in Capture-IR. BYPASS captures 0.
+The bits shifted into IDCODE and MBIST_STATUS are discarded.
+
+.. list-table:: IDCODE, captured as 0x1A7BF001
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xA7BF
+   * - 11:1
+     - manufacturer
+     - 0x000, replaced by the chip integrator
+   * - 0
+     - fixed
+     - 1
+
+.. list-table:: MBIST_CTRL, captured as 00
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - Function when written 1
+   * - 0
+     - START
+     - Starts March C- on all 19 SRAMs if the sequencer is idle and no run
+       is in progress, and clears DONE and the fail flags. Otherwise the
+       start is refused and REFUSED is set.
+   * - 1
+     - CLEAR
+     - Clears DONE, REFUSED and the fail flags. During a run it clears only
+       REFUSED. Written with START, the clear acts first.
+
+.. list-table:: MBIST_STATUS, captured in Capture-DR
+   :header-rows: 1
+
+   * - Bit
+     - Field, or the SRAM whose fail flag it is
+     - Meaning when 1
+   * - 0
+     - BUSY
+     - A run is in progress.
+   * - 1
+     - DONE
+     - The last run has ended. Sticky until CLEAR or an accepted START.
+   * - 2
+     - FAIL
+     - At least one of bits 22:4 is set.
+   * - 3
+     - REFUSED
+     - A START was refused. Sticky until CLEAR.
+   * - 4 + 4p (p = 0 to 3)
+     - u_part0/u_raw0 to u_part3/u_raw0
+     - The raw SRAM of channel 2p failed.
+   * - 5 + 4p
+     - u_part0/u_raw1 to u_part3/u_raw1
+     - The raw SRAM of channel 2p+1 failed.
+   * - 6 + 4p
+     - u_part0/u_comp0 to u_part3/u_comp0
+     - The compressed SRAM of channel 2p failed.
+   * - 7 + 4p
+     - u_part0/u_comp1 to u_part3/u_comp1
+     - The compressed SRAM of channel 2p+1 failed.
+   * - 20
+     - u_replica
+     - The replica table failed.
+   * - 21
+     - u_linebuf/u_ring_even
+     - The line buffer of even pixels failed.
+   * - 22
+     - u_linebuf/u_ring_odd
+     - The line buffer of odd pixels failed.
+
+The fail flags are the collars' sticky flags and are valid once DONE is set.
+The status crosses from clk to tck as held data qualified by a synchronized
+flag, so a capture can show the status of a few tck cycles before.
+
+MBIST through the TAP
+---------------------
+
+A run tests all 19 SRAMs at once at the core clock: 4 idle cycles, 5,120
+March C- operations, 4 idle cycles and 32 cycles for the fail flags to
+return, 5,161 core cycles from the acceptance of START to DONE. Before you
+start it, clk must run, rst_n must have been released, scan_mode and scan_en
+must be low, and the sequencer must be idle, that is no shot may be in any
+phase and no image may wait for its last AXI beat. presetn and the APB play
+no part. A run overwrites the replica table and clears CTRL.REPLICA_READY,
+so software must reload the replica and set REPLICA_READY before the next
+shot.
+
+The sequence below starts a run, polls for completion and reads the result.
+TMS and TDI are listed in the order of the rising edges of tck that sample
+them, and each scan starts and ends in Run-Test/Idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - tap_tms
+     - tap_tdi in the shift cycles
+     - tck cycles
+   * - Reset the TAP: trst_n low with tap_tms high
+     - 1
+     -
+     - 2 at least
+   * - Go to Run-Test/Idle
+     - 0
+     -
+     - 1
+   * - Load MBIST_CTRL (0x8)
+     - 1 1 0 0 0 0 0 1 1 0
+     - 0 0 0 1 (cycles 5 to 8)
+     - 10
+   * - Write START
+     - 1 0 0 0 1 1 0
+     - 1 0 (cycles 4 and 5)
+     - 7
+   * - Load MBIST_STATUS (0x9)
+     - 1 1 0 0 0 0 0 1 1 0
+     - 1 0 0 1 (cycles 5 to 8)
+     - 10
+   * - Read MBIST_STATUS, repeated until DONE is 1
+     - 1 0 0, then 22 times 0, then 1 1 0
+     - any (cycles 4 to 26)
+     - 28 per read
+   * - Clear the result (optional): load MBIST_CTRL, then write CLEAR
+     - as above
+     - 0 0 0 1, then 0 1
+     - 17
+
+tap_tdo is valid at the same rising edges as the shifted tap_tdi: 1 0 0 0
+while an instruction is loaded, 0 0 while MBIST_CTRL is written, and bits 0
+to 22 of MBIST_STATUS in cycles 4 to 26 of a read. The result is read from
+the first capture that shows DONE: BUSY, FAIL and REFUSED must be 0, and a
+failing SRAM is named by its flag in bits 22:4.
+
+The testbench runs exactly this sequence on the RTL and on the final
+netlists of both levels, with clk at 8.51 ns and tck at 50 ns
+(scripts/netsim/mbist_netlist.tcl). From the start of the MBIST_CTRL load to
+the end of the read that first shows DONE it took 5,590 core cycles in run
+07, against the specification's limit of 20,000. The RTL run (seed 1)
+takes the same count, and the TAP's and bf_mbist's own signals break it
+down as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core cycles from the start
+   * - START written, at the 18th rising edge of tck
+     - 102
+   * - START accepted in the clk domain
+     - 105
+   * - Run ends in the clk domain (5,161 cycles after acceptance)
+     - 5,266
+   * - Capture of the 33rd read, the first that shows DONE
+     - 5,443
+   * - End of that read
+     - 5,590
+
+The 32nd read captured 13 core cycles after the run had ended, before the
+status reached tck. Each read takes 28 tck cycles (165 core cycles), so the
+figure varies by up to one read with the phase of tck. The testbench allows
+200 reads. At these clock periods a pattern of 40 reads covers the run with
+seven to spare and ends within 6,745 core cycles.
+
+Resets and requests during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event during a run
+     - Outcome
+   * - trst_n
+     - The TAP returns to Test-Logic-Reset with IDCODE selected, and its
+       copy of the status is cleared. The run continues. bf_mbist sends its
+       status again after every acknowledge, so after trst_n you load
+       MBIST_STATUS and poll as before.
+   * - rst_n
+     - The run stops at once: the controller returns to idle, the BIST
+       ports are deselected with the guard cycles, and DONE, REFUSED and
+       every fail flag are cleared. The SRAM contents are undefined. The
+       TAP keeps its instruction. MBIST_STATUS reads 0 once the status
+       after reset has reached tck, and can show the old status until
+       then. A START whose request reaches clk during rst_n or within 3 clk
+       cycles after its release is lost, so read BUSY after a START that
+       follows a reset.
+   * - presetn
+     - No effect on the run or the TAP.
+   * - START
+     - Refused: REFUSED is set and the run continues.
+   * - CLEAR
+     - Clears REFUSED only.
+   * - A shot (smp_first)
+     - Dropped and counted, as in the table below.
+
 Where requests meet
 -------------------
 
@@ -426,5 +675,163 @@ Where requests meet
        apb_pready stays low until presetn's synchronizer releases.
    * - rst_n during a shot
      - The shot and the image in flight are lost; axis_tvalid falls at once.
-   * - trst_n during an MBIST run
-     - The run continues; its status is read after trst_n releases.
+
+Scan test
+---------
+
+Both levels are full scan. In shift the tester drives clk, pclk and tck from
+one 25 MHz source, in phase, and every flip-flop takes its scan input. In
+capture the clocks run at their own periods, asynchronous to each other.
+rst_n and presetn reach the flip-flops straight through the scan bypass of
+their reset synchronizers, so the tester controls them directly. They are
+held high in capture, and a pattern changes them only while scan_en is
+high, so that no reset edge is launched in a capture cycle. trst_n has no
+synchronizer and clears the TAP's flip-flops in every mode, so it is held
+high in both. While scan_mode is high every SRAM is held idle, and its read
+data is unknown to a pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+   * - scan_mode
+     - 1
+     - 1
+   * - scan_en
+     - 1
+     - 0
+   * - clk, pclk, tck
+     - 40 ns each, from one source, rising at 0 ns
+     - 8.51, 20 and 50 ns
+   * - rst_n, presetn
+     - 1, changed only while shifting
+     - 1
+   * - trst_n
+     - 1
+     - 1
+
+.. list-table:: Reset paths under scan_mode
+   :header-rows: 1
+
+   * - Reset port
+     - Synchronizer bypassed
+     - Domain
+   * - rst_n
+     - u_core_reset, u_part0/u_reset_sync to u_part3/u_reset_sync
+     - clk
+   * - rst_n, through u_core_reset
+     - u_apb/u_core_reset
+     - pclk
+   * - presetn
+     - u_apb/u_apb_reset
+     - pclk
+   * - trst_n
+     - none, it reaches u_tap directly
+     - tck
+
+Chain i runs from scan_in[i] through a segment of the top, a lockup latch,
+and segment i mod 4 of partition u_part(i div 4) to scan_out[i]. The top's
+flip-flops are stitched in the order pclk, tck, clk, so chain 0 holds every
+pclk and tck flip-flop, with a lockup latch on the launching tree at each
+change. It also holds the TAP's two flip-flops on the falling edge of tck
+(tap_tdo and tap_tdo_en). Each shares the shift cycle of the flip-flop
+before it, so chain 0 has two cycles fewer than flip-flops. The figures
+below come from the final netlists of run 07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Shift cycles
+     - Flip-flops
+     - Lockup latches
+   * - bf_part
+     - 4
+     - 1,078 to 1,079
+     - 4,315
+     - 0
+   * - athwart_bf
+     - 16
+     - 1,448 to 1,450
+     - 23,189 (5,929 in the top, 4,315 in each partition)
+     - 18 (16 top to partition, pclk to tck, tck to clk)
+
+Scan chain file
+~~~~~~~~~~~~~~~
+
+``make handoff-chains`` writes one chain file per level to
+build/handoff/chains/ (bf_part.chains and athwart_bf.chains) with
+scripts/chains/write_chains.tcl, from the final netlists. The scan shift
+simulation reads the file back and fails if the netlist does not shift as
+it states, so the file given to the tester is the one that was simulated.
+
+The file is plain text, one record per line, fields separated by spaces.
+Lines that start with # are comments, and the first lines say that the file
+is generated and by which script. Instance names are written as in their
+block's netlist without the Verilog escape, so a partition's cells carry
+their names in bf_part's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Meaning
+   * - design
+     - LEVEL
+     - bf_part or athwart_bf
+   * - chains
+     - COUNT
+     - Number of chains
+   * - source
+     - PATH
+     - A netlist or database that the file was written from
+   * - pin
+     - MODE PORT VALUE
+     - A port held at 0 or 1 in shift or capture
+   * - clock
+     - MODE PORT PERIOD RISE FALL
+     - A clock of the mode in ns, from the mode's constraints
+   * - reset
+     - PORT KIND INSTANCE CLOCK
+     - bypass: the reset synchronizer INSTANCE passes PORT through under
+       scan_mode; direct: PORT reaches INSTANCE without a synchronizer
+   * - chain
+     - CHAIN SCAN_IN SCAN_OUT LENGTH FLOPS LATCHES
+     - One chain: its ports, its length in shift cycles and its counts
+   * - segment
+     - CHAIN BLOCK FROM TO FLOPS LATCHES
+     - The part of a chain inside one block, between two pins
+   * - cell
+     - CHAIN POSITION CYCLE BLOCK KIND CLOCK EDGE INSTANCE
+     - One element of a chain, in shift order
+
+In a cell record, POSITION counts from 0 at scan_in. BLOCK is top or
+u_part0 to u_part3 in the top's file and bf_part in the partition's. KIND is
+flop or latch. CLOCK is the clock port that the element's clock pin traces
+back to through buffers, inverters and clock gates, through the partition's
+clk pin for a partition's cells. EDGE is rise or fall for a flip-flop and,
+for a latch, the level of that clock at which it is transparent (low for
+the lockup latches). CYCLE is the number of shift cycles that a bit on
+scan_in takes to reach the element, 1 for the first flip-flop. After a load
+of LENGTH cycles, an element holds the bit applied in cycle LENGTH - CYCLE +
+1, counted from 1. A falling-edge flip-flop or a lockup latch that follows a
+rising-edge flip-flop has that flip-flop's cycle and holds the same bit. An
+excerpt from chain 0 of the top:
+
+::
+
+   chain 0 scan_in[0] scan_out[0] 1448 1450 3
+   segment 0 top scan_in[0] u_part0/scan_in[0] 371 3
+   segment 0 u_part0 u_part0/scan_in[0] u_part0/scan_out[0] 1079 0
+   cell 0 0 1 top flop pclk rise u_apb/u_acknowledge_sync/stage1$_DFF_PN1_
+   cell 0 44 45 top flop pclk rise u_apb/apb_prdata[27]$_DFF_PN0_
+   cell 0 45 45 top latch pclk low scan_lockup_0_1
+   cell 0 46 46 top flop tck rise u_tap/state[0]$_DFF_PN1_
+   cell 0 75 75 top flop tck rise u_tap/data_shift[23]$_DFF_PN0_
+   cell 0 76 75 top flop tck fall u_tap/tap_tdo$_DFF_NN0_
+   cell 0 373 369 top latch clk low scan_lockup_0_3
+   cell 0 374 370 u_part0 flop clk rise u_raw0/read_data[58]$_DFF_P_

@@ -2,11 +2,11 @@
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
-set work [file join build netsim]
+set work [expr {[info exists ::env(NETSIM_WORK)] ? $::env(NETSIM_WORK) : [file join build netsim]}]
 file mkdir $work
 set cell_library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_models [lsort [glob tb/models/RM_IHPSG13_1P_*.v]]
-set threads 3
+set threads [expr {[info exists ::env(NETSIM_THREADS)] ? $::env(NETSIM_THREADS) : 3}]
 
 proc note {message} {
   puts "[clock format [clock seconds] -format %H:%M:%S]  $message"
