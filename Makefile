@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-THREADS ?= 8
+THREADS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 

@@ -52,21 +52,28 @@ SRAM stack
      - 512x64 SRAM, MX, pins facing north
      - 191.34
    * - compressed channel
-     - delay generators, rotators, partial sums, compressed collars
-     - 430.92
+     - focus engine, delay generators, rotators, partial sums, compressed
+       collars
+     - 681.84
    * - comp1
-     - 512x64 SRAM, R0, pins facing south
+     - 512x64 SRAM, R0, pins facing south, against the north edge
      - 191.34
-   * - north strip
-     - focus engine, configuration registers, port registers
-     - the rest
 
 The SRAMs are 784.48 um wide and stand against the east side of the core. A
 west column of 150 um carries every north-south signal, because the SRAMs
 block Metal1 to Metal4. Each unit is held by a placement region to the
 channel that it serves during global placement, and released before
-legalization. The pins lie in one field at the west end of the north edge,
-within 150 um of the corner.
+legalization. The configuration and port registers are free, and settle in
+the west column below the pins. The pins lie in one field at the west end
+of the north edge, within 150 um of the corner.
+
+The plan put the focus engine and the configuration registers in a north
+strip beyond comp1. The focus engine's queue is read by both delay
+generators in the compressed channel, so those reads crossed comp1 and
+missed setup by 0.43 ns in run record 07. comp1 therefore stands against
+the north edge, and the focus engine shares the compressed channel with
+the units that read it. The channel holds 334,193 um2 of cells in
+641,571 um2 (52%) at placement.
 
 Power
 ~~~~~
@@ -111,7 +118,13 @@ scan flip-flop (16.8 um) is wider than a channel's rows. After global
 placement the TAP's cells move along the strip to the mean of their
 connections and are then spread in that order at a density of 0.3 about
 their middle (about 800 um), which keeps its reset and status nets short
-without sending every TAP net up one channel. No partition pin lies
+without sending every TAP net up one channel. The core reset synchronizer
+and the APB request synchronizer go the other way: they move into the band
+above the APB pins' channel (x = 2,264 to 2,324 um), beside the clk-domain
+logic that they serve. In run record 07 the core reset synchronizer stood
+in the strip by rst_n and drove its 859 recovery endpoints over a 1.36 pF
+net that the router detoured round the channels. Only the pclk side of the
+APB slave stays in the strip. No partition pin lies
 under the keep-out's footprint, because every pin field is at its
 partition's west end.
 
@@ -120,7 +133,12 @@ Power
 
 TopMetal2 straps carry power over the whole die and join the partitions'
 TopMetal1 pins by vias. They are fed from five taps per rail, three on the
-south edge and two on the west edge, each 40 um long. TopMetal2 lines wider
+south edge and two on the west edge, each 40 um long. The west taps feed
+the west half, so the south taps stand at half, three quarters and 95% of
+the width, towards the east partitions. On the layout of run record 07 the
+drop was 1.02% with the south taps at 17, 50 and 83% of the width, 0.94% at
+50, 75 and 95%, and 1.03% and 1.01% at two other placings, each solved as
+sign-off solves it. TopMetal2 lines wider
 than 5 um keep 5 um to a neighbour that runs beside them for more than
 50 um.
 

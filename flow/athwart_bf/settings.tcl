@@ -95,10 +95,21 @@ set escape_sides {bf_part north channel south}
 set legalize_displacement {500 100}
 
 # Repair. The top's incremental global route after repair stops on its
-# congestion by the south pins (GRT-0232), so the top repairs after the
-# tree and in the ECO stage alone.
+# congestion by the south pins (GRT-0232), and a second CUGR route in one
+# session overflows (GRT-0076), so the top repairs before routing alone.
 set route_repair 0
-set setup_margin 0.0
+
+# Buffer long nets every 600 um and keep a fifth of each slew and
+# capacitance limit in hand. The router detours band-to-strip nets round
+# other channels, and at global route of this pass's first placement the
+# core reset's root drove 1.18 pF that placement's estimate had kept under
+# the limit, and u_apb's response data 0.98 pF.
+set design_repair_args {-max_wire_length 600 -slew_margin 20 -cap_margin 20}
+
+# Repair timing with the margins that global route took back from the
+# tree's estimates on this pass's first placement: setup 0.82 ns in the
+# band's combine logic, hold 0.32 ns at scan inputs
+set setup_margin 0.6
 set hold_margin 0.05
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 
