@@ -2,7 +2,9 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-THREADS ?= 12
+THREADS ?= 8
+PART_THREADS ?= 8
+TOP_THREADS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
@@ -58,11 +60,12 @@ ci-sims: build/bf_part/3_4_place.odb
 	LEVEL=bf_part CHECK_DATABASE=build/bf_part/3_4_place.odb openroad -exit -no_init scripts/check_scan_paths.tcl
 
 # Both levels to GDS, the partition's views written from its routed
-# database between them
+# database between them. Each level's thread count is pinned, since a run
+# repeats exactly only at the same count.
 layout:
-	$(MAKE) --no-print-directory build/bf_part/6_final.gds FLOW_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory bf_part-abstract FLOW_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory build/athwart_bf/6_final.gds FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory build/bf_part/6_final.gds FLOW_THREADS=$(PART_THREADS)
+	$(MAKE) --no-print-directory bf_part-abstract FLOW_THREADS=$(PART_THREADS)
+	$(MAKE) --no-print-directory build/athwart_bf/6_final.gds FLOW_THREADS=$(TOP_THREADS)
 
 # Hand-off views of both levels, with the chain definitions and test
 # settings that the scan simulation and the tester read
