@@ -1,123 +1,524 @@
 Athwart-BF integration notes
 ============================
 
-This note is for the chip team that places ``athwart_bf`` on a die. The
-block's behaviour is in the Athwart-BF specification and its ports and
+``athwart_bf`` is a hard block of 4,587.84 x 2,525.04 um in IHP SG13G2. It
+contains the four copies of the partition ``bf_part`` along its south edge,
+19 SRAM macros and its own power grid, and it is placed on the chip as one
+macro. These notes give what you need to place, connect, time and test it.
+What the block does is in the Athwart-BF specification, and its ports and
 registers in the Athwart-BF interface.
+
+The block is not signed off. The views below come from the layouts of run
+record 07, whose open items (setup, recovery and hold misses at the top,
+the partition's setup miss, the top's IR drop of 1.0235% on VDD) stand in
+the Athwart-BF README, section "Targets and results". Every figure here
+is from run record 07 unless it says otherwise.
 
 Hand-off views
 --------------
 
-The block is handed over as GDS, netlist, SPEF and the SDC by mode for the
-top, with the partition ``bf_part`` inside the top's GDS and netlist. The
-partition's own views, which the top is built and timed with, are collected
-by ``make handoff`` in build/handoff/bf_part/: GDS, abstract LEF, Liberty for
-the slow, typical and fast corners (each written in a session of its own),
-netlist, SPEF and its SDC files.
+``make handoff`` copies the partition's views to build/handoff/bf_part/
+and writes the top's into build/handoff/athwart_bf/, where each view is
+checked as it is made (see "How the views were checked"). To build the
+views of another run, give its result folders, for example
+``make handoff-top HANDOFF_TOP_SOURCE=RUN/athwart_bf
+HANDOFF_PARTITION_SOURCE=RUN/bf_part HANDOFF=OUT``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Path after ``make signoff``
-   * - GDS
-     - build/athwart_bf/6_final.gds, build/bf_part/6_final.gds
-   * - LEF abstract of the partition
-     - build/bf_part/abstract/bf_part.lef
-   * - Liberty of the partition
-     - build/bf_part/abstract/bf_part_{slow,typ,fast}.lib
+     - File in build/handoff/athwart_bf/
+     - Made from
+   * - Layout
+     - athwart_bf.gds
+     - The top's GDS, with the partitions' and SRAMs' layouts inside
+   * - Abstract
+     - athwart_bf.lef
+     - ``write_abstract_lef`` on the routed top, with the fuse keep-out
+       added as an obstruction
+   * - Timing model
+     - athwart_bf_slow.lib, athwart_bf_typ.lib, athwart_bf_fast.lib
+     - ``write_timing_model`` on the routed top, one corner per session,
+       from the func mode's SDC less its input drivers
    * - Netlist
-     - build/athwart_bf/6_final.v, build/bf_part/6_final.v
-   * - SPEF, nominal extraction
-     - build/athwart_bf/6_final.spef, build/bf_part/6_final.spef
-   * - SDC by mode
-     - constraints/athwart_bf/ and constraints/bf_part/ (func, shift,
-       capture, mbist, tap, as signoff/<level>.toml lists them)
+     - athwart_bf.v, bf_part.v
+     - The final netlists of both levels; the top instantiates ``bf_part``
+       four times
+   * - Parasitics
+     - athwart_bf_slow.spef, athwart_bf_typ.spef, athwart_bf_fast.spef
+     - One extraction of the routed top with the platform's rules (nominal),
+       its capacitance scaled by 1.12 for the slow corner and 0.88 for the
+       fast one
+   * - Constraints
+     - constraints/athwart_bf_MODE.sdc for func, shift, capture, mbist and tap
+     - Each mode's constraint files as sign-off reads them, written out by
+       ``write_sdc`` with every variable and reference resolved
+   * - Pin tables
+     - athwart_bf_pins.rst, athwart_bf_pin_groups.rst
+     - ``scripts/views/pin_table.tcl`` from the LEF
 
-The run records in runs/ say which of these the current commit has built.
+The partition's own views (GDS, LEF, Liberty of three corners, netlist,
+nominal SPEF and its SDC files) are in build/handoff/bf_part/, and the scan
+chain definitions of both levels in build/handoff/chains/. The corners are
+the kit's: slow 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and
+-40 C (the SRAMs' fast view is at -55 C).
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-clk (117.5 MHz), pclk (50 MHz) and tck (20 MHz) are asynchronous to each
-other. Every crossing inside the block goes through a two-flop synchronizer
-or is held data qualified by one, and the SDC bounds each crossing with
-``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. rst_n and
-presetn may be asserted at any time and must be held for at least 16 clk and
-4 pclk cycles. trst_n resets the TAP directly and must be held for two tck
-cycles, with tap_tms high while it rises.
+The block's origin is the south-west corner of its die. Every
+signal pin is 0.2 um wide and 0.72 um deep, on the die edge. The table
+below gathers the groups that ``scripts/views/pin_table.tcl`` writes from
+the abstract into athwart_bf_pin_groups.rst, and athwart_bf_pins.rst lists
+every pin with its position. Positions run along the edge, x on the south
+edge and y on the west and east edges.
 
-Test
-----
+.. list-table:: Pin groups of athwart_bf (run record 07)
+   :header-rows: 1
 
-In shift mode the tester drives clk, pclk and tck from one 25 MHz source with
-scan_mode and scan_en high. scan_in[15:0] and scan_out[15:0] are 16 chains
-through the top and the four partitions. The RTL ties scan_out low; the
-flow stitches the chains in placement order after global placement, with
-lockup latches where a chain crosses clock trees. While scan_mode is high
-every SRAM is held idle, so the memories are tested by MBIST alone and
-their read data is unknown to a scan pattern. ``scripts/netsim/scan_shift.tcl``
-flushes a pattern through every chain of a netlist and reports each chain's
-length. The shift constraints drop the hold checks onto the D pins of the
-top's scan flip-flops, which sample no D while scan_en is high;
-``scripts/check_scan_paths.tcl`` holds the SCE pin of every one of them to
-scan_en through buffers alone.
+   * - Pins
+     - Direction
+     - Edge
+     - Layers
+     - Span along the edge (um)
+   * - ``smp_data[95:0]``, ``smp_valid``, ``smp_first``
+     - input
+     - west
+     - Metal3, Metal5
+     - 1935.78 to 2000.46
+   * - ``axis_tdata[31:0]``, ``axis_tvalid``, ``axis_tlast``, ``axis_tuser``
+     - output
+     - east
+     - Metal3
+     - 1843.38 to 1872.78
+   * - ``axis_tready``
+     - input
+     - east
+     - Metal3
+     - 1856.82
+   * - ``pclk``, ``presetn``, ``apb_paddr[11:0]``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - input
+     - south
+     - Metal2, Metal4
+     - 1136.16 to 1163.04
+   * - ``clk``, ``rst_n``
+     - input
+     - south
+     - Metal4
+     - 2280.48, 2281.44
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - output
+     - south
+     - Metal2, Metal4
+     - 2280.48 to 2307.36
+   * - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``
+     - input
+     - south
+     - Metal4
+     - 2289.12 to 2293.92
+   * - ``tap_tdo``, ``tap_tdo_en``
+     - output
+     - south
+     - Metal4
+     - 2292.96, 2295.84
+   * - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``
+     - input
+     - south
+     - Metal2
+     - 3424.80 to 3447.84
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - Metal2, Metal4
+     - 3424.80 to 3451.68
 
-MBIST is run through the TAP: load MBIST_CTRL with START, wait about 5,300
-core cycles, and read MBIST_STATUS until DONE. Software must reload the
-replica and set CTRL.REPLICA_READY after a run.
+The south pins stand in the three channels between the partitions, APB
+between u_part0 and u_part1, clock, reset, APB read side and TAP between
+u_part1 and u_part2, and scan between u_part2 and u_part3. The samples
+enter the north band on the west edge, and the image leaves on the east
+edge in the strip between the partitions and the fuse keep-out.
+
+Fuse keep-out
+-------------
+
+The chip's fuse bank takes the block's north-east corner, a fifth of the
+width by a quarter of the height: x from 3,670.272 to 4,587.84 um and y from
+1,893.78 to 2,525.04 um (917.57 x 631.26 um). The block has no cells and no
+wires below TopMetal2 there; its TopMetal2 supply straps cross it. The LEF
+obstructs Metal1 to TopMetal2 over the whole die, so no chip wire crosses
+the block, and it repeats the keep-out as an obstruction of its own on
+Metal1 to TopMetal1.
 
 Power
 -----
 
-The top's TopMetal2 straps are fed from five taps per rail on the south and
-west edges, three south and two west. The static IR-drop limit of 2% at 1.25
-times the workload power is shared as 1.0% for the top's grid and 0.6% inside
-a partition.
+The block is fed through five taps per rail on TopMetal2, inside the die
+margin, three on the south edge and two on the west. They are the LEF's
+VDD and VSS pins. Connect every tap; the block's IR-drop figures assume
+ideal supplies at all ten.
 
-Layout targets and flat timing
-------------------------------
+.. list-table:: Supply taps (run record 07)
+   :header-rows: 1
 
-A few targets of the specification lie outside what ``signoff`` measures, so
-``make signoff`` checks them on the final databases (``make final-checks``)
-and times the top with its four partitions as one netlist (``make
-flat-timing``). Each item prints a PASS or FAIL line, and a missing input is
-a failure.
+   * - Rail
+     - Edge
+     - Centre (um)
+     - Size (um)
+   * - VDD
+     - south
+     - (783.60, 6.70), (2293.92, 6.70), (3804.24, 6.70)
+     - 40 x 4.8
+   * - VSS
+     - south
+     - (788.09, 13.50), (2293.92, 13.50), (3799.75, 13.50)
+     - 40 x 4.8
+   * - VDD
+     - west
+     - (25.56, 1329.30), (25.56, 1984.50)
+     - 40 x 16
+   * - VSS
+     - west
+     - (32.36, 1354.50), (32.36, 1959.30)
+     - 40 x 16
+
+The specification allows a static drop of 2% per rail at 1.25 times the
+power of back-to-back compression and beamforming, which is 1.6% at that
+power. It is shared as 1.0% for the top's grid and 0.6% inside a partition,
+since the drops of the two levels add. The drop from the chip's pads to the
+taps is outside this budget.
+
+.. list-table:: Static IR drop at the workload's power (run record 07, estimates)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - athwart_bf grid
+     - 1.0%
+     - 1.0235% (12.3 mV), over its share
+     - 0.744% (8.9 mV)
+   * - bf_part grid
+     - 0.6%
+     - 0.074% (0.9 mV)
+     - 0.109% (1.3 mV)
+   * - Both levels
+     - 1.6%
+     - 1.097%
+     - 0.853%
+
+The workload draws 145.7 mW at the typical corner, 99.0 mW of it in the
+macros.
+
+Routing layers
+--------------
+
+The top routes its signals on Metal2 to TopMetal1 and its grid on Metal5,
+TopMetal1 and TopMetal2. Inside the partitions signals use Metal1 to
+Metal5, and their grid Metal5 and TopMetal1. TopMetal2 carries power alone.
+
+.. list-table:: The top's signal wiring (run record 07)
+   :header-rows: 1
+
+   * - Layer
+     - Wire length (mm)
+   * - Metal2
+     - 455.7
+   * - Metal3
+     - 1,068.3
+   * - Metal4
+     - 932.0
+   * - Metal5
+     - 1,406.9
+   * - TopMetal1
+     - 4.4
+   * - TopMetal2
+     - 0 (supply straps only)
+
+Clocks
+------
+
+clk, pclk and tck are asynchronous to each other. Every crossing inside the
+block goes through a two-flop synchronizer or is held data qualified by
+one. In scan shift the tester drives all three from one 25 MHz source, in
+phase. The SDC sets 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
+derates in every mode, and propagates the clocks through the block's trees.
+
+.. list-table:: Clocks and their insertion delay (run record 07)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - clk
+     - 8.51 ns, 40 ns in shift
+     - 1.59 to 4.81
+     - 1.10 to 3.17
+     - 0.80 to 2.19
+   * - pclk
+     - 20 ns, 40 ns in shift
+     - 0.74 to 1.04
+     - 0.50 to 0.71
+     - 0.37 to 0.51
+   * - tck
+     - 50 ns, 40 ns in shift
+     - 0.68 to 1.05
+     - 0.44 to 0.67
+     - 0.30 to 0.44
+
+Each range runs from the shortest to the longest path of the clock's tree,
+from its port to a register or a partition's clock pin, as the Liberty's
+clock tree path arcs give it. The core tree allows for the partitions'
+own insertion delay with chains of delay buffers.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Limit
-     - Measurement
-   * - hold_buffers
-     - under 10% of the cell area
-     - Cells that hold repair inserted (holdN) and any other delay cell,
-       against every standard cell except fillers.
-   * - lockup_latches
-     - a lockup latch wherever a chain changes clock tree
-     - Each chain is traced from scan_in. A flip-flop's tree is the clock
-       port that its clock pin traces back to, and at the top each partition
-       is a tree of its own.
-   * - topmetal2_spacing
-     - 5 um beside a line wider than 5 um that runs alongside for over 50 um
-     - The TopMetal2 supply wires and pins, rings included.
-   * - clock_slew
-     - the SDC's ``set_max_transition -clock_path``
-     - Measured at every clock-tree pin where a mode's SDC sets the limit;
-       no mode sets it today, and the item says so.
-   * - ir_drop
-     - 1.6% for both levels together at the workload's power
-     - The sum of the two sign-off runs' ir_drop_pct.
-   * - clock_latency
-     - 0.5 ns
-     - The partition's mean register latency added to the top's arrival at
-       each u_partN/clk, against the top registers' mean arrival.
+   * - Reset
+     - Clock
+     - Minimum length
+     - Note
+   * - rst_n
+     - clk
+     - 16 clk cycles (136 ns)
+     - Asserted asynchronously, released through a two-flop synchronizer in
+       the top and one in each partition
+   * - presetn
+     - pclk
+     - 4 pclk cycles (80 ns)
+     - Asserted asynchronously, released through a two-flop synchronizer;
+       apb_pready stays low until it releases
+   * - trst_n
+     - tck
+     - 2 tck cycles (100 ns)
+     - Resets the TAP directly; hold tap_tms high while trst_n rises
 
-``scripts/flat_timing.sh`` runs ``scripts/flat_timing.tcl`` in ``sta`` for
-every mode of signoff/athwart_bf.toml at the slow and fast corners, one
-session each, with both levels' final netlists and the partition's SPEF read
-once for each copy at its own path. The false path into the partitions' scan
-inputs is applied through the hierarchical pins there, and
-``scripts/check_scan_paths.tcl`` proves on both levels' layouts that those
-inputs reach only scan inputs of flip-flops whose scan enable follows scan_en.
+Port budgets
+------------
+
+Budgets are the time outside the block, from the launching clock edge,
+and count from the clock pin of the block's register nearest the clock's
+mean arrival, which each SDC names (``-reference_pin``). Minimum delays are
+0 ns on every port. The SDC also puts a sg13g2_buf_4 driver on every input
+and 10 fF on every output, which you replace by the chip's own.
+
+.. list-table:: Maximum input and output delay by mode (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, mbist, tap
+     - capture
+     - shift
+   * - ``smp_*`` (in)
+     - clk
+     - 3.4
+     - 3.4
+     - 3.4
+   * - ``axis_tready`` (in), ``axis_t*`` (out)
+     - clk
+     - 4.3
+     - 4.3
+     - 4.3
+   * - APB inputs, APB outputs and ``irq``
+     - pclk
+     - 9.0
+     - 9.0
+     - 18.0
+   * - ``tap_tms``, ``tap_tdi``, ``trst_n`` (in), ``tap_tdo``, ``tap_tdo_en`` (out)
+     - tck
+     - 22.5
+     - 22.5
+     - 18.0
+   * - ``scan_en``, ``scan_mode``
+     - clk
+     - 3.83
+     - 3.83
+     - held at 1
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - clk
+     - 18.0 over four core cycles
+     - 18.0 over four core cycles
+     - 18.0
+   * - ``rst_n``
+     - clk
+     - 8.51 ns from the pin, no hold check
+     - held at 1
+     - 18.0
+   * - ``presetn``
+     - pclk
+     - 20 ns from the pin, no hold check
+     - held at 1
+     - 18.0
+
+APB address, write data and direction are taken by the clk side as held
+data, bounded to 20 ns from the pins, and every other crossing to one core
+period, each without a hold check.
+
+Test
+----
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+     - What runs
+   * - func
+     - 0
+     - 0
+     - clk 8.51 ns, pclk 20 ns, tck 50 ns
+     - Normal operation, TAP instruction at IDCODE
+   * - shift
+     - 1
+     - 1
+     - all three at 40 ns, in phase
+     - Every flip-flop shifts in its chain
+   * - capture
+     - 1
+     - 0
+     - as in func
+     - Launch and capture at each clock's own period, resets held off
+   * - mbist
+     - 0
+     - 0
+     - as in func
+     - March C- on all 19 SRAMs through their BIST ports
+   * - tap
+     - 0
+     - 0
+     - as in func
+     - TAP data registers selected for shift
+
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each a segment
+of the top followed by a segment of one partition, of 1,448 to 1,450 shift
+cycles, with a lockup latch wherever a chain changes clock tree. The chain
+definitions are in build/handoff/chains/, in the format that the Athwart-BF
+interface gives in its section "Scan chain file". While scan_mode is high
+every SRAM is held idle, so the SRAMs are tested by MBIST alone and their
+read data is unknown to a scan pattern. After any shift, apply rst_n,
+presetn and trst_n at their minimum lengths before functional use.
+
+MBIST is run through the TAP, whose registers and sequence are in the
+Athwart-BF interface, sections "TAP registers" and "MBIST through the TAP".
+Load MBIST_CTRL (instruction 0x8) with START, then read MBIST_STATUS (0x9)
+until DONE, about 5,300 core cycles later; the whole sequence took 5,590
+core cycles on the final netlists. A run overwrites the replica table, so
+software must reload it and set CTRL.REPLICA_READY before the next shot.
+IDCODE reads 0x1A7BF001 with a manufacturer field of zero, which the chip
+replaces.
+
+The timing model
+----------------
+
+The Liberty views describe the block at its ports for the func mode, with
+scan_mode and scan_en held at 0, so those two ports carry no arcs, nor do
+apb_paddr[1:0] and apb_penable, which the block does not read. Use the
+netlist, SPEF and each mode's SDC to time the test modes.
+
+- Arcs are nominal at their corner. They hold no OCV derate and no clock
+  uncertainty, which your own constraints add.
+- Setup and hold values are single numbers at an ideal input slew.
+  Clock-to-output tables are indexed by the total capacitance of the
+  output net, and each output pin's capacitance is the block's own wire
+  to that pin, which the tool adds to your load.
+- There is one clock-to-output table per arc, the latest path. For hold
+  on the block's outputs use the netlist and SPEF.
+- The crossing bounds and the multicycle paths of the SDC are not in the
+  model. The APB address, write data and direction carry arcs to clk,
+  whose registers take them as held data; constrain them as the SDC does.
+- rst_n and presetn carry only a setup arc, for their release, and trst_n
+  arcs against both edges of tck, since the TDO registers change on its
+  falling edge.
+- Each clock has its insertion delay as minimum and maximum clock tree
+  path arcs. VDD and VSS are supply pins.
+
+Estimates
+---------
+
+These figures rest on abstract or typical-only models and are estimates:
+
+- The top's Liberty views and every top-level timing figure rest on the
+  partition's abstract Liberty, written from its routed database, in place
+  of its netlist. Arcs whose paths run through a partition (the chain ends
+  at scan_out, rst_n) are as good as that abstract.
+- Power and IR drop are at the typical corner alone, with the SRAMs'
+  typical Liberty power and each partition counted with the power of its
+  own sign-off run (23.88 mW).
+- The slow and fast SPEF scale the nominal extraction's capacitance and
+  keep its resistance, because the platform's rules are nominal only.
+- The partition's SPEF in build/handoff/bf_part/ is nominal only.
+
+The SRAMs' timing views are the kit's, at all three corners.
+
+How the views were checked
+--------------------------
+
+Each check below runs as its view is made, and ``make handoff-top`` fails
+if one fails. Each has a self-test that feeds it broken copies of its view
+and must see every one fail. The results are those of the views built from
+run record 07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Run record 07
+     - Broken copies that fail
+   * - LEF (``scripts/views/check_lef.tcl``)
+     - Every port of the routed database is a LEF pin of the same direction
+       and use, on the same layer and edge, with the same rectangle within
+       0.005 um. The size equals the die, and the obstructions cover the
+       fuse keep-out on Metal1 to TopMetal1.
+     - Pass: 260 signal pins and 10 supply taps
+     - A pin moved by 1 um, moved to another edge, on another layer or
+       left out, a supply tap left out, the size 1 um short, the keep-out
+       uncovered on Metal3, an unknown statement
+   * - Liberty (``scripts/views/check_liberty.tcl``)
+     - The routed top is timed in openroad at the view's corner with its
+       SPEF and the func SDC, less port budgets, drivers, derates,
+       uncertainty, path delay bounds and multicycle paths, one clock at a
+       time. For every data input, the largest setup and hold value of
+       each data edge and clock edge over its endpoints, and for every
+       output the latest clock-to-output of each edge at 10 fF, must equal
+       the Liberty's value within 20 ps (the table read at the pin's
+       capacitance plus 10 fF). An arc that either side lacks fails. The
+       clock insertion delay arcs are listed as not compared.
+     - Pass: 833 values at each corner, largest difference 9.0 ps (slow), 7.7 ps (typical), 10.9 ps (fast)
+     - A setup value 0.1 ns high, a clock-to-output table 50 ps high, a
+       hold arc left out, an output's capacitance zeroed, an unknown
+       statement, the typical view read at the slow corner
+   * - SPEF (``scripts/views/check_spef.tcl``)
+     - Each corner's file annotates the hand-off netlist in OpenSTA, every
+       driver with a load, and its capacitance is 1.12 (slow) or 0.88 (fast)
+       times the typical file's, net by net, within 0.2%.
+     - Pass: 44,787 nets; the 572 drivers without parasitics drive nothing
+     - A loaded net left out of the slow file, the typical file given as
+       the slow one
+   * - SDC (``scripts/views/check_sdc.tcl``)
+     - Each mode is timed on the routed top at all three corners, once from
+       its own constraint files and once from its hand-off SDC. The worst
+       slack and total negative slack of setup and hold, and the slack at
+       every failing endpoint, must agree within 1.1 ps.
+     - Pass in every mode, for example 969 failing endpoints alike in func
+     - The clk setup uncertainty lowered to 0.1 ns, the sample input
+       budget raised to 12 ns
+   * - GDS, netlists
+     - Byte for byte the same as the run's files.
+     - equal
+     -
+
+Not checked: the GDS against the LEF (sign-off's DRC and LVS judge the
+layout), the netlists against each other beyond sign-off's equivalence
+checks, the Liberty's clock insertion delay and output slew tables, and
+the partition's views, which its own flow writes.
