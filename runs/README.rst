@@ -254,3 +254,83 @@ each run decided.
      - 0
      - 793,582
      - 07
+   * - Partition, comp1 against the north edge, focus engine in the compressed channel, every register kept, global route
+     - bf_part
+     - global route
+     - -0.233
+     - -2.704
+     - -0.349
+     - 0
+     -
+     -
+     - 08
+   * - Top trial, synchronizers in the band, on the partition views of record 07
+     - athwart_bf
+     - global route
+     - -1.959
+     - -9.365
+     - -0.297
+     - 0
+     -
+     -
+     - 08
+   * - Top trial, long nets buffered every 600 um, same placement
+     - athwart_bf
+     - global route
+     - -0.821
+     - -7.900
+     - -0.322
+     - 0
+     -
+     -
+     - 08
+   * - Top trial, and margins of 0.6 ns setup and 0.35 ns hold at the tree
+     - athwart_bf
+     - global route
+     - -1.403
+     - -60.92
+     - -0.071
+     - 0
+     -
+     -
+     - 08
+   * - Top trial, and 0.6 ns setup margin alone
+     - athwart_bf
+     - global route
+     - -0.910
+     - -7.967
+     - -0.372
+     - 0
+     -
+     -
+     - 08
+   * - Top trial, and hold repair on the global routes
+     - athwart_bf
+     - global route
+     - -0.804
+     - -7.265
+     - -0.226
+     - 0
+     -
+     -
+     - 08
+   * - Top, make layout on the partition of record 08, before its ECO
+     - athwart_bf
+     - global route
+     - -1.386
+     - -5.485
+     - -0.327
+     - 0
+     -
+     -
+     - 08
+   * - Partition, make layout, focus engine in the compressed channel, every register kept
+     - bf_part
+     - GDS, sign-off FAIL (clocks, record), then with --record
+     - -0.439
+     - -19.38
+     - +0.061
+     - 0
+     - 0
+     - 746,216
+     - 08
