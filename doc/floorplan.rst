@@ -210,5 +210,9 @@ partition the same number of stages, so the partial sums arrive together.
      - 1
      - 2
 
-pclk and tck have trees of their own in the band. In shift mode all three
-clocks come from one 25 MHz source and are timed as one group.
+pclk and tck have trees of their own in the south strip, by the APB slave's
+pclk side and the TAP. In shift mode all three clocks come from one 25 MHz
+source and are timed as one group, so the paths from the APB ports into
+u_apb's capture registers in the band see clk's insertion against pclk's
+(2.58 ns against 0.45 ns at the fast corner in run record 08) and miss hold
+until the trees are balanced.

@@ -244,3 +244,104 @@ u_compress (part_real, part_imag, acc_real and acc_imag, the carry-save
 accumulator) and one in u_focus, now with every register kept, so register
 merging is not their cause. Their cones had not been read to the end when
 this record was written.
+
+Top results
+-----------
+
+``make layout`` built the top on the partition's new views with 12
+threads. At global route it read -1.386 ns with no overflow; detailed route
+ended with no marker after one antenna round (63 nets), in 26 minutes. The
+ECO stage read -1.180 ns of setup and -0.319 ns of hold in its own
+extraction, inserted 10 buffers for slew and 314 hold buffers, and routed
+every net again in 22 minutes. The scan_in bound changed while this build
+ran, so the top was built again at commit 2e7bca0: every stage up to
+detailed route gave the same database byte for byte, and the ECO and final
+stages, whose digests already held the new constraint, stood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Record 07
+     - Record 08
+   * - Setup, at-speed modes, slow corner
+     - -3.40 ns, 44 endpoints
+     - -0.335 ns, 7 endpoints, -1.218 ns in all
+   * - Recovery
+     - -2.06 ns
+     - met
+   * - Hold, at-speed modes
+     - -0.329 ns slow, -0.148 ns fast
+     - met
+   * - Hold, shift
+     - -2.74 ns slow
+     - -3.695 ns slow, -1.740 ns fast, 43 endpoints
+   * - Output setup at scan_out[0]
+     - -3.35 ns
+     - met
+   * - Slew, capacitance over the limit
+     - 96 and 100 pins
+     - 31 and 8 pins
+   * - Antenna nets
+     - 11
+     - none
+   * - Static IR drop
+     - 1.0235% (limit 1.0%)
+     - 0.955%
+   * - Clock-pin slew, typical
+     - 398 ps on 3 pins
+     - 282 ps on 6 pins
+   * - Port registers over 0.5 ns from the mean
+     - none
+     - 35 of 248, worst 0.571 ns
+   * - Partitions' registers from the top's mean (project's check)
+     - 0.5125 ns
+     - 1.122 ns
+   * - Flat timing, func setup at the slow corner
+     - -3.183 ns
+     - -0.357 ns
+   * - Placed cells, cell area
+     - 46,065, 793,582 um2
+     - 47,759, 829,654 um2
+   * - Hold buffers
+     - 5.48%
+     - 5.99%
+   * - Power at the workload
+     - 145.7 mW
+     - 146.6 mW
+   * - DRC, LVS, equiv, rtl
+     - clean, clean, tool rows
+     - clean, clean, pass, pass
+
+The worst setup path runs from a pixel stage into the combine logic
+(g_pixel[1].g_stage[0].stage_data[59] to u_combine/harm_i[20]); at global
+route an xnor2_1 there drove 153 fF over a band wire, which the ECO
+buffered. The shift hold misses are the clock relation, not the data::
+
+  apb_paddr[5] (in), input delay at pclk's mean     0.4533
+  u_apb/reg_addr[5]$_DFF_PN0_/D                     0.7972  arrival
+  clk at u_apb/reg_addr[5]/CLK                      2.5793
+  slack (VIOLATED), fast corner                    -1.7399
+
+Shift times pclk and clk as one clock, and pclk's tree in the strip has
+0.45 ns of insertion against 2.58 ns at the capture registers in the band.
+The flow repairs hold in the at-speed relation only, where these paths are
+bounded crossings. Balancing pclk's and tck's insertion with clk's for the
+shift relation is the fix, and it was not run. The top's skew grew in the ECO: the partitions' registers now lie
+1.122 ns from the top registers' mean, and 35 port registers more than
+0.5 ns from theirs. A trunk along the band that feeds each partition early
+by its own insertion is the planned fix.
+
+The sample input registers miss hold in flat timing (-0.361 ns at the fast
+corner) but not in the top's sign-off: flat timing counts their port budget
+from a mean clock arrival that includes the partitions' registers
+(2.25 ns), while they are clocked at 2.97 ns.
+
+What was not run
+----------------
+
+Release 1.0 (one ``make signoff`` from a fresh clone, then ``signoff run
+--release``) was not run. The partition's utilization, setup, RTL
+comparison and port-register skew need a partition build, and the top's
+shift hold and clock tree a top build; neither fitted in this pass after
+the runs above.

@@ -5,7 +5,7 @@ Each row is one run of the flow to the stage given, with the figures that
 the stage reports. Times are in ns at the slow corner for setup and the
 fast corner for hold, with ideal clocks (no tree is built before global
 route) and placement or global-route parasitics, except the rows of records
-05, 06 and 07 that reached sign-off, which give sign-off's figures (slow corner with max RC, fast with min
+05 to 08 that reached sign-off, which give sign-off's figures (slow corner with max RC, fast with min
 RC, propagated clocks) where a sign-off run finished. Area is standard-cell
 area after placement repair, the SRAMs and partitions left out. The DRC
 column counts the kit deck's markers. The records beside this file say what
@@ -333,4 +333,14 @@ each run decided.
      - 0
      - 0
      - 746,216
+     - 08
+   * - Top, make layout with long nets buffered, synchronizers in the band, ECO rerouting every net
+     - athwart_bf
+     - GDS, sign-off OPEN
+     - -0.335
+     - -1.218
+     - -3.695 (shift; at-speed met)
+     - 0
+     - 0
+     - 829,654
      - 08
