@@ -9,10 +9,11 @@ What the block does is in the Athwart-BF specification, and its ports and
 registers in the Athwart-BF interface.
 
 The block is not signed off. The views below come from the layouts of run
-record 07, whose open items (setup, recovery and hold misses at the top,
-the partition's setup miss, the top's IR drop of 1.0235% on VDD) stand in
-the Athwart-BF README, section "Targets and results". Every figure here
-is from run record 07 unless it says otherwise.
+record 08, whose open items (setup misses at both levels, a hold miss in
+shift from the APB ports, the skew of the top's clock tree and the flat
+timing across both levels) stand in the Athwart-BF README, section
+"Targets and results". Every figure here is from run record 08 unless it
+says otherwise.
 
 Hand-off views
 --------------
@@ -74,7 +75,7 @@ the abstract into athwart_bf_pin_groups.rst, and athwart_bf_pins.rst lists
 every pin with its position. Positions run along the edge, x on the south
 edge and y on the west and east edges.
 
-.. list-table:: Pin groups of athwart_bf (run record 07)
+.. list-table:: Pin groups of athwart_bf (run record 08)
    :header-rows: 1
 
    * - Pins
@@ -159,7 +160,7 @@ margin, three on the south edge and two on the west. They are the LEF's
 VDD and VSS pins. Connect every tap; the block's IR-drop figures assume
 ideal supplies at all ten.
 
-.. list-table:: Supply taps (run record 07)
+.. list-table:: Supply taps (run record 08)
    :header-rows: 1
 
    * - Rail
@@ -168,11 +169,11 @@ ideal supplies at all ten.
      - Size (um)
    * - VDD
      - south
-     - (783.60, 6.70), (2293.92, 6.70), (3804.24, 6.70)
+     - (2293.92, 6.70), (3438.10, 6.70), (4353.45, 6.70)
      - 40 x 4.8
    * - VSS
      - south
-     - (788.09, 13.50), (2293.92, 13.50), (3799.75, 13.50)
+     - (2293.92, 13.50), (3434.70, 13.50), (4347.33, 13.50)
      - 40 x 4.8
    * - VDD
      - west
@@ -189,7 +190,7 @@ power. It is shared as 1.0% for the top's grid and 0.6% inside a partition,
 since the drops of the two levels add. The drop from the chip's pads to the
 taps is outside this budget.
 
-.. list-table:: Static IR drop at the workload's power (run record 07, estimates)
+.. list-table:: Static IR drop at the workload's power (run record 08, estimates)
    :header-rows: 1
 
    * - Level
@@ -198,18 +199,18 @@ taps is outside this budget.
      - VSS
    * - athwart_bf grid
      - 1.0%
-     - 1.0235% (12.3 mV), over its share
-     - 0.744% (8.9 mV)
+     - 0.955% (11.5 mV)
+     - 0.792% (9.5 mV)
    * - bf_part grid
      - 0.6%
-     - 0.074% (0.9 mV)
-     - 0.109% (1.3 mV)
+     - 0.056% (0.7 mV)
+     - 0.067% (0.8 mV)
    * - Both levels
      - 1.6%
-     - 1.097%
-     - 0.853%
+     - 1.010%
+     - 0.859%
 
-The workload draws 145.7 mW at the typical corner, 99.0 mW of it in the
+The workload draws 146.6 mW at the typical corner, 102.7 mW of it in the
 macros.
 
 Routing layers
@@ -219,21 +220,21 @@ The top routes its signals on Metal2 to TopMetal1 and its grid on Metal5,
 TopMetal1 and TopMetal2. Inside the partitions signals use Metal1 to
 Metal5, and their grid Metal5 and TopMetal1. TopMetal2 carries power alone.
 
-.. list-table:: The top's signal wiring (run record 07)
+.. list-table:: The top's signal wiring (run record 08)
    :header-rows: 1
 
    * - Layer
      - Wire length (mm)
    * - Metal2
-     - 455.7
+     - 484.9
    * - Metal3
-     - 1,068.3
+     - 1,147.4
    * - Metal4
-     - 932.0
+     - 1,030.7
    * - Metal5
-     - 1,406.9
+     - 1,310.0
    * - TopMetal1
-     - 4.4
+     - 7.2
    * - TopMetal2
      - 0 (supply straps only)
 
@@ -246,7 +247,7 @@ one. In scan shift the tester drives all three from one 25 MHz source, in
 phase. The SDC sets 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
 derates in every mode, and propagates the clocks through the block's trees.
 
-.. list-table:: Clocks and their insertion delay (run record 07)
+.. list-table:: Clocks and their insertion delay (run record 08)
    :header-rows: 1
 
    * - Clock
@@ -256,19 +257,19 @@ derates in every mode, and propagates the clocks through the block's trees.
      - Fast (ns)
    * - clk
      - 8.51 ns, 40 ns in shift
-     - 1.59 to 4.81
-     - 1.10 to 3.17
-     - 0.80 to 2.19
+     - 1.62 to 5.84
+     - 1.13 to 3.96
+     - 0.82 to 2.81
    * - pclk
      - 20 ns, 40 ns in shift
-     - 0.74 to 1.04
-     - 0.50 to 0.71
-     - 0.37 to 0.51
+     - 0.66 to 0.95
+     - 0.44 to 0.64
+     - 0.32 to 0.45
    * - tck
      - 50 ns, 40 ns in shift
-     - 0.68 to 1.05
-     - 0.44 to 0.67
-     - 0.30 to 0.44
+     - 0.70 to 1.03
+     - 0.45 to 0.65
+     - 0.30 to 0.43
 
 Each range runs from the shortest to the longest path of the clock's tree,
 from its port to a register or a partition's clock pin, as the Liberty's
@@ -400,19 +401,28 @@ Test
      - TAP data registers selected for shift
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each a segment
-of the top followed by a segment of one partition, of 1,448 to 1,450 shift
+of the top followed by a segment of one partition, of 1,492 to 1,494 shift
 cycles, with a lockup latch wherever a chain changes clock tree. The chain
 definitions are in build/handoff/chains/, in the format that the Athwart-BF
-interface gives in its section "Scan chain file". While scan_mode is high
-every SRAM is held idle, so the SRAMs are tested by MBIST alone and their
-read data is unknown to a scan pattern. After any shift, apply rst_n,
-presetn and trst_n at their minimum lengths before functional use.
+interface gives in its section "Scan chain file".
+``scripts/check_scan_paths.tcl`` proves that each top scan_in port reaches
+only chain starts and each scan_out port is driven by a chain end that
+loads nothing else, and it passes on the final top of run record 08. The
+at-speed modes rely on this when they give the chain ports four core cycles
+(see "Port budgets"). While scan_mode is high every SRAM is held idle, so
+the SRAMs are tested by MBIST alone and their read data is unknown to a
+scan pattern. After any shift, apply rst_n, presetn and trst_n at their
+minimum lengths before functional use.
 
-MBIST is run through the TAP, whose registers and sequence are in the
-Athwart-BF interface, sections "TAP registers" and "MBIST through the TAP".
-Load MBIST_CTRL (instruction 0x8) with START, then read MBIST_STATUS (0x9)
-until DONE, about 5,300 core cycles later; the whole sequence took 5,590
-core cycles on the final netlists. A run overwrites the replica table, so
+MBIST is run through the TAP. The Athwart-BF interface gives the TAP's
+registers in its section "TAP registers", and the whole sequence of a run,
+with tap_tms and tap_tdi for every tck cycle and the tap_tdo that comes
+back, in its section "MBIST through the TAP". Load MBIST_CTRL (instruction
+0x8) with START, then read MBIST_STATUS (0x9) until DONE, about 5,300 core
+cycles later; the whole sequence took 5,590 core cycles on the final
+netlists. The TAP's 87 registers are scan cells on tck, all in chain 0 of
+the definitions in build/handoff/chains/, so reset the TAP with trst_n
+after a scan test and before a run. A run overwrites the replica table, so
 software must reload it and set CTRL.REPLICA_READY before the next shot.
 IDCODE reads 0x1A7BF001 with a manufacturer field of zero, which the chip
 replaces.
@@ -453,7 +463,7 @@ These figures rest on abstract or typical-only models and are estimates:
   at scan_out, rst_n) are as good as that abstract.
 - Power and IR drop are at the typical corner alone, with the SRAMs'
   typical Liberty power and each partition counted with the power of its
-  own sign-off run (23.88 mW).
+  own sign-off run (24.78 mW).
 - The slow and fast SPEF scale the nominal extraction's capacitance and
   keep its resistance, because the platform's rules are nominal only.
 - The partition's SPEF in build/handoff/bf_part/ is nominal only.
@@ -466,14 +476,14 @@ How the views were checked
 Each check below runs as its view is made, and ``make handoff-top`` fails
 if one fails. Each has a self-test that feeds it broken copies of its view
 and must see every one fail. The results are those of the views built from
-run record 07.
+run record 08.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Check
-     - Run record 07
+     - Run record 08
      - Broken copies that fail
    * - LEF (``scripts/views/check_lef.tcl``)
      - Every port of the routed database is a LEF pin of the same direction
@@ -494,7 +504,7 @@ run record 07.
        the Liberty's value within 20 ps (the table read at the pin's
        capacitance plus 10 fF). An arc that either side lacks fails. The
        clock insertion delay arcs are listed as not compared.
-     - Pass: 833 values at each corner, largest difference 9.0 ps (slow), 7.7 ps (typical), 10.9 ps (fast)
+     - Pass: 833 values at each corner, largest difference 1.9 ps (slow), 1.9 ps (typical), 1.8 ps (fast)
      - A setup value 0.1 ns high, a clock-to-output table 50 ps high, a
        hold arc left out, an output's capacitance zeroed, an unknown
        statement, the typical view read at the slow corner
@@ -502,7 +512,7 @@ run record 07.
      - Each corner's file annotates the hand-off netlist in OpenSTA, every
        driver with a load, and its capacitance is 1.12 (slow) or 0.88 (fast)
        times the typical file's, net by net, within 0.2%.
-     - Pass: 44,787 nets; the 572 drivers without parasitics drive nothing
+     - Pass: 46,779 nets; the 284 drivers without parasitics drive nothing
      - A loaded net left out of the slow file, the typical file given as
        the slow one
    * - SDC (``scripts/views/check_sdc.tcl``)
@@ -510,7 +520,7 @@ run record 07.
        its own constraint files and once from its hand-off SDC. The worst
        slack and total negative slack of setup and hold, and the slack at
        every failing endpoint, must agree within 1.1 ps.
-     - Pass in every mode, for example 969 failing endpoints alike in func
+     - Pass in every mode, for example 8 failing endpoints alike in func
      - The clk setup uncertainty lowered to 0.1 ns, the sample input
        budget raised to 12 ns
    * - GDS, netlists

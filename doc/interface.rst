@@ -572,7 +572,7 @@ The testbench runs exactly this sequence on the RTL and on the final
 netlists of both levels, with clk at 8.51 ns and tck at 50 ns
 (scripts/netsim/mbist_netlist.tcl). From the start of the MBIST_CTRL load to
 the end of the read that first shows DONE it took 5,590 core cycles in run
-07, against the specification's limit of 20,000. The RTL run (seed 1)
+08, against the specification's limit of 20,000. The RTL run (seed 1)
 takes the same count, and the TAP's and bf_mbist's own signals break it
 down as follows.
 
@@ -738,7 +738,7 @@ pclk and tck flip-flop, with a lockup latch on the launching tree at each
 change. It also holds the TAP's two flip-flops on the falling edge of tck
 (tap_tdo and tap_tdo_en). Each shares the shift cycle of the flip-flop
 before it, so chain 0 has two cycles fewer than flip-flops. The figures
-below come from the final netlists of run 07.
+below come from the final netlists of run 08.
 
 .. list-table::
    :header-rows: 1
@@ -750,13 +750,13 @@ below come from the final netlists of run 07.
      - Lockup latches
    * - bf_part
      - 4
-     - 1,078 to 1,079
-     - 4,315
+     - 1,122 to 1,123
+     - 4,490
      - 0
    * - athwart_bf
      - 16
-     - 1,448 to 1,450
-     - 23,189 (5,929 in the top, 4,315 in each partition)
+     - 1,492 to 1,494
+     - 23,889 (5,929 in the top, 4,490 in each partition)
      - 18 (16 top to partition, pclk to tck, tck to clk)
 
 Scan chain file
