@@ -258,6 +258,13 @@ ran, so the top was built again at commit 2e7bca0: every stage up to
 detailed route gave the same database byte for byte, and the ECO and final
 stages, whose digests already held the new constraint, stood.
 
+``signoff run`` on that layout first ended in SIGNOFF FAIL, only because
+the pending rows of the antenna and IR checks no longer failed ("nothing
+fails under the pending row athwart_bf:ir: remove the row"). With those
+rows removed, the run with ``--record`` ended in SIGNOFF OPEN with 26
+checks passing; slack, clocks and electrical stay open, and levels with
+them, since the partition is open.
+
 .. list-table::
    :header-rows: 1
 

@@ -4,20 +4,21 @@ athwart_bf,bench_compress_cycles,65578
 athwart_bf,bench_compress_lanes,1
 athwart_bf,bench_cycles,151528
 athwart_bf,bench_mbist_cycles,5590
-athwart_bf,cell_area_um2,793582
+athwart_bf,cell_area_um2,829654
 athwart_bf,compress_lane_cycles,65578
 athwart_bf,core_area_um2,1.13108e+07
 athwart_bf,die_area_um2,1.15845e+07
-athwart_bf,excepted_endpoints,6986
-athwart_bf,exceptions,24
-athwart_bf,hold_slack_ns,-2.7432
-athwart_bf,max_delays_ns,28.51
+athwart_bf,excepted_endpoints,7258
+athwart_bf,exceptions,27
+athwart_bf,hold_slack_ns,-3.69507
+athwart_bf,max_delays_ns,62.55
+athwart_bf,multicycles,7
 athwart_bf,period_ns,8.51
-athwart_bf,power_mw,145.683
-athwart_bf,setup_slack_ns,-3.40142
+athwart_bf,power_mw,146.613
+athwart_bf,setup_slack_ns,-0.334965
 athwart_bf,synth_cells,34373
-athwart_bf,timed_endpoints,71049
-athwart_bf,wire_length_um,3.86727e+06
+athwart_bf,timed_endpoints,71129
+athwart_bf,wire_length_um,3.98027e+06
 bf_part,bench_beam_pixels_per_kcycle,1000
 bf_part,bench_compress_cycles,65578
 bf_part,bench_compress_lanes,1
