@@ -83,7 +83,7 @@ $(call flow_stage,$(1),gplace,flow/stages/global_place.tcl,build/$(1)/2_5_grid.o
 $(call flow_stage,$(1),chains,flow/$(1)/chains.tcl,build/$(1)/3_1_gplace.odb,3_2_chains.odb)
 $(call flow_stage,$(1),resize,flow/stages/resize.tcl,build/$(1)/3_2_chains.odb,3_3_resize.odb)
 $(call flow_stage,$(1),place,flow/stages/detail_place.tcl,build/$(1)/3_3_resize.odb,3_4_place.odb)
-$(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb)
+$(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4_1_cts.odb,flow/stages/balance_clocks.tcl)
 $(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl flow/stages/split_clock_fanout.tcl $(wildcard flow/$(1)/before_route.tcl))
 $(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb,flow/stages/antenna_rounds.tcl)
 $(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb,flow/stages/extract.tcl flow/stages/antenna_rounds.tcl $(wildcard flow/$(1)/eco.tcl))

@@ -131,6 +131,16 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 500
 
+# Clocks whose trees are delayed to clk's arrival at the clk-domain
+# registers that they feed, with their ports' names (see the clock tree
+# stage's balancing script). The chain is of root buffers: buf_1, buf_4
+# and delay cells slowed by the same ratio from the fast corner to the
+# slow, about 2.2 against clk's tree's 1.9, so the chain is sized at the
+# fast corner, where hold has least room.
+set balanced_clocks {pclk tck}
+array set balance_port_pattern {pclk apb_* tck tap_*}
+set balance_buffer $clock_root_buffer
+
 # Plain fillers only: decap cells break Metal1 spacing
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 

@@ -27,6 +27,14 @@ if {[info exists clock_wire_limit]} {
   estimate_parasitics -placement
 }
 
+# Delay the trees of the clocks that shift times with clk, where the
+# settings name them
+if {[info exists balanced_clocks]} {
+  source flow/stages/balance_clocks.tcl
+  estimate_parasitics -placement
+  report_clock_latency -include_internal_latency
+}
+
 # Place the tree's buffers before timing is repaired against them. The
 # tree builder puts some over macros, which the legalizer cannot clear.
 set block [ord::get_db_block]
