@@ -62,9 +62,14 @@ ci-sims: build/bf_part/3_4_place.odb
 # Both levels to GDS, the partition's views written from its routed
 # database between them. Each level's thread count is pinned, since a run
 # repeats exactly only at the same count.
-layout:
+.PHONY: layout part-layout top-layout
+layout: top-layout
+
+part-layout:
 	$(MAKE) --no-print-directory build/bf_part/6_final.gds FLOW_THREADS=$(PART_THREADS)
 	$(MAKE) --no-print-directory bf_part-abstract FLOW_THREADS=$(PART_THREADS)
+
+top-layout: part-layout
 	$(MAKE) --no-print-directory build/athwart_bf/6_final.gds FLOW_THREADS=$(TOP_THREADS)
 
 # Hand-off views of both levels, with the chain definitions and test
@@ -85,13 +90,29 @@ handoff-partition:
 -include scripts/chains/chains.mk
 
 # Sign-off of both levels, then the project's own checks. Every step runs,
-# and the target fails if any of them failed.
-signoff: layout handoff
+# and the target fails if any of them failed. The partition's sign-off
+# runs beside the top's layout, and the top's beside the hand-off views;
+# the top's waits for the partition's verdict, which its levels check
+# reads. The job counts keep the cores within 15: 12 layout threads and
+# 3 sign-off jobs, then 8 sign-off jobs and 4 hand-off threads.
+PART_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 8
+HANDOFF_THREADS ?= 4
+.PHONY: signoff signoff-part signoff-top handoff-views
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/bf_part.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/athwart_bf.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-part signoff-top handoff-views || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
+
+signoff-part: part-layout
+	$(SIGNOFF) run signoff/bf_part.toml -j $(PART_SIGNOFF_JOBS)
+
+signoff-top: top-layout signoff-part
+	$(SIGNOFF) run signoff/athwart_bf.toml -j $(TOP_SIGNOFF_JOBS)
+
+handoff-views: top-layout
+	$(MAKE) --no-print-directory handoff-partition handoff-top handoff-chains FLOW_THREADS=$(HANDOFF_THREADS)
 
 project-checks: final-checks scan-paths flat-timing netsim project-selftests
 
