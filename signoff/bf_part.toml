@@ -70,3 +70,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Bits 0 to 8 of the fourth stream's next-word accumulator keep the low
+# bits of ROUND_BIAS (256) from the first shot start on, and synthesis
+# replaced them by constants despite the keep attribute. Bit 8 is 1, so
+# the register that the RTL keeps there has no partner, and the
+# current-word accumulator's bit 8, which takes it at each word's end, is
+# compared on the random runs.
+[[retimed]]
+registers = ["g_frontend*.u_frontend.acc_next[3][8]"]
+reason = "synthesis replaces the register by the constant 1 that it holds from the first shot start (bit 8 of ROUND_BIAS)"
