@@ -331,6 +331,13 @@ root pipeline and the nine roots of the first line's first segment. Because
 the engine's rate is at least the pixel rate for IMG_WIDTH of 32 or more,
 the queue is never empty when a segment starts; an assertion checks this.
 
+The queue's head is read in 16-bit slices, four to each channel's 64-bit
+entry, and each slice has its own copy of the read pointer, which loads and
+clears with it; an assertion checks that every copy equals the pointer. The
+one pointer's select reached about 1,455 loads through 11 levels of
+buffers, 7.2 ns of the 8.51 ns period, and missed setup into the delay
+generators by 0.439 ns in run record 08.
+
 Top athwart_bf
 --------------
 
@@ -733,6 +740,20 @@ Modes
 In the partition only clk exists, and its tap mode has func's settings.
 Uncertainty is 250 ps for setup and 50 ps for hold in every mode, with 5%
 OCV.
+
+Shift times the three clocks as one, so hold between them rests on their
+trees. The top's clk tree carries the partitions' own insertion delay, and
+pclk's and tck's trees, which serve a few hundred registers in the strip
+and the band, would otherwise reach their registers about 2 ns (fast
+corner) to 4.4 ns (slow corner) earlier. The top's clock tree stage
+therefore delays pclk and tck at their roots by chains of root buffers
+until their registers' mean arrival reaches clk's mean arrival at the
+clk-domain registers that take their data, at both repair corners; the
+chain is sized at the fast corner, where hold has least room, and the
+stage's log gives both arrivals. In the at-speed modes the clocks are
+asynchronous and their crossings are timed without clock latency, so the
+added insertion costs no budget there; the APB and TAP port budgets count
+from the delayed trees' mean arrival as every port budget does.
 
 Scan
 ----

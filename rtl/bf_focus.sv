@@ -40,6 +40,12 @@ module bf_focus (
   localparam int QUEUE_DEPTH = 4;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
+  // The queue head is read in slices of 16 bits, each slice by its own copy
+  // of the read pointer. One pointer's select fanned out to about 1,455
+  // loads through 11 levels of buffers, 7.2 ns of the 8.51 ns period, and
+  // missed setup into the delay generators by 0.439 ns (run record 08).
+  localparam int READ_SLICES = 4;
+
   // Anchor kinds: first of a line (A0), odd (A1), even after the first (A2)
   typedef enum logic [1:0] {
     ANCHOR_FIRST = 2'd0,
@@ -148,6 +154,9 @@ module bf_focus (
   logic                     pop;
   logic    [POINTER_BITS-1:0] write_pointer;
   logic    [POINTER_BITS-1:0] read_pointer;
+  logic    [POINTER_BITS-1:0] read_select [0:2*READ_SLICES-1];
+  logic                     read_copies_agree;
+  logic [$bits(segment_t)-1:0] head [0:1];
   logic      [POINTER_BITS:0] queue_count;
   segment_t                 channel0_head;
   segment_t                 channel1_head;
@@ -596,20 +605,48 @@ module bf_focus (
       write_pointer <= '0;
       read_pointer  <= '0;
       queue_count   <= '0;
+      for (int copy = 0; copy < 2 * READ_SLICES; copy++) begin
+        read_select[copy] <= '0;
+      end
     end else if (pix_start) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       queue_count   <= '0;
+      for (int copy = 0; copy < 2 * READ_SLICES; copy++) begin
+        read_select[copy] <= '0;
+      end
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push);
       read_pointer  <= read_pointer + POINTER_BITS'(pop);
       queue_count   <= queue_count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      for (int copy = 0; copy < 2 * READ_SLICES; copy++) begin
+        read_select[copy] <= read_select[copy] + POINTER_BITS'(pop);
+      end
+    end
+  end
+
+  // read each channel's head slice by slice, each with its own pointer copy
+  for (genvar channel = 0; channel < 2; channel++) begin : g_head
+    for (genvar slice = 0; slice < READ_SLICES; slice++) begin : g_slice
+      localparam int WIDTH = $bits(segment_t) / READ_SLICES;
+      logic [$bits(segment_t)-1:0] selected;
+
+      assign selected = entry[{read_select[channel * READ_SLICES + slice], 1'(channel)}];
+      assign head[channel][slice * WIDTH +: WIDTH] = selected[slice * WIDTH +: WIDTH];
+    end
+  end
+
+  // every copy holds the read pointer
+  always_comb begin
+    read_copies_agree = 1'b1;
+    for (int copy = 0; copy < 2 * READ_SLICES; copy++) begin
+      read_copies_agree &= read_select[copy] == read_pointer;
     end
   end
 
   // expand the head into the engine's Q.13 format
-  assign channel0_head = entry[{read_pointer, 1'b0}];
-  assign channel1_head = entry[{read_pointer, 1'b1}];
+  assign channel0_head = segment_t'(head[0]);
+  assign channel1_head = segment_t'(head[1]);
 
   assign channel0_d  = 28'(channel0_head.anchor) <<< 5;
   assign channel0_d1 = 28'(channel0_head.step);
@@ -624,6 +661,7 @@ module bf_focus (
   always @(posedge clk) begin
     if (rst_n) begin
       queue_never_empty: assert (!queue_underflow);
+      read_copies_equal: assert (read_copies_agree);
     end
   end
 
