@@ -15,7 +15,8 @@ athwart_bf_DESIGN ?= design.json
 
 # The top reads the partition's views from its placed database
 athwart_bf_MACRO_VIEWS = build/bf_part/abstract/bf_part.lef build/bf_part/abstract/bf_part_slow.lib \
-  build/bf_part/abstract/bf_part_fast.lib build/bf_part/abstract/bf_part_typ.lib
+  build/bf_part/abstract/bf_part_fast.lib build/bf_part/abstract/bf_part_typ.lib \
+  build/bf_part/abstract/bf_part_slow_latency.txt build/bf_part/abstract/bf_part_fast_latency.txt
 
 # The SRAM LEFs declare bit-cell kit cells that have no layout of their own
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

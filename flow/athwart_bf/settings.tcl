@@ -135,11 +135,16 @@ set clock_buffer_distance 500
 # registers that they feed, with their ports' names (see the clock tree
 # stage's balancing script). The chain is of root buffers: buf_1, buf_4
 # and delay cells slowed by the same ratio from the fast corner to the
-# slow, about 2.2 against clk's tree's 1.9, so the chain is sized at the
+# slow, about 2.3 against clk's tree's 1.9, so the chain is sized at the
 # fast corner, where hold has least room.
 set balanced_clocks {pclk tck}
 array set balance_port_pattern {pclk apb_* tck tap_*}
 set balance_buffer $clock_root_buffer
+
+# Partitions whose clock pins are delayed until their registers' mean
+# arrival, counted through the partition's mean register latency from its
+# timing view, meets the top registers' mean (see the same script)
+set balanced_partitions {u_part0 u_part1 u_part2 u_part3}
 
 # Plain fillers only: decap cells break Metal1 spacing
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

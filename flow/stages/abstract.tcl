@@ -26,6 +26,45 @@ if {[llength [get_cells -hierarchical clkbuf*]] > 0} {
 }
 report_clock_latency
 file mkdir $::env(STAGE_OUTPUT)
+
+# The registers' mean clk latency from the clock pin, which the top's tree
+# stage balances the partitions' clock pins by. The view's constraints
+# leave out the driver that the top's tree replaces. A database without a
+# tree gives 0, which the top's tree stage refuses.
+sta::worst_slack_cmd max
+set latencies {}
+set tree_pins [expr {[llength [get_cells -hierarchical clkbuf*]] > 0 ? [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] : {}}]
+foreach pin $tree_pins {
+  if {[[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {\(clock prop\)} [$path tag]]} {
+        lappend values [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $values] >= 2} {
+    lappend latencies [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 * 1e9}]
+  }
+}
+if {![llength $tree_pins]} {
+  set latency 0.0
+} elseif {[llength $latencies] < [llength $tree_pins] / 2} {
+  error "only [llength $latencies] of [llength $tree_pins] registers have a propagated clk arrival"
+} else {
+  set latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+set channel [open $::env(STAGE_OUTPUT)/${design}_${corner}_latency.txt w]
+puts $channel [format %.4f $latency]
+close $channel
+puts [format "mean register latency %.4f ns over %d registers at %s" $latency [llength $latencies] $corner]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_OUTPUT)/${design}_$corner.lib
 puts "wrote $::env(STAGE_OUTPUT)/${design}_$corner.lib"
 if {$corner eq "slow"} {

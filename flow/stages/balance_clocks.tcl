@@ -202,3 +202,143 @@ foreach clock $balanced_clocks {
   puts "balance: $clock took $count root buffers; its registers at [join [lmap value $now {format %.3f $value}] /] ns against [join [lmap value $targets {format %.3f $value}] /] ns ($corners)"
 }
 puts "balance: $inserted root buffers inserted"
+
+# Partitions' clock pins
+#
+# The tree builder balances a partition's clock pin against the top's
+# registers by the clock tree paths of the partition's Liberty, whose
+# longest (3.26 to 3.37 ns at the slow corner in record 08's view) runs
+# about 0.8 ns beyond the registers' mean latency (2.52 ns). With the
+# top's tree legalized, the partitions' registers stood 0.97 to 1.19 ns
+# before the top registers' mean arrival at the slow corner, and up to
+# 1.122 ns on the final top of run record 08. For each partition in
+# balanced_partitions, this part puts a chain of balance_buffer cells in
+# front of its clock pin, as many as bring the pin's arrival plus the
+# partition's mean register latency nearest to the top registers' mean
+# arrival at both corners. The mean latency of each corner is written with
+# the partition's timing view, and balanced_partitions names the
+# instances.
+
+# Clock pins of the top's own registers
+proc balance_top_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    if {![[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Put count buffers between a pin and the net that drives it
+proc balance_insert_at_pin {inst_name pin_name count first} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::balance_buffer]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [$box xMin]
+  set y [expr {[$box yMax] + 2000}]
+  set previous $net
+  set tag [string map {/ _} $inst_name]
+  $iterm disconnect
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set inst [odb::dbInst_create $block $master "clkbalance_${tag}_$index"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "${tag}_clk_balance_$index"]
+    $previous setSigType CLOCK
+    [$inst findITerm X] connect $previous
+  }
+  $iterm connect $previous
+}
+
+if {[info exists balanced_partitions]} {
+  set inside {}
+  foreach corner $corners {
+    set file $partition_views/${partition}_${corner}_latency.txt
+    set channel [open $file]
+    set value [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $value] || $value <= 0.0} {
+      error "balance: no latency in $file"
+    }
+    lappend inside $value
+  }
+  puts "balance: ${partition}'s mean register latency [join $inside /] ns ($corners)"
+  set partition_latencies {}
+  foreach inst_name $balanced_partitions {
+    lappend partition_latencies $inst_name $inside
+  }
+  set balanced_partitions $partition_latencies
+  set top_pins [balance_top_register_pins]
+  set targets {}
+  foreach corner $corners {
+    lappend targets [lindex [balance_mean_arrival $top_pins clk $corner] 0]
+  }
+  puts "balance: top registers' mean clk arrival [join [lmap value $targets {format %.3f $value}] /] ns ($corners)"
+  set counts [dict create]
+  set arrivals [dict create]
+  foreach {inst_name inside} $balanced_partitions {
+    set pin [get_pins $inst_name/clk]
+    set values {}
+    foreach corner $corners latency $inside {
+      lappend values [expr {[lindex [balance_mean_arrival [list $pin] clk $corner] 0] + $latency}]
+    }
+    dict set arrivals $inst_name $values
+    dict set counts $inst_name 0
+    puts "balance: $inst_name's registers at [join [lmap value $values {format %.3f $value}] /] ns"
+  }
+
+  # Two single buffers give each pin's step at each corner; the count
+  # that leaves the smallest worst error at the two corners follows
+  set steps [dict create]
+  foreach round {1 2} {
+    foreach {inst_name inside} $balanced_partitions {
+      balance_insert_at_pin $inst_name clk 1 [dict get $counts $inst_name]
+      dict incr counts $inst_name
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach {inst_name inside} $balanced_partitions {
+      set pin [get_pins $inst_name/clk]
+      set values {}
+      foreach corner $corners latency $inside {
+        lappend values [expr {[lindex [balance_mean_arrival [list $pin] clk $corner] 0] + $latency}]
+      }
+      if {$round == 2} {
+        dict set steps $inst_name [lmap value $values previous [dict get $arrivals $inst_name] {expr {$value - $previous}}]
+      }
+      dict set arrivals $inst_name $values
+    }
+  }
+  foreach {inst_name inside} $balanced_partitions {
+    set best 0
+    set best_error inf
+    for {set more 0} {$more <= 60} {incr more} {
+      set error 0.0
+      foreach value [dict get $arrivals $inst_name] step [dict get $steps $inst_name] target $targets {
+        set error [expr {max($error, abs($value + $more * $step - $target))}]
+      }
+      if {$error < $best_error} {
+        set best $more
+        set best_error $error
+      }
+    }
+    if {$best > 0} {
+      balance_insert_at_pin $inst_name clk $best [dict get $counts $inst_name]
+      dict incr counts $inst_name $best
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach {inst_name inside} $balanced_partitions {
+    set pin [get_pins $inst_name/clk]
+    set values {}
+    foreach corner $corners latency $inside {
+      lappend values [expr {[lindex [balance_mean_arrival [list $pin] clk $corner] 0] + $latency}]
+    }
+    puts "balance: $inst_name took [dict get $counts $inst_name] buffers; its registers at [join [lmap value $values {format %.3f $value}] /] ns against [join [lmap value $targets {format %.3f $value}] /] ns"
+  }
+}

@@ -27,14 +27,6 @@ if {[info exists clock_wire_limit]} {
   estimate_parasitics -placement
 }
 
-# Delay the trees of the clocks that shift times with clk, where the
-# settings name them
-if {[info exists balanced_clocks]} {
-  source flow/stages/balance_clocks.tcl
-  estimate_parasitics -placement
-  report_clock_latency -include_internal_latency
-}
-
 # Place the tree's buffers before timing is repaired against them. The
 # tree builder puts some over macros, which the legalizer cannot clear.
 set block [ord::get_db_block]
@@ -42,6 +34,19 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/stages/clear_macros.tcl
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement $legalize_displacement
+
+# Delay the trees of the clocks that shift times with clk, and the
+# partitions' clock pins, where the settings name them. This follows the
+# legalization, which moved the top's tree buffers off the macros and
+# delayed its registers by about 0.47 ns at the slow corner; the chains'
+# buffers are legalized in their turn.
+if {[info exists balanced_clocks]} {
+  source flow/stages/balance_clocks.tcl
+  source flow/stages/clear_macros.tcl
+  detailed_placement -max_displacement $legalize_displacement
+  estimate_parasitics -placement
+  report_clock_latency -include_internal_latency
+}
 
 # Read the constraints again with the tree built, so that the port
 # budgets count from the registers' mean clock arrival
