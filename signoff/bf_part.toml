@@ -80,3 +80,13 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 [[retimed]]
 registers = ["g_frontend*.u_frontend.acc_next[3][8]"]
 reason = "synthesis replaces the register by the constant 1 that it holds from the first shot start (bit 8 of ROUND_BIAS)"
+
+# The sign extension of each signed field of the partial sums (bits 18, 37,
+# 75 and 94) is a register of its own in the RTL that always holds the
+# same value as the field's sign bit one place below; synthesis merged each
+# into the sign bit's register, whose output drives both ports through a
+# buffer, and the ECO's repair may clone that register. The ports then
+# rest on the random runs.
+[[retimed]]
+registers = ["psum_data[18]", "psum_data[37]", "psum_data[75]", "psum_data[94]"]
+reason = "synthesis merges each sign-extension register into the sign bit's register, which holds the same value"
