@@ -93,23 +93,29 @@ handoff-partition:
 # and the target fails if any of them failed. The partition's sign-off
 # runs beside the top's layout, and the top's beside the hand-off views;
 # the top's waits for the partition's verdict, which its levels check
-# reads. The job counts keep the cores within 15: 12 layout threads and
-# 3 sign-off jobs, then 8 sign-off jobs and 4 hand-off threads.
+# reads, whatever that verdict is: a sign-off that fails leaves a mark in
+# build/ and lets the next step run. The job counts keep the cores within
+# 15: 12 layout threads and 3 sign-off jobs, then 8 sign-off jobs and 4
+# hand-off threads.
 PART_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 8
 HANDOFF_THREADS ?= 4
 .PHONY: signoff signoff-part signoff-top handoff-views
 signoff:
+	rm -f build/signoff_failed_*
 	status=0; \
 	$(MAKE) --no-print-directory -j 3 -k signoff-part signoff-top handoff-views || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	for mark in build/signoff_failed_*; do \
+	  if [ -e "$$mark" ]; then echo "signoff: $$mark"; status=1; fi; \
+	done; \
 	exit $$status
 
 signoff-part: part-layout
-	$(SIGNOFF) run signoff/bf_part.toml -j $(PART_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bf_part.toml -j $(PART_SIGNOFF_JOBS) || touch build/signoff_failed_bf_part
 
 signoff-top: top-layout signoff-part
-	$(SIGNOFF) run signoff/athwart_bf.toml -j $(TOP_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/athwart_bf.toml -j $(TOP_SIGNOFF_JOBS) || touch build/signoff_failed_athwart_bf
 
 handoff-views: top-layout
 	$(MAKE) --no-print-directory handoff-partition handoff-top handoff-chains FLOW_THREADS=$(HANDOFF_THREADS)
