@@ -133,12 +133,16 @@ set clock_buffer_distance 500
 
 # Clocks whose trees are delayed to clk's arrival at the clk-domain
 # registers that they feed, with their ports' names (see the clock tree
-# stage's balancing script). The chain is of root buffers: buf_1, buf_4
-# and delay cells slowed by the same ratio from the fast corner to the
-# slow, about 2.3 against clk's tree's 1.9, so the chain is sized at the
-# fast corner, where hold has least room.
+# stage's balancing script). buf_1, buf_4, buf_16 and delay cells slow by
+# about 2.3 times from the fast corner to the slow, against clk's tree's
+# 1.9, so the chain is sized at the fast corner, where hold has least
+# room. It is of delay cells and then root buffers for the rest: chains of
+# 60 and 70 root buffers filled the strip by the APB and TAP pins in the
+# release run, and detailed routing still had 403 shorts there after 20
+# iterations.
 set balanced_clocks {pclk tck}
 array set balance_port_pattern {pclk apb_* tck tap_*}
+set balance_cells [list sg13g2_dlygate4sd3_1 $clock_root_buffer]
 set balance_buffer $clock_root_buffer
 
 # Partitions whose clock pins are delayed until their registers' mean

@@ -11,12 +11,12 @@
 #
 # For each clock in balanced_clocks, this script measures clk's mean
 # arrival at the clk-domain registers that take data from the clock's
-# ports and registers, and puts a chain of balance_buffer cells between
+# ports and registers, and puts a chain of balance_cells between
 # the clock's port and its tree until the tree's mean arrival at its own
 # registers reaches that target at every corner. Sourced by the clock
-# tree stage after the trees are built, before they are legalized and
-# before timing is repaired, so that hold inside each clock is repaired
-# against the delayed tree.
+# tree stage after the trees are built and legalized and before timing is
+# repaired, so that hold inside each clock is repaired against the
+# delayed tree.
 
 # Mean arrival of a clock's rising edge at clock pins, at one corner, in
 # ns; the mean of early and late at each pin
@@ -86,9 +86,9 @@ proc balance_clk_pins {clock} {
 }
 
 # Put count root buffers between the clock's port and the loads of its net
-proc balance_insert_chain {clock count first} {
+proc balance_insert_chain {clock count first cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::balance_buffer]
+  set master [[ord::get_db] findMaster $cell]
   set port_net [[$block findBTerm $clock] getNet]
   set loads [$port_net getITerms]
   set anchor [[lindex $loads 0] getInst]
@@ -157,51 +157,59 @@ foreach clock $balanced_clocks {
     lappend targets [lindex [balance_mean_arrival $pins clk $corner] 0]
   }
 
-  # The first buffer drives the tree's root and sets no step; the second
-  # drives the first, as every later one drives the next. Insert until
-  # the clock's mean arrival is within half a step of the target at the
-  # corner that needs most.
+  # Insert the cells of balance_cells in turn, coarse to fine. Of each,
+  # the first drives the tree's root, or the previous cells, and sets no
+  # step; the second drives the first, as every later one drives the
+  # next. A coarse cell stays below the target at the corner that needs
+  # most; the last cell ends within half its step of it.
   set count 0
   set now [balance_measure $clock $own]
   puts "balance: $clock's [llength $own] registers at [join [lmap value $now {format %.3f $value}] /] ns, target [join [lmap value $targets {format %.3f $value}] /] ns ($corners)"
-  set steps {}
-  while {1} {
-    set more 0
-    if {$count < 2} {
-      foreach target $targets value $now {
-        if {$target > $value} {
-          set more 1
+  set last_cell [lindex $balance_cells end]
+  foreach cell $balance_cells {
+    set placed 0
+    set steps {}
+    while {1} {
+      set more 0
+      if {$placed < 2} {
+        foreach target $targets value $now {
+          if {$target > $value} {
+            set more 1
+          }
+        }
+      } else {
+        foreach target $targets value $now step $steps {
+          set need [expr {($target - $value) / $step}]
+          set more [expr {max($more, $cell eq $last_cell ? int(round($need)) : int(floor($need)))}]
         }
       }
-    } else {
-      foreach target $targets value $now step $steps {
-        set more [expr {max($more, int(round(($target - $value) / $step)))}]
+      if {$more == 0} {
+        break
       }
-    }
-    if {$more == 0} {
-      break
-    }
-    if {$count + $more > 80} {
-      error "balance: $clock needs over 80 root buffers to reach $targets ns"
-    }
-    balance_insert_chain $clock $more $count
-    incr count $more
-    set last $now
-    set now [balance_measure $clock $own]
-    if {$count == 2} {
-      set steps [lmap value $now previous $last {expr {$value - $previous}}]
-      foreach step $steps {
-        if {$step <= 0.0} {
-          error "balance: a root buffer on $clock added no delay ($step ns)"
+      if {$count + $more > 80} {
+        error "balance: $clock needs over 80 cells to reach $targets ns"
+      }
+      balance_insert_chain $clock $more $count $cell
+      incr count $more
+      incr placed $more
+      set last $now
+      set now [balance_measure $clock $own]
+      if {$placed == 2} {
+        set steps [lmap value $now previous $last {expr {$value - $previous}}]
+        foreach step $steps {
+          if {$step <= 0.0} {
+            error "balance: a $cell on $clock added no delay ($step ns)"
+          }
         }
+        puts "balance: a $cell adds [join [lmap value $steps {format %.3f $value}] /] ns"
       }
+      puts "balance: $clock with $count cells at [join [lmap value $now {format %.3f $value}] /] ns"
     }
-    puts "balance: $clock with $count root buffers at [join [lmap value $now {format %.3f $value}] /] ns"
   }
   incr inserted $count
-  puts "balance: $clock took $count root buffers; its registers at [join [lmap value $now {format %.3f $value}] /] ns against [join [lmap value $targets {format %.3f $value}] /] ns ($corners)"
+  puts "balance: $clock took $count cells; its registers at [join [lmap value $now {format %.3f $value}] /] ns against [join [lmap value $targets {format %.3f $value}] /] ns ($corners)"
 }
-puts "balance: $inserted root buffers inserted"
+puts "balance: $inserted cells inserted"
 
 # Partitions' clock pins
 #
