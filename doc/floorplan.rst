@@ -175,7 +175,16 @@ Clocking
 --------
 
 clk reaches every partition through its own port, and the top's tree allows
-for the partitions' insertion delay given by their timing views. The
+for the partitions' insertion delay. The tree builder takes that delay from
+the clock tree paths of the partition's timing view, whose longest path ran
+about 0.8 ns beyond the partition registers' mean latency, so in run record
+08 the partitions' registers stood up to 1.122 ns before the top's
+registers. The tree stage now puts a chain of root buffers in front of each
+partition's clock pin, as many as bring the pin's arrival plus the
+partition registers' mean latency (written with each corner's timing view)
+nearest to the top registers' mean arrival at both repair corners: on
+record 08's placed top, 10 to 13 buffers a partition, which left the
+partitions' registers within 0.10 ns of the top's mean. The
 partition ports are registered on both sides, with 40% of the period for
 the partition and 60% for the top. Broadcasts and partial sums that cross
 more than about 1 mm of the band get a register stage; the top gives every
@@ -214,5 +223,11 @@ pclk and tck have trees of their own in the south strip, by the APB slave's
 pclk side and the TAP. In shift mode all three clocks come from one 25 MHz
 source and are timed as one group, so the paths from the APB ports into
 u_apb's capture registers in the band see clk's insertion against pclk's
-(2.58 ns against 0.45 ns at the fast corner in run record 08) and miss hold
-until the trees are balanced.
+(2.58 ns against 0.45 ns at the fast corner in run record 08), and missed
+hold by 3.695 ns. The tree stage now delays pclk and tck at their roots by
+chains of root buffers until their registers' mean arrival reaches clk's
+mean arrival at the clk-domain registers that take their data, at both
+repair corners. The buffers slow by about 2.3 times from the fast corner
+to the slow, clk's tree by 1.9, so the chains meet the target at the fast
+corner, where hold has least room, and stand about 1 ns later than clk at
+the slow corner.

@@ -276,6 +276,16 @@ from its port to a register or a partition's clock pin, as the Liberty's
 clock tree path arcs give it. The core tree allows for the partitions'
 own insertion delay with chains of delay buffers.
 
+From run record 09 on, the block's tree stage also delays pclk and tck at
+their roots, by chains of delay cells and root buffers, until their
+registers' mean arrival meets clk's mean arrival at the clk-domain
+registers that take their data, since scan shift drives the three clocks
+in phase and times them as one; and it delays each partition's clock pin
+until the partition's registers meet the top registers' mean arrival.
+pclk's and tck's insertion delay is then about as long as clk's, which
+the chip's clock tree must allow for at the APB and TAP ports as it does
+for clk. The table above is from record 08, before these chains.
+
 Resets
 ------
 
