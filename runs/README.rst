@@ -344,3 +344,53 @@ each run decided.
      - 0
      - 829,654
      - 08
+   * - Partition trial, read pointer copies and arrays mapped in synthesis
+     - bf_part
+     - global route
+     - -0.066
+     - -1.145
+     - -0.314
+     - 0
+     -
+     -
+     - 09
+   * - Top trial on record 08's placement, pclk and tck balanced with 59 and 71 root buffers, partitions' clock pins balanced
+     - athwart_bf
+     - tree stage
+     - -0.067
+     - -0.082
+     - +0.021
+     -
+     -
+     -
+     - 09
+   * - Release, make signoff at b912ebf, partition
+     - bf_part
+     - GDS, sign-off FAIL (rtl, record), then OPEN with --record at c20dcd3
+     - -0.579
+     - -10.73
+     - +0.030
+     - 0
+     - 0
+     - 737,777
+     - 09
+   * - Release, make signoff at b912ebf, top with chains of 130 root buffers
+     - athwart_bf
+     - detailed route, 403 shorts after 20 iterations, stopped
+     - -3.471 (global route, apb_prdata[3])
+     - -7.124
+     - -0.172
+     - 0
+     - 403
+     -
+     - 09
+   * - Top from the release's placement at c20dcd3, chains of 24 cells
+     - athwart_bf
+     - detailed route, 87 markers after 12 iterations
+     - -0.373 (global route)
+     - -1.962
+     - -0.161
+     - 0
+     - 87
+     -
+     - 09
