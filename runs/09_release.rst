@@ -198,4 +198,15 @@ or 9 root buffers each; the tree stage's repair met setup and hold, and
 global route read -0.373 ns after repair (u_combine fund_q[19]) and -0.161
 ns of hold, with no overflow. Detailed routing still had 87 markers after
 12 iterations, all again between x 2,200 and 2,400 um in the strip, where
-the APB and TAP pins enter, and its iterations there ran on one thread.
+the APB and TAP pins enter and the tck chain's 11 delay cells stood, and
+its iterations there ran on one thread, about 7 minutes each: 33 markers
+after 19 iterations, 18 after 22, at 07:21, 69 minutes into the stage
+(record 08's top converged after 7 iterations in 26 minutes). The stage
+was still running when this record was written, with its antenna rounds,
+the ECO (which routes every net again) and the top's sign-off still to
+come, so the top has no routed layout and no sign-off from this pass, and
+its figures in the README stay record 08's. The chains, and the tck chain
+in particular, should stand away from the pins' channel in the next run.
+
+CI passed in clean clones at d5b850e, b912ebf and a82b44f, about 21
+minutes each.

@@ -386,11 +386,11 @@ each run decided.
      - 09
    * - Top from the release's placement at c20dcd3, chains of 24 cells
      - athwart_bf
-     - detailed route, 87 markers after 12 iterations
+     - detailed route, 18 markers after 22 iterations, unfinished
      - -0.373 (global route)
      - -1.962
      - -0.161
      - 0
-     - 87
+     - 18
      -
      - 09

@@ -145,8 +145,9 @@ Open, each listed in signoff/pending with its figure and cause:
 - The top has no routed layout of this pass. Its detailed routing did not
   converge in the strip where the APB and TAP pins enter (x 2,200 to
   2,400 um): 403 shorts after 20 iterations with the first clock balance
-  chains of 130 root buffers, and 87 markers after 12 iterations with
-  chains of 24 cells, the iterations there running on one thread. The
+  chains of 130 root buffers, and still 18 markers after 22 iterations
+  (69 minutes) with chains of 24 cells, the iterations there running on
+  one thread. The
   balance chains and the pins' channel must be given room, for example by
   placing the chains away from the pins. Until then the top's figures are
   record 08's: setup -0.335 ns on 7 endpoints, shift hold -3.695 ns from
@@ -155,6 +156,8 @@ Open, each listed in signoff/pending with its figure and cause:
   ps on 6 pins, and the partitions' registers 1.122 ns from the top's mean
   (within 0.11 ns at the tree stage with this pass's balance).
 - Flat timing fails in func, capture, mbist and shift (record 08).
+- The hand-off views and the integration notes' figures are record 08's;
+  `make handoff` was not run on a layout of this pass.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
