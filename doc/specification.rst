@@ -338,6 +338,15 @@ one pointer's select reached about 1,455 loads through 11 levels of
 buffers, 7.2 ns of the 8.51 ns period, and missed setup into the delay
 generators by 0.439 ns in run record 08.
 
+The compressor's first-beat select, which starts each accumulator at the
+rounding value in place of its last sum, is held in one copy for each
+16-bit slice of each lane's real and imaginary accumulators (three slices
+of the 38 bits, six copies at one lane), all loaded together; an assertion
+checks that the copies agree whenever the accumulate stage runs. The one
+select reached the 76 initial-value multiplexers of the one-lane build
+through a daisy chain of buffers that took 4.4 ns of the period, and
+missed setup by 0.579 ns in run record 09.
+
 Top athwart_bf
 --------------
 

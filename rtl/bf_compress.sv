@@ -76,7 +76,9 @@ module bf_compress #(
   logic                  first1;
   logic                  first2;
   logic                  first3;
-  logic                  first4;
+  localparam int SELECT_SLICES = (ACC_BITS + 15) / 16;
+  logic                  first4 [0:2*LANES*SELECT_SLICES-1];
+  logic                  first4_copies_agree;
   logic                  last1;
   logic                  last2;
   logic                  last3;
@@ -359,7 +361,9 @@ module bf_compress #(
     product_t product_b;
     product_t product_c;
 
-    first4       <= first3;
+    for (int copy = 0; copy < 2 * LANES * SELECT_SLICES; copy++) begin
+      first4[copy] <= first3;
+    end
     last4        <= last3;
     band4        <= band3;
     round_start4 <= round_start;
@@ -390,12 +394,31 @@ module bf_compress #(
     last5 <= last4;
     band5 <= band4;
     for (int lane = 0; lane < LANES; lane++) begin
-      base_real = first4 ? round_start4 : acc_real[lane];
-      base_imag = first4 ? round_start4 : acc_imag[lane];
+      for (int bit_index = 0; bit_index < ACC_BITS; bit_index++) begin
+        base_real[bit_index] = first4[(2 * lane) * SELECT_SLICES + bit_index / 16]
+                               ? round_start4[bit_index] : acc_real[lane][bit_index];
+        base_imag[bit_index] = first4[(2 * lane + 1) * SELECT_SLICES + bit_index / 16]
+                               ? round_start4[bit_index] : acc_imag[lane][bit_index];
+      end
       real_part = part_real[lane];
       imag_part = part_imag[lane];
       acc_real[lane] <= base_real + ACC_BITS'(real_part.sum) + ACC_BITS'(real_part.carry);
       acc_imag[lane] <= base_imag + ACC_BITS'(imag_part.sum) + ACC_BITS'(imag_part.carry);
+    end
+  end
+
+  // every copy of the first-beat select holds the same value, from the
+  // first stage-4 load on
+  always_comb begin
+    first4_copies_agree = 1'b1;
+    for (int copy = 1; copy < 2 * LANES * SELECT_SLICES; copy++) begin
+      first4_copies_agree &= first4[copy] == first4[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && valid4) begin
+      first4_copies_equal: assert (first4_copies_agree);
     end
   end
 
