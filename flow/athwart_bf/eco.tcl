@@ -14,10 +14,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 # behind the hold buffers
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -verbose {*}$eco_design_args
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
-repair_design -verbose
+repair_design -verbose {*}$eco_design_args
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -allow_congestion
 

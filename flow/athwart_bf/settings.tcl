@@ -145,6 +145,17 @@ array set balance_port_pattern {pclk apb_* tck tap_*}
 set balance_cells [list sg13g2_dlygate4sd3_1 $clock_root_buffer]
 set balance_buffer $clock_root_buffer
 
+# Sites of the chains in the strip's free stretch west of the TAP and the
+# APB's pclk side (x, y in um). Placed at their first loads, the 13 cells
+# of tck's chain stood in the strip at x 2,310 to 2,360 um beside the
+# channel of the APB and TAP pins, where the strip held cells over 67% to
+# 80% of its area from x 1,900 to 2,400 um against under 35% east of 2,400
+# and 10% west of 1,900: output buffers and clock tree leaves were pushed
+# up into the channel's mouth, and detailed routing still had 17 shorts
+# there against the channel's supply vias after 30 iterations (run record
+# 09).
+array set balance_sites {pclk {1500.0 22.68} tck {1750.0 22.68}}
+
 # Partitions whose clock pins are delayed until their registers' mean
 # arrival, counted through the partition's mean register latency from its
 # timing view, meets the top registers' mean (see the same script)

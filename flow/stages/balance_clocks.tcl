@@ -85,14 +85,23 @@ proc balance_clk_pins {clock} {
   return [list [dict values $capture] [dict values $launch]]
 }
 
-# Put count root buffers between the clock's port and the loads of its net
+# Put count root buffers between the clock's port and the loads of its net,
+# at the clock's site in balance_sites (um) where one is given, else at
+# the first load
 proc balance_insert_chain {clock count first cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set port_net [[$block findBTerm $clock] getNet]
   set loads [$port_net getITerms]
-  set anchor [[lindex $loads 0] getInst]
-  lassign [$anchor getLocation] x y
+  if {[info exists ::balance_sites($clock)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $::balance_sites($clock) x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+  } else {
+    set anchor [[lindex $loads 0] getInst]
+    lassign [$anchor getLocation] x y
+  }
   set tree_net [odb::dbNet_create $block "${clock}_balanced_[expr {$first + $count}]"]
   $tree_net setSigType CLOCK
   foreach iterm $loads {
@@ -350,3 +359,4 @@ if {[info exists balanced_partitions]} {
     puts "balance: $inst_name took [dict get $counts $inst_name] buffers; its registers at [join [lmap value $values {format %.3f $value}] /] ns against [join [lmap value $targets {format %.3f $value}] /] ns"
   }
 }
+

@@ -16,6 +16,14 @@ report_stage "routed, extracted"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
+# Both levels' design repairs keep a margin below each pin's slew and
+# capacitance limit, since the antenna rounds after them add diodes and
+# reroute, and sign-off's extraction reads a little more than the
+# stage's own: run record 09's partition ended with 17 SRAM BIST data
+# inputs 1 to 2% over the SRAM's 0.595 ns limit and two data inputs,
+# behind one buf_1 with six diodes on its net, 0.3 ns over.
+set eco_design_args [expr {[info exists eco_design_repair_args] ? $eco_design_repair_args : {-slew_margin 20 -cap_margin 20}}]
+
 # Leave a layout that meets timing as it is, or one whose level's
 # settings turn the repair off
 if {[file exists flow/$level/eco.tcl]} {
@@ -43,9 +51,10 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, then hold, then setup, in the row space
 # that fillers leave. Sign-off found slew and capacitance misses on routed
 # nets at both levels that placement's estimates had not shown.
+
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -verbose {*}$eco_design_args
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -53,7 +62,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
 # Repair slew again behind the hold buffers. Sign-off found 2.05 ns at
 # an SRAM data input behind a chain of them (run record 07).
-repair_design -verbose
+repair_design -verbose {*}$eco_design_args
 
 # Lock every cell that repair left as it was, so that legalization moves
 # only new and resized cells. Unlocked, it moved cells to make room for
