@@ -112,7 +112,17 @@ Pins
 
 Samples enter on the west edge within the band, AXI4-Stream leaves on the
 east edge between the partitions and the keep-out, and APB, TAP and scan
-enter on the south edge and rise through the channels. Registers that
+enter on the south edge and rise through the channels. The APB write side
+stands in the channel between u_part0 and u_part1 and the scan ports in
+the one between u_part2 and u_part3. The core clock and reset, the APB
+read side and the TAP stand in the strip just east of the channel between
+u_part1 and u_part2, within 130 um of it, and the lowest 60.48 um of each
+channel, its mouth, holds no cell. With those 43 pins in that channel's
+mouth, their buffers and the TAP's cells were legalized into the mouth,
+where the channel's two TopMetal1 straps drop supply vias to every row
+and the strip's wires turn up into the channel, and detailed routing
+kept 17 to 65 shorts there after 10 to 30 iterations (run records 09 and
+10). Registers that
 global placement leaves in a channel move south into the strip, since a
 scan flip-flop (16.8 um) is wider than a channel's rows. After global
 placement the TAP's cells move along the strip to the mean of their
@@ -230,4 +240,7 @@ mean arrival at the clk-domain registers that take their data, at both
 repair corners. The buffers slow by about 2.3 times from the fast corner
 to the slow, clk's tree by 1.9, so the chains meet the target at the fast
 corner, where hold has least room, and stand about 1 ns later than clk at
-the slow corner.
+the slow corner. The chains stand at sites of their own in the strip's
+free stretch west of the TAP (x = 1,500 um for pclk and 1,750 um for tck):
+placed at their first loads, tck's stood beside the channel of the APB and
+TAP pins, where the strip was 67 to 80% full.

@@ -762,7 +762,11 @@ chain is sized at the fast corner, where hold has least room, and the
 stage's log gives both arrivals. In the at-speed modes the clocks are
 asynchronous and their crossings are timed without clock latency, so the
 added insertion costs no budget there; the APB and TAP port budgets count
-from the delayed trees' mean arrival as every port budget does.
+from the delayed trees' mean arrival as every port budget does. The
+chains' inputs are timed against clk's mean arrival and keep their hold
+check into pclk and tck registers in every mode, since a chain may start
+on one; with pclk's tree about 1 ns later than clk's at the slow corner,
+the flow repairs that hold at the chain's first register.
 
 Scan
 ----

@@ -73,4 +73,11 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   $blockage setSoft
 }
 
+# Keep every cell out of the channels' mouths, where the strip's wires
+# turn up into them among the channels' supply vias
+set mouth [expr {round($channel_mouth * $dbu)}]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  odb::dbBlockage_create $block [lindex $west 1] [lindex $west 2] [lindex $east 0] [expr {[lindex $west 2] + $mouth}]
+}
+
 save_stage

@@ -48,6 +48,12 @@ set partition_origins {
 set channel_limit 30.0
 set south_strip 30.24
 
+# Span of the south pins that stand in the strip beside a channel, and
+# the height of each channel's mouth, above the strip, kept free of cells
+# (see the pin and macro stages)
+set strip_pin_span 130.0
+set channel_mouth 60.48
+
 # Units moved into the south strip after global placement, beside their
 # pins in the channel between u_part1 and u_part2
 set strip_units {
