@@ -54,6 +54,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_dont_use]} {
+  set_dont_use $eco_dont_use
+}
 repair_design -verbose {*}$eco_design_args
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
