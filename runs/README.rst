@@ -394,3 +394,53 @@ each run decided.
      - 18
      -
      - 09
+   * - Top trial A from record 09's placement, chain sites in the strip's free stretch
+     - athwart_bf
+     - detailed route, 62 markers after 12 iterations, stopped
+     - -0.536 (global route)
+     -
+     - -0.123
+     - 16,759 (CUGR wire overflow)
+     - 62
+     -
+     - 10
+   * - Top trial B from the macro stage, pins beside the channel, channel mouths empty
+     - athwart_bf
+     - timing ECO, 41 markers in its antenna round's reroute, stopped
+     - -0.329 (global route)
+     - -1.531
+     - -0.273
+     - 15,512 (CUGR wire overflow)
+     - 0 (detailed route)
+     -
+     - 10
+   * - Partition with the select copies (trial; the release's partition byte for byte)
+     - bf_part
+     - GDS, sign-off FAIL (slack, record)
+     - -0.822
+     - -12.65
+     - -0.026
+     - 0
+     - 0
+     - 740,665
+     - 10
+   * - Partition ECO without buf_1, on the release's routed partition
+     - bf_part
+     - final (flow's own extraction, no sign-off)
+     - -0.213
+     - -0.456
+     - -0.019
+     -
+     -
+     -
+     - 10
+   * - Release 1.0, make signoff at b372d32, partition; --record at b588779
+     - bf_part
+     - GDS, sign-off FAIL, then OPEN with --record
+     - -0.822
+     - -12.65
+     - -0.026
+     - 0
+     - 0
+     - 740,665
+     - 10

@@ -9,23 +9,22 @@ their magnitudes. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as the top
 level `athwart_bf` with one hardened partition `bf_part` placed four times,
 with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
-![Routed top of run record 08: four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels and the TAP in the strip below the partitions (make layout at commit 2e7bca0)](runs/athwart_bf_routed_08.png)
+![Routed top of release 1.0 (run record 10): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (make signoff at commit b372d32)](runs/athwart_bf_routed_10.png)
 
-The design is not signed off, and release 1.0 has not been made. This
-pass started the release twice from a fresh clone; the partition was
-built and signed off, and the top's detailed routing did not converge, so
-the release was stopped (run record 09). The partition's sign-off on
-record (run record 09) ends in SIGNOFF OPEN with 26 checks passing; the
-top's latest whole sign-off is run record 08's, SIGNOFF OPEN with 26
-checks passing. Every miss stands in signoff/pending with its figure and
-cause, and below.
+The design is not signed off. Release 1.0 was built by one `make
+signoff` from a fresh clone of commit b372d32 with an empty build folder
+(run record 10): both levels reached GDS. The partition's sign-off on
+record, `signoff run --record` on the release's layout, ends in SIGNOFF
+OPEN with 26 checks passing; the top's sign-off and the `signoff run
+--release` runs of both levels were running when this was written. Every
+miss stands in signoff/pending with its figure and cause, and below.
 
 ## Targets and results
 
-Partition figures come from run record 09: the partition built by `make
-signoff` in a fresh clone of commit b912ebf, signed off there and again
-with `signoff run --record` at commit c20dcd3 (the same layout, with the
-configuration's two [[retimed]] entries). Top figures and figures across
+Partition figures come from run record 10: release 1.0's partition, built
+by `make signoff` in a fresh clone of commit b372d32 and signed off with
+`signoff run --record` at commit b588779 (the same layout, with the
+pending rows renewed). Top figures and figures across
 both levels come from run record 08: both layouts built by `make layout`
 at commit 2e7bca0 (the partition's stages at 7bae9cc) and `signoff run
 --record` on both. Figures of the project's own scripts name the script
@@ -34,16 +33,16 @@ started from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.579 ns on 68 endpoints at the compressor's first-beat select (record 08: -0.439 ns at the focus engine's queue read, now gone from the worst paths); athwart_bf -0.335 ns on 7 endpoints (run 08; record 07: -3.40 ns) | signoff runs, runs 09 and 08 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.030 ns; athwart_bf met in the at-speed modes, in shift -1.740 ns from the APB ports into u_apb's capture registers (run 08; the clock balance of this pass removed it at the tree stage of record 08's top, not yet on a routed top) | signoff runs, runs 09 and 08 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.822 ns on 45 endpoints at the compressor's Booth inputs (record 09: -0.579 ns at its first-beat select, now copied per slice and gone from the worst paths); athwart_bf -0.335 ns on 7 endpoints (run 08; record 07: -3.40 ns) | signoff runs, runs 10 and 08 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part -0.026 ns on one scan path (record 09: +0.030 ns); athwart_bf met in the at-speed modes, in shift -1.740 ns from the APB ports into u_apb's capture registers (run 08; the clock balance of this pass removed it at the tree stage of record 08's top, not yet on a routed top) | signoff runs, runs 09 and 08 |
 | Recovery and removal | met | both levels met (athwart_bf record 07: recovery -2.06 ns) | signoff runs, run 08 |
 | Shift | 25 MHz (40 ns) | setup met at both levels; hold as above | signoff runs, run 08 |
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 08 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes (record 07: scan_out[0] -3.35 ns at 45% of the core period) | signoff runs, run 08 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 08 |
 | Flat timing across both levels | met in every mode | func setup -0.357 ns (record 07: -3.183 ns); hold -0.580 ns at the slow corner and -0.361 ns at the fast, at the sample input registers against a reference that counts the partitions' registers; shift hold -3.594 ns | `scripts/flat_timing.sh`, run 08 |
-| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.591 ns at 3 of 256 (record 08: 0.602 ns at one); athwart_bf 0.571 ns at 35 of 248 (run 08) | signoff runs, runs 09 and 08 |
-| Clock-pin slew at the typical corner | 150 ps | bf_part 87 ps; athwart_bf 282 ps on 6 pins (run 08) | signoff runs, runs 09 and 08 |
+| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.618 ns at 1 of 256 (record 09: 0.591 ns at 3); athwart_bf 0.571 ns at 35 of 248 (run 08) | signoff runs, runs 09 and 08 |
+| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps (run 10); athwart_bf 282 ps on 6 pins (run 08) | signoff runs, runs 10 and 08 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 1.122 ns on record 08's final top, fails; the tree stage now delays each partition's clock pin, which put them within 0.05 ns (slow) and 0.11 ns (fast) at the tree stage of the release's top, not yet on a routed top | `scripts/check_final.tcl`, run 08; tree stage log, run 09 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,492 to 1,494 shift cycles (0.1%) and 18 lockup latches at the top (run 08); the partition's 4 chains of 1,102 to 1,103 (run 09); every chain flushed on the final netlists by its chain definition | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, runs 09 and 08 |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL and on the final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, run 08 |
@@ -56,12 +55,12 @@ started from.
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 08 |
 | Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge | floorplan check, `scripts/views/check_lef.tcl`, run 08 |
 | Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 08 |
-| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.053% (run 09); athwart_bf 0.955% (VDD, run 08), both levels 1.022% of 1.6% (run 08) | signoff runs, runs 09 and 08 |
+| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (run 10); athwart_bf 0.955% (VDD, run 08), both levels 1.022% of 1.6% (run 08) | signoff runs, runs 10 and 08 |
 | Hold buffers | under 10% of cell area | bf_part 3.19% (run 09); athwart_bf 5.99% (run 08) | `scripts/check_final.tcl`, runs 09 and 08 |
-| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); bf_part DRC, LVS and antennas clean (run 09); athwart_bf LVS and antennas clean (run 08) | signoff runs, runs 09 and 08 |
-| Equivalence and RTL comparison | pass | both pass at both levels: bf_part in run 09 (34 of 14,699 RTL points on random runs, as the check notes), athwart_bf in run 08 | signoff runs, runs 09 and 08 |
-| Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition (run 09), lines and branches 100% | signoff runs, runs 09 and 08 |
-| Size | about 84,000 placed cells | bf_part 51,044 placed cells (run 09); athwart_bf 47,759 (run 08); about 252,000 in all with four partitions | signoff runs, runs 09 and 08 |
+| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); bf_part DRC, LVS and antennas clean (run 10); athwart_bf LVS and antennas clean (run 08) | signoff runs, runs 10 and 08 |
+| Equivalence and RTL comparison | pass | both pass at both levels: bf_part in run 10 (34 of 14,714 RTL points on random runs, as the check notes), athwart_bf in run 08 | signoff runs, runs 10 and 08 |
+| Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition (run 10), lines and branches 100% | signoff runs, runs 09 and 08 |
+| Size | about 84,000 placed cells | bf_part 51,535 placed cells (run 10); athwart_bf 47,759 (run 08); about 252,000 in all with four partitions | signoff runs, runs 10 and 08 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
 about three times larger. LANES = 1, the smallest setting, came nearest;
@@ -134,27 +133,29 @@ copied per 16-bit slice, an RTL change on record 08's report).
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- Partition setup -0.579 ns on 68 endpoints: the compressor's first-beat
-  select reaches the accumulators through a daisy chain of weak buffers
-  that placement repair built for its fanout, as the read pointer's was.
-  The fix is a strong tree for such selects before placement, or register
-  copies as for the read pointer.
-- Partition slew on 19 pins at the SRAM data inputs (worst 0.896 ns
-  against 0.595 ns), one capacitance pin, and 3 port registers up to
-  0.591 ns early against the 0.5 ns bar.
-- The top has no routed layout of this pass. Its detailed routing did not
-  converge in the strip where the APB and TAP pins enter (x 2,200 to
-  2,400 um): 403 shorts after 20 iterations with the first clock balance
-  chains of 130 root buffers, and still 18 markers after 22 iterations
-  (69 minutes) with chains of 24 cells, the iterations there running on
-  one thread. The
-  balance chains and the pins' channel must be given room, for example by
-  placing the chains away from the pins. Until then the top's figures are
-  record 08's: setup -0.335 ns on 7 endpoints, shift hold -3.695 ns from
-  the APB ports (removed at the tree stage by this pass's balance), 31 slew
-  and 8 capacitance pins, 35 port registers over 0.5 ns, clock-pin slew 282
-  ps on 6 pins, and the partitions' registers 1.122 ns from the top's mean
-  (within 0.11 ns at the tree stage with this pass's balance).
+- Partition setup -0.822 ns on 45 endpoints and hold -0.026 ns on one
+  scan path (run record 10): the worst paths run from the compressor's
+  stage-3 sample registers into the Booth rows, where a sdfrbpq_1 and a
+  buf_1 fanout tree drive 133 to 148 fF at about 0.9 ns of slew, and the
+  timing ECO repairs nets that it has resized or buffered without their
+  wires (EST-0027), so its own +0.277 ns became -0.352 ns in the flow's
+  extraction of the final layout. The first-beat select of record 09 is
+  copied per slice and gone from the worst paths.
+- Partition slew on 8 SRAM control and address inputs (worst 0.9997 ns
+  against 0.595 ns), each behind a buf_1 wire buffer of the ECO, one
+  capacitance pin, and one port register 0.618 ns early against the 0.5
+  ns bar. The ECO now repairs without buf_1 (commit 48f24b3, after
+  the release): on the release's routed partition that gave -0.213 ns and
+  5 slew pins, worst 0.69 ns, in the flow's own extraction, not yet signed
+  off.
+- The top's figures below the partition's are record 08's until the
+  release's top sign-off is read: setup -0.335 ns on 7 endpoints, shift
+  hold -3.695 ns from the APB ports, 31 slew and 8 capacitance pins, 35
+  port registers over 0.5 ns, clock-pin slew 282 ps on 6 pins, and the
+  partitions' registers 1.122 ns from the top's mean. The release's top
+  was routed clean (run record 10), after the pins of the channel between
+  u_part1 and u_part2 moved into the strip beside it and the channels'
+  mouths were cleared of cells.
 - Flat timing fails in func, capture, mbist and shift (record 08).
 - The hand-off views and the integration notes' figures are record 08's;
   `make handoff` was not run on a layout of this pass.
@@ -162,15 +163,12 @@ Open, each listed in signoff/pending with its figure and cause:
 
 ## Release
 
-Release 1.0 has not been made, and the design is not signed off. The
-release was started twice this pass, each time with `make signoff` in a
-fresh clone with an empty build folder: at commit d5b850e, stopped in the
-partition's detailed routing to take in the balance of the partitions'
-clock pins, and at commit b912ebf, which built the partition and signed it
-off (SIGNOFF FAIL on the RTL comparison and the record, both since
-settled) and was stopped when the top's detailed routing had 403 shorts
-left after 20 iterations. No `signoff run --release` was run. Run record
-09 holds both attempts, the figures above, and what the next attempt
-needs: the top routed and signed off, then `make signoff` from a fresh
-clone and `signoff run --release` on both levels, with the record renewed
-in a run of its own first, since a release run refuses --record.
+Release 1.0 is the layout that one `make signoff` built from a fresh
+clone of commit b372d32 with an empty build folder (run record 10). Its
+sign-off runs read commit 218985e, which differs from b372d32 only in
+signoff/pending and runs/signoff.csv. The design is not signed off. The
+partition's `signoff run --record` ended in SIGNOFF OPEN with 26 checks
+passing; the top's sign-off and `signoff run --release` on both levels
+were running when this was written, and run record 10 will hold their
+verdicts. Later commits change the flow (the partition's ECO without
+buf_1, commit 48f24b3) and the documents, not the release's layout.
