@@ -8,12 +8,15 @@ macro. These notes give what you need to place, connect, time and test it.
 What the block does is in the Athwart-BF specification, and its ports and
 registers in the Athwart-BF interface.
 
-The block is not signed off. The views below come from the layouts of run
-record 08, whose open items (setup misses at both levels, a hold miss in
-shift from the APB ports, the skew of the top's clock tree and the flat
-timing across both levels) stand in the Athwart-BF README, section
-"Targets and results". Every figure here is from run record 08 unless it
-says otherwise.
+The block is not signed off. The views below come from the layouts of
+release 1.0 (run record 10), whose open items (setup misses at both
+levels, a hold miss in shift into the TAP's TDO register, slew on TAP wire
+buffers and SRAM inputs, one antenna net at the top, chain 0's lost
+position at the TAP and the flat timing across both levels) stand in the
+Athwart-BF README, section "Targets and results". The pin groups below
+are release 1.0's; the supply taps, the IR table, the wiring table and the
+clock table name the run that gave them, run record 08 where they were not
+read again from release 1.0's reports.
 
 Hand-off views
 --------------
@@ -75,7 +78,7 @@ the abstract into athwart_bf_pin_groups.rst, and athwart_bf_pins.rst lists
 every pin with its position. Positions run along the edge, x on the south
 edge and y on the west and east edges.
 
-.. list-table:: Pin groups of athwart_bf (run record 08)
+.. list-table:: Pin groups of athwart_bf (release 1.0, run record 10)
    :header-rows: 1
 
    * - Pins
@@ -107,23 +110,23 @@ edge and y on the west and east edges.
    * - ``clk``, ``rst_n``
      - input
      - south
-     - Metal4
-     - 2280.48, 2281.44
+     - Metal2
+     - 2353.44, 2354.40
    * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
      - output
      - south
-     - Metal2, Metal4
-     - 2280.48 to 2307.36
+     - Metal2
+     - 2314.08 to 2352.48
    * - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``
      - input
      - south
-     - Metal4
-     - 2289.12 to 2293.92
+     - Metal2
+     - 2319.84 to 2337.12
    * - ``tap_tdo``, ``tap_tdo_en``
      - output
      - south
-     - Metal4
-     - 2292.96, 2295.84
+     - Metal2
+     - 2317.92, 2343.84
    * - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``
      - input
      - south
@@ -135,11 +138,13 @@ edge and y on the west and east edges.
      - Metal2, Metal4
      - 3424.80 to 3451.68
 
-The south pins stand in the three channels between the partitions, APB
-between u_part0 and u_part1, clock, reset, APB read side and TAP between
-u_part1 and u_part2, and scan between u_part2 and u_part3. The samples
-enter the north band on the west edge, and the image leaves on the east
-edge in the strip between the partitions and the fuse keep-out.
+The APB write side stands in the channel between u_part0 and u_part1 and
+the scan ports in the one between u_part2 and u_part3; the clock, reset,
+APB read side and TAP stand in the strip just east of the channel between
+u_part1 and u_part2 (x 2,314 to 2,355 um), and the lowest 60.48 um of each
+channel holds no cell. The samples enter the north band on the west edge,
+and the image leaves on the east edge in the strip between the partitions
+and the fuse keep-out.
 
 Fuse keep-out
 -------------
@@ -211,7 +216,9 @@ taps is outside this budget.
      - 0.859%
 
 The workload draws 146.6 mW at the typical corner, 102.7 mW of it in the
-macros.
+macros (run record 08). Release 1.0's sign-off (run record 10) read the
+worst rail's drop as 0.958% at the top and 0.075% in the partition, 1.032%
+for both levels, at 147.6 mW.
 
 Routing layers
 --------------

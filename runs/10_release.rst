@@ -201,7 +201,116 @@ judges the release's layout by its own flow.
 Sign-off of the release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From 13:10, ``signoff run --release`` ran on the partition (out folder
-build/signoff/bf_part_release) and on the top (build/signoff/athwart_bf_release),
-beside ``make signoff``'s own sign-off of the top and its hand-off views.
-Their verdicts were not in when this part of the record was written.
+``make signoff``'s own sign-off runs read commit b372d32's pending rows,
+and ended:
+
+- bf_part: SIGNOFF FAIL, 26 checks passing; failed: slack (the new hold
+  miss) and record; open: clocks and electrical.
+- athwart_bf: SIGNOFF FAIL, 25 checks passing; failed: antenna (one net,
+  net13797 on Metal4 at place7547/A, ratio 656.13 against 200, which the
+  ECO's own antenna check had not reported) and record; open: slack,
+  clocks, electrical and levels.
+
+After the partition's pending rows and figures were renewed, ``signoff run
+--release`` ran on both levels at commit 218985e, each in an out folder of
+its own (build/signoff/bf_part_release and build/signoff/athwart_bf_release),
+the top's beside ``make signoff``'s sign-off of it:
+
+- bf_part: SIGNOFF FAIL, 27 checks passing (record now among them);
+  failed: slack, clocks and electrical, which the release bars do not let
+  stand open.
+- athwart_bf: SIGNOFF FAIL, 25 checks passing; failed: antenna, slack,
+  clocks, electrical, levels and record (the top's figures were not
+  recorded again: a top sign-off takes about an hour, and the pass ended
+  first; its record check compares them with record 08's).
+
+Release 1.0 is therefore not signed off. The top's figures against record
+08's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, top)
+     - Record 08
+     - Release 1.0
+   * - Setup, at-speed modes, slow corner
+     - -0.335 ns, 7 endpoints
+     - -0.187 ns, 1 endpoint (rst_n into u_part0's rst_n pin)
+   * - Hold, at-speed modes, fast corner
+     - met
+     - -0.041 ns, 1 endpoint (u_apb/reg_addr[3] into u_regs/tx_pos[6] SCD)
+   * - Hold in shift, slow corner
+     - -3.695 ns, 43 endpoints from the APB ports
+     - -0.297 ns, 1 endpoint (lockup latch scan_lockup_0_1 into u_tap/tap_tdo)
+   * - Slew and capacitance pins, slow corner
+     - 31 and 8
+     - 30 (worst 8.466 ns at u_tap/wire13509/A) and 3
+   * - Port registers over 0.5 ns from the mean
+     - 35 of 248
+     - none (0.383 ns)
+   * - Clock-pin slew, typical corner (at most 150 ps)
+     - 282 ps, 6 pins
+     - 210.55 ps, 15 pins (u_tap/tap_tdo)
+   * - Partitions' registers from the top registers' mean (scripts/check_final.tcl)
+     - 1.122 ns
+     - 0.176 ns (passes)
+   * - IR drop, both levels (scripts/check_final.tcl)
+     - 1.022% of 1.6%
+     - 1.032% of 1.6% (top 0.958%, partition 0.075%)
+   * - Hold buffers (scripts/check_final.tcl)
+     - 5.99%
+     - 5.79% (partition 2.57%)
+   * - Placed cells, cell area
+     - 47,759
+     - 47,772, 829,126 um2
+   * - Power, workload
+     - 146.6 mW
+     - 147.6 mW
+
+The project's own checks in ``make signoff``: scripts/check_final.tcl
+passed at both levels, scripts/check_floorplan.tcl passed at both
+(partition utilization 54.7% against the plan's 53%), and the scan-path
+proof passed (8 items in the partition, 69 at the top). Flat timing
+failed: setup -0.352 ns (-8.138 ns in all) at the slow corner in func,
+capture, mbist and tap, at the partitions' own worst path; hold -0.020 ns
+at the fast corner at the partitions' hold miss; shift hold -0.238 ns
+(slow) and -0.162 ns (fast) into u_tap/tap_tdo. The scan shift simulation
+flushed the partition's 4 chains on its placed and final netlists, and
+flushed the top's 16 chains on its placed netlists (1,473 to 1,475 shift
+cycles, 0 bits wrong) but failed the order check there: chain 0 measures
+1,474 cycles where the chain definition states 1,475, and its cells read
+wrong from position 46, u_tap/tap_tdo. That register changes on the
+falling edge of tck and follows the lockup latch scan_lockup_0_1, which is
+open while its clock is low, so in shift the latch and the register take
+the same bit in one cycle and the chain loses one position: a fault of the
+chain stitching, which puts a lockup latch before a falling-edge register
+as before a rising-edge one, not of timing alone (sign-off's shift hold
+miss of 0.297 ns is on the same path). Record 08's chains flushed with
+the same check; why chain 0 now enters tck's tree at tap_tdo has not been
+read. The failure stopped the netsim target
+before the top's final netlists and before the four-state, MBIST and
+latency simulations, which were then run by their scripts on the release's
+netlists (below). The project's self-tests all caught their
+broken inputs.
+
+The hand-off views stopped at the check of the top's SDC: its self-test
+lowers the setup uncertainty of a copy from 0.25 to 0.10 ns and expects
+the check to fail, and the check, which compares each mode's worst slack
+and failing endpoints with those of the mode's own files, passed the copy,
+since release 1.0's worst setup path (rst_n into u_part0's rst_n pin) read
+-0.187 ns in both. The abstract, Liberty and pin steps of the top's
+hand-off were run after it by their make targets
+(``make handoff-top-abstract handoff-top-timing handoff-top-pins``).
+
+Run by their scripts on release 1.0's netlists after the netsim target
+stopped: scripts/netsim/four_state.tcl passed (every control output known
+from its reset on, 8,021 core cycles); scripts/netsim/mbist_netlist.tcl
+passed on the final netlists of both levels (March C- on all 19 SRAMs in
+5,590 core cycles, the TRST case and a planted SRAM fault); and
+scripts/netsim/latency.tcl measured 8 cycles from pixel issue to
+registered partial sums on the RTL and on the final partition netlist. The
+top's scan shift on its final netlists was not run.
+
+The top's figures were recorded again with ``signoff run --record`` on the
+same layout at commit 218985e (out folder build/signoff/athwart_bf_record)
+after the release runs; it was still running when this part was written.

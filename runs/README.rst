@@ -444,3 +444,13 @@ each run decided.
      - 0
      - 740,665
      - 10
+   * - Release 1.0, make signoff at b372d32, top
+     - athwart_bf
+     - GDS, sign-off FAIL (antenna, record), open slack, clocks, electrical, levels
+     - -0.187
+     - -0.187
+     - -0.041 (at speed), -0.297 (shift, slow)
+     - 15,629 (CUGR wire overflow)
+     - 0
+     - 829,126
+     - 10

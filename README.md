@@ -13,54 +13,53 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 The design is not signed off. Release 1.0 was built by one `make
 signoff` from a fresh clone of commit b372d32 with an empty build folder
-(run record 10): both levels reached GDS. The partition's sign-off on
-record, `signoff run --record` on the release's layout, ends in SIGNOFF
-OPEN with 26 checks passing; the top's sign-off and the `signoff run
---release` runs of both levels were running when this was written. Every
-miss stands in signoff/pending with its figure and cause, and below.
+and routed clean at both levels (run record 10); `signoff run --release`
+ends in SIGNOFF FAIL on both, on the open items below (partition setup
+-0.822 ns; top setup -0.187 ns and shift hold -0.297 ns, among others).
+Every miss stands in signoff/pending with its figure and cause, and
+below.
 
 ## Targets and results
 
-Partition figures come from run record 10: release 1.0's partition, built
-by `make signoff` in a fresh clone of commit b372d32 and signed off with
-`signoff run --record` at commit b588779 (the same layout, with the
-pending rows renewed). Top figures and figures across
-both levels come from run record 08: both layouts built by `make layout`
-at commit 2e7bca0 (the partition's stages at 7bae9cc) and `signoff run
---record` on both. Figures of the project's own scripts name the script
-and the run. "Record 07" or "record 08" gives the figure that a pass
+Every figure comes from release 1.0 (run record 10) unless it names
+another run: both layouts built by one `make signoff` from a fresh clone
+of commit b372d32, signed off there, the partition again with `signoff
+run --record` at commit b588779 and both levels with `signoff run
+--release` at commit 218985e (the same layouts; only the pending rows and
+recorded figures differ). Figures of the project's own scripts name the
+script. "Record 08" or "record 09" gives the figure that this pass
 started from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.822 ns on 45 endpoints at the compressor's Booth inputs (record 09: -0.579 ns at its first-beat select, now copied per slice and gone from the worst paths); athwart_bf -0.335 ns on 7 endpoints (run 08; record 07: -3.40 ns) | signoff runs, runs 10 and 08 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part -0.026 ns on one scan path (record 09: +0.030 ns); athwart_bf met in the at-speed modes, in shift -1.740 ns from the APB ports into u_apb's capture registers (run 08; the clock balance of this pass removed it at the tree stage of record 08's top, not yet on a routed top) | signoff runs, runs 09 and 08 |
-| Recovery and removal | met | both levels met (athwart_bf record 07: recovery -2.06 ns) | signoff runs, run 08 |
-| Shift | 25 MHz (40 ns) | setup met at both levels; hold as above | signoff runs, run 08 |
-| Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 08 |
-| APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes (record 07: scan_out[0] -3.35 ns at 45% of the core period) | signoff runs, run 08 |
-| Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 08 |
-| Flat timing across both levels | met in every mode | func setup -0.357 ns (record 07: -3.183 ns); hold -0.580 ns at the slow corner and -0.361 ns at the fast, at the sample input registers against a reference that counts the partitions' registers; shift hold -3.594 ns | `scripts/flat_timing.sh`, run 08 |
-| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.618 ns at 1 of 256 (record 09: 0.591 ns at 3); athwart_bf 0.571 ns at 35 of 248 (run 08) | signoff runs, runs 09 and 08 |
-| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps (run 10); athwart_bf 282 ps on 6 pins (run 08) | signoff runs, runs 10 and 08 |
-| Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 1.122 ns on record 08's final top, fails; the tree stage now delays each partition's clock pin, which put them within 0.05 ns (slow) and 0.11 ns (fast) at the tree stage of the release's top, not yet on a routed top | `scripts/check_final.tcl`, run 08; tree stage log, run 09 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,492 to 1,494 shift cycles (0.1%) and 18 lockup latches at the top (run 08); the partition's 4 chains of 1,102 to 1,103 (run 09); every chain flushed on the final netlists by its chain definition | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, runs 09 and 08 |
-| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL and on the final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, run 08 |
-| Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on the final netlists of runs 08 and 09 | `scripts/netsim/latency.tcl`, runs 09 and 08 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.822 ns on 45 endpoints at the compressor's Booth inputs (record 09: -0.579 ns at its first-beat select, now copied per slice); athwart_bf -0.187 ns on 1 endpoint, rst_n into u_part0's rst_n pin (record 08: -0.335 ns on 7) | signoff runs, run 10 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part -0.026 ns on one scan path (record 09: +0.030 ns); athwart_bf -0.041 ns on one scan path in the at-speed modes, and in shift -0.297 ns (slow) into u_tap/tap_tdo from the lockup latch before it (record 08: -3.695 ns on 43 endpoints from the APB ports) | signoff runs, run 10 |
+| Recovery and removal | met | both levels met | signoff runs, run 10 |
+| Shift | 25 MHz (40 ns) | setup met at both levels; hold as above | signoff runs, run 10 |
+| Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
+| APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
+| Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
+| Flat timing across both levels | met in every mode | setup -0.352 ns (-8.138 ns in all) at the slow corner in the at-speed modes, at the partitions' own worst path (record 08: -0.357 ns, -43.78 ns); hold -0.020 ns at the fast corner at the partitions' hold miss; shift hold -0.238 ns (slow) and -0.162 ns (fast) into u_tap/tap_tdo | `scripts/flat_timing.sh`, run 10 |
+| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.618 ns at 1 of 256 (record 09: 0.591 ns at 3); athwart_bf every one within, 0.383 ns (record 08: 35 of 248 over) | signoff runs, run 10 |
+| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 210.55 ps on 15 of 5,947 pins, worst u_tap/tap_tdo (record 08: 282 ps on 6) | signoff runs, run 10 |
+| Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; the partition's chains and 15 of the top's flush by their chain definitions; the top's chain 0 loses one position at u_tap/tap_tdo, a falling-edge register behind a lockup latch | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, run 10 |
+| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL and on release 1.0's final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, run 10 |
+| Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on release 1.0's final partition netlist | `scripts/netsim/latency.tcl`, run 10 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
-| Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | floorplan check, run 08 |
-| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 54.5%, within the check's allowance of 2 points (record 08: 55.1%) | `scripts/check_floorplan.tcl`, run 09 |
-| Channels between partitions | at most 30 um | 29.76 um | floorplan check, run 08 |
-| Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 08 |
-| Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge | floorplan check, `scripts/views/check_lef.tcl`, run 08 |
-| Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 08 |
-| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (run 10); athwart_bf 0.955% (VDD, run 08), both levels 1.022% of 1.6% (run 08) | signoff runs, runs 10 and 08 |
-| Hold buffers | under 10% of cell area | bf_part 3.19% (run 09); athwart_bf 5.99% (run 08) | `scripts/check_final.tcl`, runs 09 and 08 |
-| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); bf_part DRC, LVS and antennas clean (run 10); athwart_bf LVS and antennas clean (run 08) | signoff runs, runs 10 and 08 |
-| Equivalence and RTL comparison | pass | both pass at both levels: bf_part in run 10 (34 of 14,714 RTL points on random runs, as the check notes), athwart_bf in run 08 | signoff runs, runs 10 and 08 |
-| Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition (run 10), lines and branches 100% | signoff runs, runs 09 and 08 |
-| Size | about 84,000 placed cells | bf_part 51,535 placed cells (run 10); athwart_bf 47,759 (run 08); about 252,000 in all with four partitions | signoff runs, runs 10 and 08 |
+| Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | floorplan check, run 10 |
+| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 54.7%, within the check's allowance of 2 points (record 09: 54.5%) | `scripts/check_floorplan.tcl`, run 10 |
+| Channels between partitions | at most 30 um | 29.76 um | floorplan check, run 10 |
+| Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 10 |
+| Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge; the top's clock, reset, APB read and TAP pins now in the strip beside the channel between u_part1 and u_part2 | floorplan check, run 10 |
+| Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 10 |
+| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075%, athwart_bf 0.958%, both levels 1.032% of 1.6% | signoff runs and `scripts/check_final.tcl`, run 10 |
+| Hold buffers | under 10% of cell area | bf_part 2.57%, athwart_bf 5.79% | `scripts/check_final.tcl`, run 10 |
+| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200) | signoff runs, run 10 |
+| Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
+| Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
+| Size | about 84,000 placed cells | bf_part 51,535 placed cells, athwart_bf 47,772; about 254,000 in all with four partitions | signoff runs, run 10 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
 about three times larger. LANES = 1, the smallest setting, came nearest;
@@ -121,54 +120,71 @@ The Athwart-BF floorplan and clocking document derives them in full, in its sect
 Closed: the specification, interface and design review documents; the
 reference model; the RTL of both levels, frozen; the bench with mutants and
 coverage in CI; constraints for the five modes at both levels; the flow of
-both levels from RTL to GDS; the hand-off views of both levels with their
-checks, and the chain definitions that the scan simulation reads; the TAP
-and MBIST register map; the project's own checks, each with a self-test
-that must fail on a broken input. Closed in run record 09: the
-partition's RTL comparison (the register arrays are mapped where the
-synthesis hook keeps every register, and two kinds of register that
-synthesis merges are listed as retimed), its utilization (54.5%), and the
-focus engine's queue read as its worst setup path (the read pointer is
-copied per 16-bit slice, an RTL change on record 08's report).
+both levels from RTL to GDS, routed clean; the hand-off views of both
+levels with their checks, and the chain definitions that the scan
+simulation reads; the TAP and MBIST register map; the project's own
+checks, each with a self-test that must fail on a broken input. Closed in
+run record 10: the top's detailed routing in the strip (the pins of the
+channel between u_part1 and u_part2 stand beside it and the channels'
+mouths hold no cell), the partitions' registers against the top's mean
+(0.176 ns), the top's port registers (0.383 ns), the shift hold from the
+APB ports (the clock balance of pclk and tck), and the compressor's
+first-beat select as the partition's worst path.
 
 Open, each listed in signoff/pending with its figure and cause:
 
 - Partition setup -0.822 ns on 45 endpoints and hold -0.026 ns on one
-  scan path (run record 10): the worst paths run from the compressor's
-  stage-3 sample registers into the Booth rows, where a sdfrbpq_1 and a
-  buf_1 fanout tree drive 133 to 148 fF at about 0.9 ns of slew, and the
-  timing ECO repairs nets that it has resized or buffered without their
-  wires (EST-0027), so its own +0.277 ns became -0.352 ns in the flow's
-  extraction of the final layout. The first-beat select of record 09 is
-  copied per slice and gone from the worst paths.
+  scan path: the worst paths run from the compressor's stage-3 sample
+  registers into the Booth rows, where a sdfrbpq_1 and a buf_1 fanout
+  tree drive 133 to 148 fF at about 0.9 ns of slew, and the timing ECO
+  repairs nets that it has resized or buffered without their wires
+  (EST-0027), so its own +0.277 ns became -0.352 ns in the flow's
+  extraction of the final layout and -0.822 ns at sign-off.
 - Partition slew on 8 SRAM control and address inputs (worst 0.9997 ns
   against 0.595 ns), each behind a buf_1 wire buffer of the ECO, one
-  capacitance pin, and one port register 0.618 ns early against the 0.5
-  ns bar. The ECO now repairs without buf_1 (commit 48f24b3, after
-  the release): on the release's routed partition that gave -0.213 ns and
-  5 slew pins, worst 0.69 ns, in the flow's own extraction, not yet signed
-  off.
-- The top's figures below the partition's are record 08's until the
-  release's top sign-off is read: setup -0.335 ns on 7 endpoints, shift
-  hold -3.695 ns from the APB ports, 31 slew and 8 capacitance pins, 35
-  port registers over 0.5 ns, clock-pin slew 282 ps on 6 pins, and the
-  partitions' registers 1.122 ns from the top's mean. The release's top
-  was routed clean (run record 10), after the pins of the channel between
-  u_part1 and u_part2 moved into the strip beside it and the channels'
-  mouths were cleared of cells.
-- Flat timing fails in func, capture, mbist and shift (record 08).
-- The hand-off views and the integration notes' figures are record 08's;
-  `make handoff` was not run on a layout of this pass.
+  capacitance pin, and one port register 0.618 ns early. The ECO now
+  repairs without buf_1 (commit 48f24b3, after the release): on the
+  release's routed partition that gave -0.213 ns and 5 slew pins, worst
+  0.69 ns, in the flow's own extraction; not signed off.
+- Top setup -0.187 ns (rst_n into u_part0's rst_n pin), hold -0.041 ns on
+  one scan path, shift hold -0.297 ns into u_tap/tap_tdo; 30 slew pins
+  (worst 8.466 ns on a TAP wire buffer in the strip) and 3 capacitance
+  pins; clock-pin slew 210.55 ps on 15 pins of tck's tree; one antenna
+  net.
+- Scan chain 0 of the top loses one position at u_tap/tap_tdo: the chain
+  stitching puts a lockup latch before that falling-edge register as
+  before a rising-edge one.
+- Flat timing fails in every mode, at the partitions' own misses and the
+  top's shift hold.
+- The self-test of the top's hand-off SDC check failed: the check compares
+  worst slack and failing endpoints only, and release 1.0's worst setup
+  path does not move with the clock uncertainty that the broken copy
+  lowers.
+- The top's figures were not recorded again (`signoff run --record`) after
+  release 1.0, so runs/signoff.csv holds record 08's for the top and the
+  top's record check fails.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
 
 Release 1.0 is the layout that one `make signoff` built from a fresh
 clone of commit b372d32 with an empty build folder (run record 10). Its
-sign-off runs read commit 218985e, which differs from b372d32 only in
-signoff/pending and runs/signoff.csv. The design is not signed off. The
-partition's `signoff run --record` ended in SIGNOFF OPEN with 26 checks
-passing; the top's sign-off and `signoff run --release` on both levels
-were running when this was written, and run record 10 will hold their
-verdicts. Later commits change the flow (the partition's ECO without
-buf_1, commit 48f24b3) and the documents, not the release's layout.
+`signoff run --release` runs read commit 218985e, which differs from
+b372d32 only in signoff/pending and runs/signoff.csv. The design is not
+signed off:
+
+- bf_part: `make signoff`'s run SIGNOFF FAIL (26 checks passing; slack
+  and record failed); `signoff run --record` SIGNOFF OPEN (26 passing);
+  `signoff run --release` SIGNOFF FAIL, 27 passing, failed: slack,
+  clocks, electrical.
+- athwart_bf: `make signoff`'s run SIGNOFF FAIL (25 checks passing;
+  antenna and record failed); `signoff run --release` SIGNOFF FAIL, 25
+  passing, failed: antenna, slack, clocks, electrical, levels, record.
+
+Each open item above stands with its best figure and cause. `make
+signoff` itself failed: flat timing, the scan shift of chain 0 and the
+hand-off SDC's self-test failed, and the top's abstract, Liberty and pin
+views were then built by their make targets. The hand-off folder of the
+release holds the views of both levels. Later commits change the flow
+(the partition's ECO without buf_1, commit 48f24b3) and the documents, not
+the release's layout.
