@@ -220,9 +220,9 @@ the top's beside ``make signoff``'s sign-off of it:
   failed: slack, clocks and electrical, which the release bars do not let
   stand open.
 - athwart_bf: SIGNOFF FAIL, 25 checks passing; failed: antenna, slack,
-  clocks, electrical, levels and record (the top's figures were not
-  recorded again: a top sign-off takes about an hour, and the pass ended
-  first; its record check compares them with record 08's).
+  clocks, electrical, levels and record (its record check compared the
+  top with record 08's figures; the top was recorded again afterwards,
+  below).
 
 Release 1.0 is therefore not signed off. The top's figures against record
 08's:
@@ -313,4 +313,8 @@ top's scan shift on its final netlists was not run.
 
 The top's figures were recorded again with ``signoff run --record`` on the
 same layout at commit 218985e (out folder build/signoff/athwart_bf_record)
-after the release runs; it was still running when this part was written.
+after the release runs: SIGNOFF FAIL with 25 checks passing (antenna
+failed, since the antenna row was not yet among that commit's pending
+rows; slack, clocks, electrical and levels open), and its 20 figures are
+in runs/signoff.csv. The release run's own record check had compared the
+top with record 08's figures.

@@ -160,9 +160,6 @@ Open, each listed in signoff/pending with its figure and cause:
   worst slack and failing endpoints only, and release 1.0's worst setup
   path does not move with the clock uncertainty that the broken copy
   lowers.
-- The top's figures were not recorded again (`signoff run --record`) after
-  release 1.0, so runs/signoff.csv holds record 08's for the top and the
-  top's record check fails.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
@@ -179,7 +176,10 @@ signed off:
   clocks, electrical.
 - athwart_bf: `make signoff`'s run SIGNOFF FAIL (25 checks passing;
   antenna and record failed); `signoff run --release` SIGNOFF FAIL, 25
-  passing, failed: antenna, slack, clocks, electrical, levels, record.
+  passing, failed: antenna, slack, clocks, electrical, levels, record
+  (against record 08's figures); `signoff run --record` afterwards, on the
+  same layout, SIGNOFF FAIL (25 passing; antenna failed, whose pending row
+  came later), and runs/signoff.csv holds its figures.
 
 Each open item above stands with its best figure and cause. `make
 signoff` itself failed: flat timing, the scan shift of chain 0 and the
