@@ -13,7 +13,7 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 The design is not signed off. Release 1.0 was built by one `make
 signoff` from a fresh clone of commit b372d32 with an empty build folder
-and routed clean at both levels (run record 10); `signoff run --release`
+with no DRC marker at either level (run record 10); `signoff run --release`
 ends in SIGNOFF FAIL on both, on the open items below (partition setup
 -0.822 ns; top setup -0.187 ns and shift hold -0.297 ns, among others).
 Every miss stands in signoff/pending with its figure and cause, and
