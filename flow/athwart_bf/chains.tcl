@@ -109,12 +109,15 @@ proc port_net {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# Trace a clock pin back through gates and buffers to its clock port
-proc clock_domain {inst} {
+# Trace a clock pin back through gates, buffers and inverters to its clock
+# port, and count the inverters on the way: a flip-flop behind an odd
+# number of them takes its data at the clock's falling edge
+proc clock_source {inst} {
   set net [[pin $inst CLK] getNet]
+  set inversions 0
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] [expr {$inversions % 2}]]
     }
     set driver ""
     foreach term [$net getITerms] {
@@ -126,10 +129,21 @@ proc clock_domain {inst} {
       error "no driver on the clock of [$inst getName]"
     }
     set master [[$driver getMaster] getName]
+    if {[string match *_inv_* $master]} {
+      incr inversions
+    }
     set input [expr {[string match *gcp* $master] ? "CLK" : "A"}]
     set net [[pin $driver $input] getNet]
   }
   error "clock of [$inst getName] not traced to a port"
+}
+
+proc clock_domain {inst} {
+  return [lindex [clock_source $inst] 0]
+}
+
+proc falling_edge {inst} {
+  return [lindex [clock_source $inst] 1]
 }
 
 # Collect the top's scan flip-flops, each synchronizer's stages as one
@@ -192,7 +206,20 @@ foreach entry $keyed {
 }
 puts "$flops top flip-flops in [llength $keyed] units"
 
-# Add a lockup latch after a flip-flop, clocked by that flip-flop's clock
+# Add a lockup latch after a flip-flop, clocked by that flip-flop's clock.
+# A latch is needed only where the chain passes between two clock trees
+# at the same edge. Where a rising-edge register feeds a falling-edge one,
+# or the other way round, the half period between the edges is the
+# lockup: a latch there, open while the launching clock is low, opened at
+# the very edge at which the falling-edge register samples, and that
+# register took the bit launched in the same cycle. Release 1.0's top
+# (run record 10) missed shift hold by -0.297 ns from such a latch into
+# u_tap/tap_tdo, and its chain 0 lost a position there in the netlist
+# simulation of scan shift.
+proc needs_lockup {from to_falling} {
+  return [expr {[falling_edge $from] == $to_falling}]
+}
+
 set lockup_master [$db findMaster $lockup_cell]
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockups 0
@@ -227,7 +254,7 @@ set previous_domain ""
 set filled 0
 foreach entry $keyed {
   lassign $entry order row along unit domain
-  if {$previous_flop ne "" && $domain ne $previous_domain} {
+  if {$previous_flop ne "" && $domain ne $previous_domain && [needs_lockup $previous_flop [falling_edge [lindex $unit 0]]]} {
     set previous [add_lockup $previous_flop $previous $chain_index]
   }
   foreach flop $unit {
@@ -243,7 +270,10 @@ foreach entry $keyed {
   set previous_domain $domain
   incr filled [llength $unit]
   if {$filled >= ($chain_index + 1) * $flops / double($scan_chains) || $entry eq [lindex $keyed end]} {
-    set previous [add_lockup $previous_flop $previous $chain_index]
+    # The partitions' chains begin with rising-edge clk registers
+    if {[needs_lockup $previous_flop 0]} {
+      set previous [add_lockup $previous_flop $previous $chain_index]
+    }
     set partition [$block findInst "u_part[expr {$chain_index / 4}]"]
     set partition_input [pin $partition "scan_in\[[expr {$chain_index % 4}]\]"]
     $partition_input disconnect

@@ -151,10 +151,13 @@ proc file_faults {definition level chains} {
         set latch_seen 1
         continue
       }
-      if {$previous ne "" && $previous ne [list $block $clock] && !$latch_seen} {
-        lappend faults "chain $chain position $position: no lockup latch between trees [join $previous /] and $block/$clock"
+      # Between two trees a lockup latch is due where both registers take
+      # their data at the same edge; between a rising and a falling edge
+      # the half period is the lockup
+      if {$previous ne "" && [lrange $previous 0 1] ne [list $block $clock] && [lindex $previous 2] eq $edge && !$latch_seen} {
+        lappend faults "chain $chain position $position: no lockup latch between trees [join [lrange $previous 0 1] /] and $block/$clock at the $edge edge"
       }
-      set previous [list $block $clock]
+      set previous [list $block $clock $edge]
       set latch_seen 0
     }
     if {$flops != [dict get $entry flops] || $latches != [dict get $entry latches]} {
