@@ -6,7 +6,7 @@
 # for both.
 set eco_setup_margin 0.5
 set eco_hold_margin 0.08
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+if {![eco_needed $eco_setup_margin $eco_hold_margin]} {
   return
 }
 

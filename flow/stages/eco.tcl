@@ -1,4 +1,25 @@
-# Timing ECO on the routed layout
+# Timing ECO on the routed layout, in rounds
+
+# The repairs see no wire on a net that they create or resize (EST-0027):
+# release 1.0's partition ECO read +0.277 ns of setup on its own view,
+# and the flow's extraction of its result -0.352 ns, with buf_1 wire
+# buffers driving 0.9 to 1.0 ns into SRAM inputs (run record 10). So the
+# stage runs as rounds, each a session of its own on the routed result
+# of the round before, which it extracts again: the second round sees the
+# wires of the first one's repairs.
+set eco_rounds 2
+if {![info exists ::env(ECO_ROUND)]} {
+  set input $::env(STAGE_INPUT)
+  set stem [file rootname $::env(STAGE_OUTPUT)]
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set output [expr {$round == $eco_rounds ? $::env(STAGE_OUTPUT) : "${stem}_eco$round.odb"}]
+    puts "== timing ECO round $round of $eco_rounds: $input to $output"
+    exec env ECO_ROUND=$round STAGE_INPUT=$input STAGE_OUTPUT=$output \
+      openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/eco.tcl >@ stdout 2>@ stderr
+    set input $output
+  }
+  exit 0
+}
 
 source flow/stages/common.tcl
 open_stage
@@ -24,12 +45,25 @@ set hold_slack [sta::worst_slack_cmd min]
 # behind one buf_1 with six diodes on its net, 0.3 ns over.
 set eco_design_args [expr {[info exists eco_design_repair_args] ? $eco_design_repair_args : {-slew_margin 20 -cap_margin 20}}]
 
+# A round is needed while setup or hold misses its level's margin, or a
+# pin breaks its slew, capacitance or fanout limit
+proc eco_needed {setup_margin hold_margin} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  puts [format "round %s: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f), %d slew, %d capacitance and %d fanout pins over the limit" \
+    $::env(ECO_ROUND) $::setup_slack $setup_margin $::hold_slack $hold_margin $slews $caps $fanouts]
+  return [expr {$::setup_slack < $setup_margin || $::hold_slack < $hold_margin || $slews + $caps + $fanouts > 0}]
+}
+
 # Leave a layout that meets timing as it is, or one whose level's
 # settings turn the repair off
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
+if {![eco_needed $eco_setup_margin $eco_hold_margin]} {
   puts "no timing ECO needed"
   save_stage
   exit 0
@@ -58,8 +92,6 @@ if {[info exists eco_dont_use]} {
   set_dont_use $eco_dont_use
 }
 repair_design -verbose {*}$eco_design_args
-set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
