@@ -50,11 +50,13 @@ set eco_design_args [expr {[info exists eco_design_repair_args] ? $eco_design_re
 # sta::max_fanout_violation_count crashed on the routed partition
 # (signal 11 in sta::CheckFanouts::check).
 proc eco_needed {setup_margin hold_margin} {
+  set setup [sta::time_sta_ui $::setup_slack]
+  set hold [sta::time_sta_ui $::hold_slack]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts [format "round %s: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f), %d slew and %d capacitance pins over the limit" \
-    $::env(ECO_ROUND) $::setup_slack $setup_margin $::hold_slack $hold_margin $slews $caps]
-  return [expr {$::setup_slack < $setup_margin || $::hold_slack < $hold_margin || $slews + $caps > 0}]
+    $::env(ECO_ROUND) $setup $setup_margin $hold $hold_margin $slews $caps]
+  return [expr {$setup < $setup_margin || $hold < $hold_margin || $slews + $caps > 0}]
 }
 
 # Leave a layout that meets timing as it is, or one whose level's
