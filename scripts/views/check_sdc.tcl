@@ -4,8 +4,10 @@
 #   tclsh scripts/views/check_sdc.tcl
 # Each mode is timed twice on the routed top at all three corners, once
 # from the files that the sign-off configuration lists and once from its
-# hand-off SDC, and the two must agree. CHECK_SDC_MODES narrows the modes
-# and CHECK_SDC names hand-off files in their stead, in the same order.
+# hand-off SDC, and the two must agree: worst slack, total negative slack
+# and the slack of every endpoint within a window above zero.
+# CHECK_SDC_MODES narrows the modes and CHECK_SDC names hand-off files in
+# their stead, in the same order.
 # CHECK_SDC_REUSE=1 takes the summary of a mode's own files from an
 # earlier run in SELFTEST_WORK. HANDOFF_* settings pass on to the timing
 # sessions.
@@ -25,7 +27,7 @@ proc read_summary {target} {
   set channel [open $target]
   set found {}
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(worst|tns) (max|min) (\S+)$} $line -> kind side value]} {
+    if {[regexp {^(worst|tns|window) (max|min) (\S+)$} $line -> kind side value]} {
       dict set found "$kind $side" $value
     } elseif {[regexp {^path (max|min) (\S+) (\S+)$} $line -> side pin value]} {
       dict set found "$side $pin" $value
@@ -34,7 +36,7 @@ proc read_summary {target} {
     }
   }
   close $channel
-  foreach key {{worst max} {worst min} {tns max} {tns min}} {
+  foreach key {{worst max} {worst min} {tns max} {tns min} {window max} {window min}} {
     if {![dict exists $found $key]} {
       error "$target has no $key"
     }
@@ -76,21 +78,27 @@ foreach mode $names handoff $files {
     continue
   }
 
-  # Compare the totals and every failing endpoint. An endpoint that fails
-  # on one side only may stand at zero slack on the other.
+  # Compare the totals and every endpoint within the window. An endpoint
+  # within the window on one side only may stand at its edge on the other.
   set differences {}
   foreach key [lsort -unique [concat [dict keys $expected] [dict keys $measured]]] {
     set own [expr {[dict exists $expected $key] ? [dict get $expected $key] : ""}]
     set given [expr {[dict exists $measured $key] ? [dict get $measured $key] : ""}]
     if {$own eq "" || $given eq ""} {
-      if {min([expr {$own eq "" ? 0 : $own}], [expr {$given eq "" ? 0 : $given}]) < -$tolerance} {
-        lappend differences "$key: [expr {$own eq "" ? "passes" : "$own ns"}] from the mode's files, [expr {$given eq "" ? "passes" : "$given ns"}] from the hand-off SDC"
+      set window [dict get $expected "window [lindex $key 0]"]
+      if {min([expr {$own eq "" ? $window : $own}], [expr {$given eq "" ? $window : $given}]) < $window - $tolerance} {
+        lappend differences "$key: [expr {$own eq "" ? "above the window" : "$own ns"}] from the mode's files, [expr {$given eq "" ? "above the window" : "$given ns"}] from the hand-off SDC"
       }
     } elseif {abs($own - $given) > $tolerance} {
       lappend differences "$key: $own ns from the mode's files, $given ns from the hand-off SDC"
     }
   }
-  set ends [llength [lsearch -all -regexp [dict keys $expected] {^(max|min) }]]
+  set ends 0
+  foreach key [lsearch -all -inline -regexp [dict keys $expected] {^(max|min) }] {
+    if {[dict get $expected $key] < 0.0} {
+      incr ends
+    }
+  }
   if {[llength $differences]} {
     foreach difference [lrange $differences 0 9] {
       puts "FAIL $mode $difference"
