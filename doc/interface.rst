@@ -735,9 +735,12 @@ Chain i runs from scan_in[i] through a segment of the top, a lockup latch,
 and segment i mod 4 of partition u_part(i div 4) to scan_out[i]. The top's
 flip-flops are stitched in the order pclk, tck, clk, so chain 0 holds every
 pclk and tck flip-flop, with a lockup latch on the launching tree at each
-change. It also holds the TAP's two flip-flops on the falling edge of tck
-(tap_tdo and tap_tdo_en). Each shares the shift cycle of the flip-flop
-before it, so chain 0 has two cycles fewer than flip-flops. The figures
+change between registers of the same edge. It also holds the TAP's two
+flip-flops on the falling edge of tck (tap_tdo and tap_tdo_en). A
+falling-edge flip-flop that follows a rising-edge one shares its shift
+cycle, and between the two no lockup latch is placed: the half period is
+the lockup. A falling-edge flip-flop that follows another one takes a
+cycle of its own. The figures
 below come from the final netlists of run 08.
 
 .. list-table::
