@@ -31,11 +31,14 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc ${stem}_drc.rpt -verbose 1
 
-# Fill the rows again and protect what the reroute left long, with as
-# many antenna rounds as after the first route
+# Fill the rows again and protect what the reroute left long. Release
+# 1.0's one round repaired 49 nets and its reroute left one more (net13797,
+# Metal4 ratio 656), which the stage's own check wrote to its report and
+# sign-off failed (run record 10): repair for up to three rounds, as the
+# partition's ECO does, each stopping once the check finds no net.
 filler_placement $filler_cells
 source flow/stages/antenna_rounds.tcl
-repair_routed_antennas $stem $droute_antenna_rounds
+repair_routed_antennas $stem 3
 estimate_parasitics -global_routing
 report_stage "after timing ECO"
 save_stage
