@@ -11,6 +11,15 @@ foreach lib $libraries {
 }
 read_db $::env(STAGE_INPUT)
 read_sdc $view_sdc_file
+
+# Write the views with scan off. A view has no modes, and with scan_mode
+# free rst_n took the path through the reset synchronizer's scan bypass to
+# every register, a setup of 4.655 ns at the slow corner, which release
+# 1.0's top missed by -0.187 ns in func, mbist and tap, where scan_mode is
+# 0 and that path does not exist (run record 10). The top holds rst_n at 1
+# in capture; its shift mode then sees rst_n reach only the synchronizer,
+# and the bypass path in shift is timed by the flat timing of both levels.
+set_case_analysis 0 [get_ports scan_mode]
 source $platform_dir/setRC.tcl
 
 # Time the routed partition with its extracted parasitics and its clock
