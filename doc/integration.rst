@@ -8,15 +8,12 @@ macro. These notes give what you need to place, connect, time and test it.
 What the block does is in the Athwart-BF specification, and its ports and
 registers in the Athwart-BF interface.
 
-The block is not signed off. The views below come from the layouts of
-release 1.0 (run record 10), whose open items (setup misses at both
-levels, a hold miss in shift into the TAP's TDO register, slew on TAP wire
-buffers and SRAM inputs, one antenna net at the top, chain 0's lost
-position at the TAP and the flat timing across both levels) stand in the
-Athwart-BF README, section "Targets and results". The pin groups below
-are release 1.0's; the supply taps, the IR table, the wiring table and the
-clock table name the run that gave them, run record 08 where they were not
-read again from release 1.0's reports.
+The block is not signed off. The views and every figure below come from
+the layouts of release 1.0 (run record 10), whose open items (setup misses
+at both levels, a hold miss in shift into the TAP's TDO register, slew on
+TAP wire buffers and SRAM inputs, one antenna net at the top, chain 0's
+lost position at the TAP and the flat timing across both levels) stand in
+the Athwart-BF README, section "Targets and results".
 
 Hand-off views
 --------------
@@ -165,7 +162,7 @@ margin, three on the south edge and two on the west. They are the LEF's
 VDD and VSS pins. Connect every tap; the block's IR-drop figures assume
 ideal supplies at all ten.
 
-.. list-table:: Supply taps (run record 08)
+.. list-table:: Supply taps in release 1.0's abstract (run record 10)
    :header-rows: 1
 
    * - Rail
@@ -174,11 +171,11 @@ ideal supplies at all ten.
      - Size (um)
    * - VDD
      - south
-     - (2293.92, 6.70), (3438.10, 6.70), (4353.45, 6.70)
+     - (2293.92, 6.70), (3438.10, 6.70), (4353.445, 6.70)
      - 40 x 4.8
    * - VSS
      - south
-     - (2293.92, 13.50), (3434.70, 13.50), (4347.33, 13.50)
+     - (2293.92, 13.50), (3434.70, 13.50), (4347.325, 13.50)
      - 40 x 4.8
    * - VDD
      - west
@@ -195,7 +192,7 @@ power. It is shared as 1.0% for the top's grid and 0.6% inside a partition,
 since the drops of the two levels add. The drop from the chip's pads to the
 taps is outside this budget.
 
-.. list-table:: Static IR drop at the workload's power (run record 08, estimates)
+.. list-table:: Static IR drop at the workload's power (release 1.0, run record 10, estimates)
    :header-rows: 1
 
    * - Level
@@ -204,21 +201,23 @@ taps is outside this budget.
      - VSS
    * - athwart_bf grid
      - 1.0%
-     - 0.955% (11.5 mV)
-     - 0.792% (9.5 mV)
+     - 0.958% (11.5 mV)
+     - 0.795% (9.5 mV)
    * - bf_part grid
      - 0.6%
-     - 0.056% (0.7 mV)
-     - 0.067% (0.8 mV)
+     - 0.075% (0.9 mV)
+     - 0.063% (0.8 mV)
    * - Both levels
      - 1.6%
-     - 1.010%
-     - 0.859%
+     - 1.032%
+     - 0.857%
 
-The workload draws 146.6 mW at the typical corner, 102.7 mW of it in the
-macros (run record 08). Release 1.0's sign-off (run record 10) read the
-worst rail's drop as 0.958% at the top and 0.075% in the partition, 1.032%
-for both levels, at 147.6 mW.
+The figures are the worst drop per rail in the sign-off runs of release
+1.0 at each level, and the last row adds them. The top's worst point on
+both rails lies over u_part3, near (4,000, 941) um. The workload draws
+147.6 mW at the typical corner, 102.8 mW of it in macros: 99.3 mW in the
+four partitions, each counted with the 24.83 mW of the partition's own
+sign-off run, and 3.5 mW in the top's three SRAMs.
 
 Routing layers
 --------------
@@ -226,24 +225,30 @@ Routing layers
 The top routes its signals on Metal2 to TopMetal1 and its grid on Metal5,
 TopMetal1 and TopMetal2. Inside the partitions signals use Metal1 to
 Metal5, and their grid Metal5 and TopMetal1. TopMetal2 carries power alone.
+The table gives the centre-line length of every routed net of the top but
+VDD and VSS, clock and scan nets included.
 
-.. list-table:: The top's signal wiring (run record 08)
+.. list-table:: The top's signal wiring, measured on release 1.0's routed top (run record 10)
    :header-rows: 1
 
    * - Layer
      - Wire length (mm)
+   * - Metal1
+     - 0
    * - Metal2
-     - 484.9
+     - 496.9
    * - Metal3
-     - 1,147.4
+     - 1,177.4
    * - Metal4
-     - 1,030.7
+     - 1,035.3
    * - Metal5
-     - 1,310.0
+     - 1,314.2
    * - TopMetal1
-     - 7.2
+     - 8.1
    * - TopMetal2
      - 0 (supply straps only)
+   * - Total
+     - 4,032.0
 
 Clocks
 ------
@@ -254,7 +259,7 @@ one. In scan shift the tester drives all three from one 25 MHz source, in
 phase. The SDC sets 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
 derates in every mode, and propagates the clocks through the block's trees.
 
-.. list-table:: Clocks and their insertion delay (run record 08)
+.. list-table:: Clocks and their insertion delay in release 1.0's Liberty views (run record 10)
    :header-rows: 1
 
    * - Clock
@@ -264,34 +269,45 @@ derates in every mode, and propagates the clocks through the block's trees.
      - Fast (ns)
    * - clk
      - 8.51 ns, 40 ns in shift
-     - 1.62 to 5.84
-     - 1.13 to 3.96
-     - 0.82 to 2.81
+     - 2.41 to 5.90
+     - 1.73 to 3.96
+     - 1.30 to 2.81
    * - pclk
      - 20 ns, 40 ns in shift
-     - 0.66 to 0.95
-     - 0.44 to 0.64
-     - 0.32 to 0.45
+     - 6.82 to 7.19
+     - 4.27 to 4.47
+     - 2.90 to 2.99
    * - tck
      - 50 ns, 40 ns in shift
-     - 0.70 to 1.03
-     - 0.45 to 0.65
-     - 0.30 to 0.43
+     - 6.93 to 7.38
+     - 4.32 to 4.57
+     - 2.87 to 3.03
 
 Each range runs from the shortest to the longest path of the clock's tree,
-from its port to a register or a partition's clock pin, as the Liberty's
-clock tree path arcs give it. The core tree allows for the partitions'
-own insertion delay with chains of delay buffers.
+from its port to a register or a partition's clock pin, over both edges,
+as the minimum and maximum clock tree path arcs of the Liberty views give
+it. The shortest clk paths end at the partitions' clock pins, behind which
+the partition's own tree adds 2.09 to 3.27 ns at the slow corner (1.34 to
+2.11 ns typical, 0.94 to 1.44 ns fast, from the partition's Liberty views).
+The tree stage delays each partition's clock pin by a chain of root
+buffers until the partition's registers meet the top registers' mean
+arrival.
 
-From run record 09 on, the block's tree stage also delays pclk and tck at
-their roots, by chains of delay cells and root buffers, until their
-registers' mean arrival meets clk's mean arrival at the clk-domain
-registers that take their data, since scan shift drives the three clocks
-in phase and times them as one; and it delays each partition's clock pin
-until the partition's registers meet the top registers' mean arrival.
-pclk's and tck's insertion delay is then about as long as clk's, which
-the chip's clock tree must allow for at the APB and TAP ports as it does
-for clk. The table above is from record 08, before these chains.
+Note that for clk the latest rising-edge arc (2.58 ns slow, 1.81 ns
+typical, 1.35 ns fast) is far below the falling edge's, although the
+timing session that wrote the slow view reports rising-edge latency at
+the top's registers of up to 6.02 ns with its 5% derate, against 6.19 ns
+for the falling edge (build/handoff/athwart_bf/logs/timing_slow.log). The
+table's upper ends for clk are the falling-edge arcs, and you should use
+them for both edges.
+
+The tree stage also delays pclk and tck at their roots, by chains of delay
+cells and root buffers, until their registers' mean arrival meets clk's
+mean arrival at the clk-domain registers that take their data, because
+scan shift drives the three clocks in phase and times them as one. The
+table includes these chains, so pclk's and tck's insertion delay is
+longer than clk's longest path at every corner, and the chip's clock tree
+must allow for it at the APB and TAP ports as it does for clk.
 
 Resets
 ------
@@ -418,27 +434,54 @@ Test
      - TAP data registers selected for shift
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each a segment
-of the top followed by a segment of one partition, of 1,492 to 1,494 shift
-cycles, with a lockup latch wherever a chain changes clock tree. The chain
+of the top followed by a segment of one partition. A lockup latch follows
+wherever a chain passes between the registers of two clock trees that
+shift on the same edge. Between a rising-edge and a falling-edge register
+the half period is the lockup, so no latch stands there. The chain
 definitions are in build/handoff/chains/, in the format that the Athwart-BF
 interface gives in its section "Scan chain file".
+
+.. list-table:: Scan chains of release 1.0 (run record 10)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Length (shift cycles)
+     - Lockup latches
+   * - athwart_bf
+     - 16
+     - 1,473 to 1,475
+     - 18 at the top: 3 in chain 0, 1 before the partition port in each
+       other chain
+   * - bf_part
+     - 4
+     - 1,103 to 1,104
+     - none
+
+Release 1.0 was stitched before the same-edge rule and holds one latch
+more than the rule gives, between a pclk register and the falling-edge
+register u_tap/tap_tdo in chain 0. That chain therefore shifts in 1,474
+cycles on release 1.0's placed netlists, where its definition states
+1,475, and its cells read wrong from u_tap/tap_tdo (position 46) on.
 ``scripts/check_scan_paths.tcl`` proves that each top scan_in port reaches
 only chain starts and each scan_out port is driven by a chain end that
-loads nothing else, and it passes on the final top of run record 08. The
-at-speed modes rely on this when they give the chain ports four core cycles
-(see "Port budgets"). While scan_mode is high every SRAM is held idle, so
-the SRAMs are tested by MBIST alone and their read data is unknown to a
-scan pattern. After any shift, apply rst_n, presetn and trst_n at their
-minimum lengths before functional use.
+loads nothing else, and it passed on release 1.0's final top (69 items)
+and final partition (8 items). The at-speed modes rely on this when they
+give the chain ports four core cycles (see "Port budgets"). While
+scan_mode is high every SRAM is held idle, so the SRAMs are tested by
+MBIST alone and their read data is unknown to a scan pattern. After any
+shift, apply rst_n, presetn and trst_n at their minimum lengths before
+functional use.
 
 MBIST is run through the TAP. The Athwart-BF interface gives the TAP's
 registers in its section "TAP registers", and the whole sequence of a run,
 with tap_tms and tap_tdi for every tck cycle and the tap_tdo that comes
 back, in its section "MBIST through the TAP". Load MBIST_CTRL (instruction
-0x8) with START, then read MBIST_STATUS (0x9) until DONE, about 5,300 core
-cycles later; the whole sequence took 5,590 core cycles on the final
-netlists. The TAP's 87 registers are scan cells on tck, all in chain 0 of
-the definitions in build/handoff/chains/, so reset the TAP with trst_n
+0x8) with START, then read MBIST_STATUS (0x9) until DONE. The whole
+sequence, from the start of the load to the end of the read that first
+shows DONE, took 5,590 core cycles on release 1.0's final netlists of both
+levels (run record 10). The TAP's 87 registers are scan cells on tck, all
+in chain 0 of release 1.0's definitions, so reset the TAP with trst_n
 after a scan test and before a run. A run overwrites the replica table, so
 software must reload it and set CTRL.REPLICA_READY before the next shot.
 IDCODE reads 0x1A7BF001 with a manufacturer field of zero, which the chip
@@ -480,7 +523,7 @@ These figures rest on abstract or typical-only models and are estimates:
   at scan_out, rst_n) are as good as that abstract.
 - Power and IR drop are at the typical corner alone, with the SRAMs'
   typical Liberty power and each partition counted with the power of its
-  own sign-off run (24.78 mW).
+  own sign-off run (24.83 mW in release 1.0).
 - The slow and fast SPEF scale the nominal extraction's capacitance and
   keep its resistance, because the platform's rules are nominal only.
 - The partition's SPEF in build/handoff/bf_part/ is nominal only.
@@ -492,15 +535,17 @@ How the views were checked
 
 Each check below runs as its view is made, and ``make handoff-top`` fails
 if one fails. Each has a self-test that feeds it broken copies of its view
-and must see every one fail. The results are those of the views built from
-run record 08.
+and must see every one fail. The results are those of release 1.0's views
+(run record 10). Release 1.0's hand-off stopped at the self-test of the
+SDC check (below), and the abstract, Liberty and pin views were then made
+by their own make targets, each with its check and self-test.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Check
-     - Run record 08
+     - Release 1.0
      - Broken copies that fail
    * - LEF (``scripts/views/check_lef.tcl``)
      - Every port of the routed database is a LEF pin of the same direction
@@ -521,7 +566,7 @@ run record 08.
        the Liberty's value within 20 ps (the table read at the pin's
        capacitance plus 10 fF). An arc that either side lacks fails. The
        clock insertion delay arcs are listed as not compared.
-     - Pass: 833 values at each corner, largest difference 1.9 ps (slow), 1.9 ps (typical), 1.8 ps (fast)
+     - Pass: 833 values at each corner, largest difference 1.7 ps (slow), 1.6 ps (typical), 1.6 ps (fast)
      - A setup value 0.1 ns high, a clock-to-output table 50 ps high, a
        hold arc left out, an output's capacitance zeroed, an unknown
        statement, the typical view read at the slow corner
@@ -529,17 +574,22 @@ run record 08.
      - Each corner's file annotates the hand-off netlist in OpenSTA, every
        driver with a load, and its capacitance is 1.12 (slow) or 0.88 (fast)
        times the typical file's, net by net, within 0.2%.
-     - Pass: 46,779 nets; the 284 drivers without parasitics drive nothing
+     - Pass: 46,776 nets; the 306 drivers without parasitics drive nothing
      - A loaded net left out of the slow file, the typical file given as
        the slow one
    * - SDC (``scripts/views/check_sdc.tcl``)
      - Each mode is timed on the routed top at all three corners, once from
        its own constraint files and once from its hand-off SDC. The worst
        slack and total negative slack of setup and hold, and the slack at
-       every failing endpoint, must agree within 1.1 ps.
-     - Pass in every mode, for example 8 failing endpoints alike in func
-     - The clk setup uncertainty lowered to 0.1 ns, the sample input
-       budget raised to 12 ns
+       every endpoint within 0.3 ns of setup slack or 0.1 ns of hold
+       slack, must agree within 1.1 ps.
+     - Pass in every mode, for example 2 failing endpoints alike in func.
+       Release 1.0's check compared failing endpoints only.
+     - The sample input budget raised to 12 ns. The copy with clk's setup
+       uncertainty lowered to 0.1 ns passed release 1.0's check, since the
+       one failing setup path (rst_n into u_part0) is a maximum delay from
+       a port, so that self-test failed. The check now compares the
+       endpoints within the window for this reason.
    * - GDS, netlists
      - Byte for byte the same as the run's files.
      - equal
