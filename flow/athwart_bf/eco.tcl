@@ -10,9 +10,45 @@ if {![eco_needed $eco_setup_margin $eco_hold_margin]} {
   return
 }
 
+# Size up each inverter that clocks falling-edge registers and move it to
+# them. The tree builder leaves such a net alone: in release 1.0 an inv_1
+# drove u_tap/tap_tdo and tap_tdo_en from 264 um away, at 210.55 ps of
+# clock-pin slew at the typical corner against 150 (run record 10).
+remove_fillers
+set strong_inverter [[ord::get_db] findMaster sg13g2_inv_4]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set clock_pins {}
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "CLK"} {
+      lappend clock_pins $term
+    }
+  }
+  if {![llength $clock_pins]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach term $clock_pins {
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[[$inst getMaster] getName] ni {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}} {
+    $inst swapMaster $strong_inverter
+  }
+  $inst setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
+  puts "clock inverter [$inst getName]: [[$inst getMaster] getName] beside its [llength $clock_pins] registers"
+}
+
 # Repair slew and capacitance, then hold, then setup, then slew again
 # behind the hold buffers
-remove_fillers
 global_route -start_incremental
 repair_design -verbose {*}$eco_design_args
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
