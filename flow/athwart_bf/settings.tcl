@@ -137,6 +137,12 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 500
 
+# Buffer tree wires over 600 um. The gated branches of the pixel stages
+# ended in leaf nets 840 um long with four or five registers on them, and
+# 13 clock pins reached 150 to 173 ps of slew at the typical corner
+# against 150 (release 1.0, run record 10).
+set clock_wire_limit 600
+
 # Clocks whose trees are delayed to clk's arrival at the clk-domain
 # registers that they feed, with their ports' names (see the clock tree
 # stage's balancing script). buf_1, buf_4, buf_16 and delay cells slow by
