@@ -77,13 +77,9 @@ if {[info exists eco_repair] && !$eco_repair} {
   exit 0
 }
 
-# Note every cell's place, so that moved cells can be found
-set places {}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Note every cell's place, so that edited cells can be found
+source flow/stages/reroute.tcl
+note_layout
 
 # Repair slew and capacitance, then hold, then setup, in the row space
 # that fillers leave. Sign-off found slew and capacitance misses on routed
@@ -102,58 +98,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 # an SRAM data input behind a chain of them (run record 07).
 repair_design -verbose {*}$eco_design_args
 
-# Lock every cell that repair left as it was, so that legalization moves
-# only new and resized cells. Unlocked, it moved cells to make room for
-# 617 hold buffers, and the reroute of 6,152 nets cost the partition
-# 1.8 ns of setup.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "locked [llength $locked] cells for legalization"
-detailed_placement -max_displacement $legalize_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Legalize the new and resized cells, and reroute their nets
+legalize_edited
+reroute_edited $stem
 
-# Unroute every net whose cells were added or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "rerouting [dict size $touched] nets"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc ${stem}_drc.rpt -verbose 1
-
-# Fill the rows again and protect what the reroute left long. The
-# incremental route above may end congested, and the router then refuses
-# the guides of the antenna repair's reroute (DRT-0352) unless that repair
-# accepts congestion too.
+# Fill the rows again and protect what the reroute left long
 filler_placement $filler_cells
-source flow/stages/antenna_rounds.tcl
-rename repair_antennas repair_antennas_strict
-proc repair_antennas {args} {
-  repair_antennas_strict {*}$args -allow_congestion
-}
-repair_routed_antennas $stem 3
+protect_rerouted $stem 3
 estimate_parasitics -global_routing
 report_stage "after timing ECO"
 

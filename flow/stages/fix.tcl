@@ -1,0 +1,94 @@
+# Last fixes on the routed layout
+
+source flow/stages/common.tcl
+open_stage
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set stem [file rootname $::env(STAGE_OUTPUT)]
+
+# Time the layout with wire capacitance at sign-off's max RC. The timing
+# ECO's nominal extraction left one partition net at 293 fF on a buf_1,
+# which sign-off read as 327 fF against 300 (run record 11).
+exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=1.12 STAGE_INPUT=$::env(STAGE_INPUT) \
+  STAGE_OUTPUT=${stem}_max.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
+read_spef ${stem}_max.spef
+set_propagated_clock [all_clocks]
+report_stage "routed, extracted at max RC"
+source flow/stages/reroute.tcl
+note_layout
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and capacitance with a small margin
+repair_design -verbose -slew_margin 5 -cap_margin 5
+
+# Delay the clock of each clk port register that stands more than
+# fix_port_window before the port registers' mean arrival at the slow
+# corner, by the shortest cell in fix_delay_cells that brings it within
+# fix_port_target. In the partition the tree reaches the pin corner
+# first, and one port register stood 0.618 ns early against the 0.5 ns
+# that the specification allows (run record 11).
+set fix_port_window [expr {[info exists fix_port_window] ? $fix_port_window : 0.45}]
+set fix_port_target 0.3
+set fix_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_.*)$}]
+set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_.*$}]
+set port_cells {}
+foreach pin [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $data_outputs] -startpoints_only -flat]] {
+  if {![catch {get_full_name [$pin instance]} name]} {
+    dict set port_cells $name 1
+  }
+}
+set port_clock_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+  if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+    lappend port_clock_pins $pin
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set mean [mean_arrival $port_clock_pins]
+puts [format "%d clk port registers, mean clock arrival %.3f ns" [llength $port_clock_pins] $mean]
+set delayed 0
+foreach pin $port_clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $mean - $fix_port_window} {
+    continue
+  }
+  incr delayed
+  set name [get_full_name $pin]
+  insert_buffer -buffer_cell [lindex $fix_delay_cells 0] -load_pins [list $pin] \
+    -buffer_name port_delay_$delayed -net_name port_delay_net_$delayed
+  set buffer ""
+  foreach term [[[sta::sta_to_db_pin [get_pins $name]] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [[$term getInst] getName]
+    }
+  }
+  foreach cell $fix_delay_cells {
+    replace_cell $buffer $cell
+    set now [get_property [get_pins $name] arrival_max_rise]
+    if {$now >= $mean - $fix_port_target} {
+      break
+    }
+  }
+  puts [format "%s: %.3f ns, %.3f ns before the mean, now %.3f ns behind %s (%s)" $name $arrival [expr {$mean - $arrival}] \
+    $now $buffer $cell]
+}
+puts "$delayed port registers delayed"
+
+# Legalize and reroute what changed, then fill and protect long wires
+legalize_edited
+reroute_edited $stem
+filler_placement $filler_cells
+protect_rerouted $stem 3
+estimate_parasitics -global_routing
+report_stage "after last fixes"
+save_stage
