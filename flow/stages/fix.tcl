@@ -23,6 +23,50 @@ global_route -start_incremental
 # Repair slew and capacitance with a small margin
 repair_design -verbose -slew_margin 5 -cap_margin 5
 
+# Size up each driver that repair left over its limit, or whose loads
+# it left over theirs. repair_design judges the nets that it would buffer
+# without their routes (EST-0027), and left place7669, a buf_1 on 700 um
+# of wire, at 327 fF against 300 (run record 11).
+proc stronger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> prefix size]} {
+    return ""
+  }
+  foreach factor {2 4 8} {
+    set stronger [[ord::get_db] findMaster $prefix[expr {$size * $factor}]]
+    if {$stronger ne "NULL"} {
+      return $stronger
+    }
+  }
+  return ""
+}
+report_check_types -max_capacitance -max_slew -violators -digits 4 > ${stem}_violators.rpt
+set channel [open ${stem}_violators.rpt]
+set drivers {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set drivers [[$term getInst] getName] [$term getInst]
+    }
+  }
+}
+close $channel
+dict for {name inst} $drivers {
+  set stronger [stronger_master [$inst getMaster]]
+  if {$stronger eq ""} {
+    puts "no stronger cell for $name ([[$inst getMaster] getName])"
+    continue
+  }
+  puts "$name: [[$inst getMaster] getName] to [$stronger getName]"
+  $inst swapMaster $stronger
+}
+
 # Delay the clock of each clk port register that stands more than
 # fix_port_window before the port registers' mean arrival at the slow
 # corner, by the shortest cell in fix_delay_cells that brings it within
