@@ -520,7 +520,11 @@ These figures rest on abstract or typical-only models and are estimates:
 - The top's Liberty views and every top-level timing figure rest on the
   partition's abstract Liberty, written from its routed database, in place
   of its netlist. Arcs whose paths run through a partition (the chain ends
-  at scan_out, rst_n) are as good as that abstract.
+  at scan_out, rst_n) are as good as that abstract. From run record 11 on
+  the partition's Liberty is written with scan_mode at 0, so its rst_n arc
+  reaches only the reset synchronizer. The path from rst_n through the
+  synchronizers' scan bypass in shift is then timed by the flat timing of
+  both netlists alone.
 - Power and IR drop are at the typical corner alone, with the SRAMs'
   typical Liberty power and each partition counted with the power of its
   own sign-off run (24.83 mW in release 1.0).
