@@ -128,6 +128,12 @@ foreach pin $port_clock_pins {
 }
 puts "$delayed port registers delayed"
 
+# Repair setup on the max RC view, which read the partition's worst path
+# within 5 ps of sign-off (-0.070 against -0.065 ns, run record 11): a
+# clock gate's enable behind the reset synchronizer's buf_1 fanout chain,
+# which an antenna diode's load had tipped over
+repair_timing -setup -setup_margin 0.05 -verbose
+
 # Legalize and reroute what changed, then fill and protect long wires
 legalize_edited
 reroute_edited $stem
