@@ -454,3 +454,53 @@ each run decided.
      - 0
      - 829,126
      - 10
+   * - Build P: two-round ECO on release 1.0's routed partition
+     - bf_part
+     - GDS, sign-off FAIL (slack and record on stale rows), open clocks, electrical
+     - +0.142
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 741,191
+     - 11
+   * - Build P2: last-fix stage, first form
+     - bf_part
+     - GDS, sign-off FAIL (slack and clocks on stale rows), open electrical
+     - +0.086
+     - 0
+     - +0.009
+     - 0
+     - 0
+     -
+     - 11
+   * - Build P3: last-fix stage with driver sizing, --record
+     - bf_part
+     - GDS, sign-off FAIL (slack)
+     - -0.065
+     - -0.065
+     - +0.027
+     - 0
+     - 0
+     -
+     - 11
+   * - Build T: top with the new stitching and the two-round ECO, release 1.0's partition views
+     - athwart_bf
+     - ECO round 2 (flow's own extraction, no sign-off)
+     - +0.220
+     -
+     - -0.002
+     - 16,532 (CUGR wire overflow)
+     -
+     -
+     - 11
+   * - Build T2: top on build P's views, clock inverter and wire limit
+     - athwart_bf
+     - global route (stopped in the ECO's first round)
+     - -0.257
+     -
+     - -0.182
+     - 16,346 (CUGR wire overflow)
+     -
+     -
+     - 11

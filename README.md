@@ -17,7 +17,12 @@ with no DRC marker at either level (run record 10); `signoff run --release`
 ends in SIGNOFF FAIL on both, on the open items below (partition setup
 -0.822 ns; top setup -0.187 ns and shift hold -0.297 ns, among others).
 Every miss stands in signoff/pending with its figure and cause, and
-below.
+below. Run record 11 changed the flow at the causes that release 1.0's
+sign-off named and measured the changes on builds restarted from release
+1.0's databases, outside one `make signoff`: the partition's setup went
+from -0.822 ns to -0.065 ns on one endpoint, with its slew, capacitance
+and port-register misses closed (build P3), and the top's chain
+stitching, views and ECO changes are in the flow but not signed off.
 
 ## Targets and results
 
@@ -32,15 +37,15 @@ started from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.822 ns on 45 endpoints at the compressor's Booth inputs (record 09: -0.579 ns at its first-beat select, now copied per slice); athwart_bf -0.187 ns on 1 endpoint, rst_n into u_part0's rst_n pin (record 08: -0.335 ns on 7) | signoff runs, run 10 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part -0.026 ns on one scan path (record 09: +0.030 ns); athwart_bf -0.041 ns on one scan path in the at-speed modes, and in shift -0.297 ns (slow) into u_tap/tap_tdo from the lockup latch before it (record 08: -3.695 ns on 43 endpoints from the APB ports) | signoff runs, run 10 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.822 ns on 45 endpoints at the compressor's Booth inputs (record 09: -0.579 ns at its first-beat select, now copied per slice; record 11, build P3: -0.065 ns on 1 endpoint, the reset synchronizer into a clock-gate enable); athwart_bf -0.187 ns on 1 endpoint, rst_n into u_part0's rst_n pin (record 08: -0.335 ns on 7) | signoff runs, runs 10 and 11 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part -0.026 ns on one scan path (record 09: +0.030 ns; record 11, build P3: +0.027 ns); athwart_bf -0.041 ns on one scan path in the at-speed modes, and in shift -0.297 ns (slow) into u_tap/tap_tdo from the lockup latch before it (record 08: -3.695 ns on 43 endpoints from the APB ports) | signoff runs, run 10 |
 | Recovery and removal | met | both levels met | signoff runs, run 10 |
 | Shift | 25 MHz (40 ns) | setup met at both levels; hold as above | signoff runs, run 10 |
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
 | Flat timing across both levels | met in every mode | setup -0.352 ns (-8.138 ns in all) at the slow corner in the at-speed modes, at the partitions' own worst path (record 08: -0.357 ns, -43.78 ns); hold -0.020 ns at the fast corner at the partitions' hold miss; shift hold -0.238 ns (slow) and -0.162 ns (fast) into u_tap/tap_tdo | `scripts/flat_timing.sh`, run 10 |
-| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.618 ns at 1 of 256 (record 09: 0.591 ns at 3); athwart_bf every one within, 0.383 ns (record 08: 35 of 248 over) | signoff runs, run 10 |
+| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.618 ns at 1 of 256 (record 09: 0.591 ns at 3; record 11, builds P2 and P3: every one within, 0.478 ns in P2); athwart_bf every one within, 0.383 ns (record 08: 35 of 248 over) | signoff runs, run 10 |
 | Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 210.55 ps on 15 of 5,947 pins, worst u_tap/tap_tdo (record 08: 282 ps on 6) | signoff runs, run 10 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; the partition's chains and 15 of the top's flush by their chain definitions; the top's chain 0 loses one position at u_tap/tap_tdo, a falling-edge register behind a lockup latch | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, run 10 |
@@ -72,7 +77,7 @@ estimate is off, and nothing was padded or cut to approach it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, test cases against their generator, `signoff run --only lock,design,bench,coverage` on both levels, mutants, the partition's flow through placement with its checks, the chain definitions and the scan shift on the placed partition, the four-state and latency simulations with their self-tests, the scan-path proof on the placed partition, `signoff run --early` on the top, and the floorplan check with its self-tests. CI runs it through `.ci/run`. |
-| `make signoff` | Both levels from the RTL to GDS, the partition's views between them, `signoff run` on the partition beside the top's layout, then `signoff run` on the top beside the hand-off views (`make handoff`), then the project's own checks (`make project-checks`) with their self-tests. Every step runs; a failed sign-off leaves a mark in build/ and the target fails at the end. About three hours on 15 cores. |
+| `make signoff` | Both levels from the RTL to GDS, the partition's views between them, `signoff run` on the partition beside the top's layout, then `signoff run` on the top beside the hand-off views (`make handoff`), then the project's own checks (`make project-checks`) with their self-tests. Every step runs; a failed sign-off leaves a mark in build/ and the target fails at the end. About five hours on 15 cores (release 1.0). |
 | `make layout` | The partition to GDS with 8 threads, its abstract LEF (with each pin's antenna areas) and Liberty for each corner from the routed database, then the top to GDS with 12 threads. |
 | `make handoff` | The views for test engineering and chip integration in build/handoff/: the partition's views, the top's GDS, netlists, abstract LEF, Liberty and SPEF for three corners and one SDC per mode, each checked where it is made, and the chain definitions of both levels. |
 | `make project-checks` | The checks that `signoff` does not make: `final-checks` (layout targets), `scan-paths` (the proof behind the false path into the partitions' scan inputs and the chain ports' bound), `flat-timing` (both levels as one netlist, every mode, slow and fast), `netsim` (scan flush of every chain by its chain definition, four-state reset, MBIST on the final netlists, partition latency) and `project-selftests`. |
@@ -133,33 +138,44 @@ first-beat select as the partition's worst path.
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- Partition setup -0.822 ns on 45 endpoints and hold -0.026 ns on one
-  scan path: the worst paths run from the compressor's stage-3 sample
-  registers into the Booth rows, where a sdfrbpq_1 and a buf_1 fanout
-  tree drive 133 to 148 fF at about 0.9 ns of slew, and the timing ECO
-  repairs nets that it has resized or buffered without their wires
-  (EST-0027), so its own +0.277 ns became -0.352 ns in the flow's
-  extraction of the final layout and -0.822 ns at sign-off.
-- Partition slew on 8 SRAM control and address inputs (worst 0.9997 ns
-  against 0.595 ns), each behind a buf_1 wire buffer of the ECO, one
-  capacitance pin, and one port register 0.618 ns early. The ECO now
-  repairs without buf_1 (commit 48f24b3, after the release): on the
-  release's routed partition that gave -0.213 ns and 5 slew pins, worst
-  0.69 ns, in the flow's own extraction; not signed off.
+- Partition setup: release 1.0 missed by -0.822 ns on 45 endpoints at
+  the compressor's Booth inputs, because the timing ECO repaired nets that
+  it had resized or buffered without their wires (EST-0027). With the ECO
+  in two rounds and the last-fix stage (run record 11), sign-off of build
+  P3 passed every mode but three at-speed modes' one endpoint, -0.065 ns
+  from the reset synchronizer into the enable of u_compress/u_gate_stage4,
+  which the stage's reroute had lengthened; hold passed at +0.027 ns. The
+  stage now runs in two passes, whose second pass, on build P3's result,
+  read the same -0.065 ns and resized one cell.
+- Partition slew, capacitance and port skew (release 1.0: 8 SRAM input
+  pins, one 327.9 fF pin, one port register 0.618 ns early) passed at
+  sign-off of build P3 (run record 11); not yet in a make signoff.
 - Top setup -0.187 ns (rst_n into u_part0's rst_n pin), hold -0.041 ns on
   one scan path, shift hold -0.297 ns into u_tap/tap_tdo; 30 slew pins
   (worst 8.466 ns on a TAP wire buffer in the strip) and 3 capacitance
   pins; clock-pin slew 210.55 ps on 15 pins of tck's tree; one antenna
-  net.
-- Scan chain 0 of the top loses one position at u_tap/tap_tdo: the chain
-  stitching puts a lockup latch before that falling-edge register as
-  before a rising-edge one.
+  net (release 1.0). Run record 11 put a fix for each cause into the flow
+  (partition views written with scan off for the rst_n path, the new
+  stitching for the TDO register, up to three antenna rounds, tck's
+  inverter sized and moved, clock wires over 600 um buffered), but no top
+  built with all of them was signed off; the two-round ECO of build T
+  still left 21 slew and 2 capacitance pins in its own extraction.
+- Scan chain 0 of the top loses one position at u_tap/tap_tdo in release
+  1.0: the chain stitching put a lockup latch before that falling-edge
+  register as before a rising-edge one. The stitching now places a latch
+  only between registers of the same edge, and the placed top of run
+  record 11 flushes all 16 chains; not yet on a final netlist.
 - Flat timing fails in every mode, at the partitions' own misses and the
   top's shift hold.
-- The self-test of the top's hand-off SDC check failed: the check compares
-  worst slack and failing endpoints only, and release 1.0's worst setup
-  path does not move with the clock uncertainty that the broken copy
-  lowers.
+- The self-test of the top's hand-off SDC check failed in release 1.0:
+  the check compared worst slack and failing endpoints only. It now
+  compares every endpoint within 0.3 ns of setup and 0.1 ns of hold
+  slack, and its self-test passes both cases on release 1.0's views (run
+  record 11, run by hand).
+- The top's hand-off Liberty gives clk a latest rising-edge clock tree
+  path of 2.58 ns at the slow corner where its own session reads up to
+  6.02 ns; the view check compares data arcs only. The cause has not been
+  read.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
