@@ -1,22 +1,4 @@
-# Last fixes on the routed layout, in passes
-
-# Each pass is a session of its own on the routed result of the pass
-# before, which it extracts again. In run record 11 the first pass's
-# reroute cost one partition path 0.15 ns that the pass could not see
-# before it rerouted.
-set fix_passes 2
-if {![info exists ::env(FIX_PASS)]} {
-  set input $::env(STAGE_INPUT)
-  set stem [file rootname $::env(STAGE_OUTPUT)]
-  for {set pass 1} {$pass <= $fix_passes} {incr pass} {
-    set output [expr {$pass == $fix_passes ? $::env(STAGE_OUTPUT) : "${stem}_pass$pass.odb"}]
-    puts "== last fixes, pass $pass of $fix_passes: $input to $output"
-    exec env FIX_PASS=$pass STAGE_INPUT=$input STAGE_OUTPUT=$output \
-      openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/fix.tcl >@ stdout 2>@ stderr
-    set input $output
-  }
-  exit 0
-}
+# Last fixes on the routed layout
 
 source flow/stages/common.tcl
 open_stage
@@ -148,7 +130,8 @@ puts "$delayed port registers delayed"
 
 # Repair setup on the max RC view, which read the partition's worst path
 # within 5 ps of sign-off (-0.070 against -0.065 ns, run record 11): a
-# clock gate's enable behind the reset synchronizer's buf_1 fanout chain
+# clock gate's enable behind the reset synchronizer's buf_1 fanout chain,
+# which an antenna diode's load had tipped over
 repair_timing -setup -setup_margin 0.05 -verbose
 
 # Legalize and reroute what changed, then fill and protect long wires
