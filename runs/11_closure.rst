@@ -152,12 +152,18 @@ margin (commit 404c17c).
 Build P4 (commit 404c17c) ran that stage from build P's ECO result: its
 setup repair, before the stage's reroute, found no violation (RSZ-0098),
 and its edits were P3's. Its sign-off was stopped, since it could only
-repeat P3's. The stage now runs in two passes, each a session that
-extracts the routed result of the pass before (commit 1ae623d). The second
-pass, run alone on build P3's result (4 threads), read setup at -0.065 ns
-on its max RC view, as sign-off had, resized one cell for it, inserted two
-buffers for three pins within 5% of their slew limit, and rerouted six
-nets; its result was not signed off.
+repeat P3's. The stage was then made to run in two passes, each a session
+that extracts the routed result of the pass before (commit 1ae623d). The
+second pass, run alone on build P3's result (build P5, 4 threads), read
+setup at -0.065 ns on its max RC view, as sign-off had, resized one cell
+for it, inserted two buffers for three pins within 5% of their slew limit,
+and rerouted six nets. ``signoff run --only slack,electrical,clocks`` on
+its final layout passed electrical and clocks, but setup on the same
+endpoint read -0.095 ns, worse than P3's, so the stage is back to one pass
+(commit eedae37). The path's cause is the reset synchronizer's fanout
+tree of buf_1 cells at 0.8 to 0.96 ns of slew, which placement built and
+which every later reroute moves by tens of picoseconds; it wants a reset
+tree of stronger cells built before routing, not another repair pass.
 
 .. image:: bf_part_routed_11.png
 
@@ -201,6 +207,42 @@ Detailed routing took 3,850 s.
 
 The second round did not clear the slew pins: its repair again buffers
 long nets without their routes, and round 1's 25 pins became 21.
+
+``signoff run --only slack,clocks,electrical,antenna`` on build T's final
+layout (6 jobs) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0
+     - Build T
+   * - Setup, slow corner
+     - -0.187 ns, rst_n into u_part0's rst_n pin
+     - -0.061 ns, the same path (release 1.0's partition views)
+   * - Hold, every mode including shift
+     - -0.041 ns (at speed), -0.297 ns (shift, into u_tap/tap_tdo)
+     - +0.001 ns, passes
+   * - Slew pins, slow corner
+     - 30, worst 8.466 ns (u_tap/wire13509/A)
+     - 17, worst 6.348 ns (u_apb/wire13430/A)
+   * - Capacitance pins
+     - 3, worst 358.3 fF
+     - 3, worst 325.9 fF (east_cmp_data[51])
+   * - Clock-pin slew, typical corner
+     - 210.55 ps on 15 pins
+     - 269.01 ps on 10 pins (g_pixel[0].g_stage[1].stage_data[15])
+   * - Port registers within 0.5 ns
+     - every one, 0.383 ns
+     - every one
+   * - Antenna
+     - 1 net (ratio 656)
+     - none
+
+Build T has neither the clock inverter step nor the 600 um clock wire
+limit, whose causes are the tck inverter and the 840 um leaf nets of the
+gated pixel-stage branches; its remaining clock-pin slews are those
+leaves.
 
 Build T2 (8 threads) ran the top from its floorplan in the main build
 folder on build P's partition views (written with scan off), with the
@@ -271,9 +313,9 @@ command gave them.
 Not run, and open
 -----------------
 
-- No top built with this pass's changes was signed off. Build T reached
-  its ECO's second round and the antenna rounds after it; build T2 was
-  stopped in its first ECO round.
+- No top built with all of this pass's changes was signed off. Build T
+  was signed off for slack, clocks, electrical and antenna only; build T2
+  was stopped in its first ECO round.
 - The last-fix stage has not run at the top.
 - Flat timing, the netlist simulations on final netlists, the hand-off
   views and the project's checks were not run on any build of this pass;

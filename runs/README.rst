@@ -486,7 +486,7 @@ each run decided.
      - 11
    * - Build T: top with the new stitching and the two-round ECO, release 1.0's partition views
      - athwart_bf
-     - ECO round 2 (flow's own extraction, no sign-off)
+     - ECO round 2 (flow's own extraction)
      - +0.220
      -
      - -0.002
@@ -501,6 +501,26 @@ each run decided.
      -
      - -0.182
      - 16,346 (CUGR wire overflow)
+     -
+     -
+     - 11
+   * - Build P5: a second last-fix pass on build P3's result
+     - bf_part
+     - GDS, sign-off of slack, electrical and clocks only (slack failed)
+     - -0.095
+     - -0.095
+     -
+     -
+     -
+     -
+     - 11
+   * - Build T, sign-off of slack, clocks, electrical and antenna only
+     - athwart_bf
+     - GDS (sign-off open on slack, clocks, electrical; antenna passed)
+     - -0.061
+     - -0.061
+     - +0.001
+     -
      -
      -
      - 11

@@ -144,9 +144,10 @@ Open, each listed in signoff/pending with its figure and cause:
   in two rounds and the last-fix stage (run record 11), sign-off of build
   P3 passed every mode but three at-speed modes' one endpoint, -0.065 ns
   from the reset synchronizer into the enable of u_compress/u_gate_stage4,
-  which the stage's reroute had lengthened; hold passed at +0.027 ns. The
-  stage now runs in two passes, whose second pass, on build P3's result,
-  read the same -0.065 ns and resized one cell.
+  which the stage's reroute had lengthened; hold passed at +0.027 ns. A
+  second pass of the stage on P3's result made it -0.095 ns and was taken
+  out again. The cause is the reset synchronizer's fanout tree of buf_1
+  cells at 0.8 to 0.96 ns of slew, built at placement.
 - Partition slew, capacitance and port skew (release 1.0: 8 SRAM input
   pins, one 327.9 fF pin, one port register 0.618 ns early) passed at
   sign-off of build P3 (run record 11); not yet in a make signoff.
@@ -158,8 +159,12 @@ Open, each listed in signoff/pending with its figure and cause:
   (partition views written with scan off for the rst_n path, the new
   stitching for the TDO register, up to three antenna rounds, tck's
   inverter sized and moved, clock wires over 600 um buffered), but no top
-  built with all of them was signed off; the two-round ECO of build T
-  still left 21 slew and 2 capacitance pins in its own extraction.
+  built with all of them was signed off. Build T, with the new stitching,
+  the two-round ECO and the antenna rounds on release 1.0's partition
+  views, was signed off for slack, clocks, electrical and antenna only:
+  hold passed in every mode, shift included; setup -0.061 ns on the rst_n
+  path; 17 slew pins (worst 6.348 ns) and 3 capacitance pins; clock-pin
+  slew 269.01 ps on 10 pixel-stage leaves; no antenna net.
 - Scan chain 0 of the top loses one position at u_tap/tap_tdo in release
   1.0: the chain stitching put a lockup latch before that falling-edge
   register as before a rising-edge one. The stitching now places a latch
