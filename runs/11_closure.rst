@@ -329,3 +329,9 @@ Not run, and open
 - Every build of this pass ran outside one ``make signoff`` from a clean
   checkout, and its partition views (build P) differ from those that the
   committed flow would write after the two-pass last-fix stage.
+
+.. image:: athwart_bf_routed_11.png
+
+The routed top of build T: the partitions along the south edge, the band
+with its logic and three SRAMs along the north edge, the fuse keep-out at
+the north-east corner.
