@@ -48,12 +48,15 @@ proc report_stage {title} {
 
 # Instance paths of the synchronizers, read from the synthesized netlist,
 # whose module names carry each instance's path, dots for every level
-proc synchronizer_paths {} {
+proc synchronizer_paths {{modules {}}} {
+  if {![llength $modules]} {
+    set modules $::synchronizer_modules
+  }
   set channel [open build/$::level/synth.v]
   set text [read $channel]
   close $channel
   set paths {}
-  foreach module $::synchronizer_modules {
+  foreach module $modules {
     foreach {match path} [regexp -all -inline -line "^\\s*\\\\$module\\\$$::design\\.(\\S+)\\s" $text] {
       lappend paths $path
     }
@@ -64,4 +67,91 @@ proc synchronizer_paths {} {
 # The dotted path of an instance's parent, as synchronizer_paths gives it
 proc parent_path {inst} {
   return [string map {/ . \\ {}} [file dirname [$inst getName]]]
+}
+
+# Size up the buffer tree that repair builds behind each reset
+# synchronizer. repair_design builds it of buf_1 cells: in the partition,
+# 87 of its 91 buffers, 7 levels deep to 542 reset pins, and behind the
+# top's core reset 274 of 290, 11 levels deep to 1,670 pins. Routed, the
+# partition's chain took 6.5 ns at 0.8 to 0.96 ns of slew and missed setup
+# into a clock gate's enable by 0.065 ns (run record 11, build P3). Every
+# buffer of the tree, followed from the synchronizer's outputs through
+# buffers alone, becomes at least the given size.
+proc strengthen_reset_trees {{module bf_reset_sync} {size 8}} {
+  set block [ord::get_db_block]
+  set paths [synchronizer_paths [list $module]]
+  set inside {}
+  foreach inst [$block getInsts] {
+    set dotted [string map {/ . \\ {}} [$inst getName]]
+    foreach path $paths {
+      if {[string first "$path." $dotted] == 0} {
+        dict set inside [$inst getName] $path
+      }
+    }
+  }
+  set total 0
+  foreach path $paths {
+    # Nets that leave the synchronizer
+    set queue {}
+    dict for {name owner} $inside {
+      if {$owner ne $path} {
+        continue
+      }
+      foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {![$term isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {![dict exists $inside [[$load getInst] getName]]} {
+            lappend queue $net
+            break
+          }
+        }
+      }
+    }
+    set buffers {}
+    set sinks 0
+    set depth 0
+    while {[llength $queue]} {
+      set next {}
+      foreach net [lsort -unique $queue] {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          if {![regexp {^(sg13g2_buf_)(\d+)$} [[$inst getMaster] getName] -> prefix strength]} {
+            incr sinks
+            continue
+          }
+          lappend buffers [list $inst $prefix $strength]
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend next [$term getNet]
+            }
+          }
+        }
+      }
+      if {[llength $next]} {
+        incr depth
+      }
+      set queue $next
+    }
+    set resized 0
+    foreach entry $buffers {
+      lassign $entry inst prefix strength
+      if {$strength < $size} {
+        replace_cell [get_cells [$inst getName]] $prefix$size
+        incr resized
+      }
+    }
+    puts [format "reset tree %s: %d buffers %d levels deep to %d pins, %d sized up to %s%d" \
+      $path [llength $buffers] $depth $sinks $resized sg13g2_buf_ $size]
+    incr total $resized
+  }
+  if {![llength $paths]} {
+    error "no $module synchronizer in the netlist"
+  }
+  return $total
 }

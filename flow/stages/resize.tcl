@@ -15,6 +15,7 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 # Repair slew, capacitance and fanout, then setup and hold at both corners
 repair_design -verbose {*}[expr {[info exists design_repair_args] ? $design_repair_args : {}}]
 report_stage "after design repair"
+strengthen_reset_trees
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage "after timing repair"
