@@ -29,8 +29,35 @@ proc open_stage {} {
   source $::platform_dir/setRC.tcl
 }
 
+# Name the instances and nets that repair clones without a '/', which a
+# SPEF reader takes for a step down the hierarchy: the top's ECO sessions
+# read no parasitics for the clone of u_linebuf/u_position_gate/u_gate
+# and its output net (run record 12)
+proc rename_clones {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clone_\d+_} $name] && [string first / $name] >= 0} {
+      $inst rename [string map {/ _} $name]
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^clonenet_\d+_} $name] && [string first / $name] >= 0} {
+      $net rename [string map {/ _} $name]
+      incr renamed
+    }
+  }
+  if {$renamed} {
+    puts "renamed $renamed cloned instances and nets"
+  }
+}
+
 # Connect the supplies of added cells and write the stage's database
 proc save_stage {} {
+  rename_clones
   global_connect
   file mkdir [file dirname $::env(STAGE_OUTPUT)]
   write_db $::env(STAGE_OUTPUT)
