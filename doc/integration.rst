@@ -293,13 +293,18 @@ The tree stage delays each partition's clock pin by a chain of root
 buffers until the partition's registers meet the top registers' mean
 arrival.
 
-Note that for clk the latest rising-edge arc (2.58 ns slow, 1.81 ns
-typical, 1.35 ns fast) is far below the falling edge's, although the
-timing session that wrote the slow view reports rising-edge latency at
-the top's registers of up to 6.02 ns with its 5% derate, against 6.19 ns
-for the falling edge (build/handoff/athwart_bf/logs/timing_slow.log). The
-table's upper ends for clk are the falling-edge arcs, and you should use
-them for both edges.
+Note that for clk the latest rising-edge arc of release 1.0's views
+(2.58 ns slow, 1.81 ns typical, 1.35 ns fast) is wrong: write_timing_model
+counted only the partitions' clock pins into it, while the registers and
+SRAMs of the top reach 5.73 ns at the slow corner without derates. The
+table's upper ends for clk are the falling-edge arcs; use them for both
+edges with release 1.0's views. The hand-off step that writes the Liberty
+views now times every clock tree path in its own session, without
+derates, and writes that value wherever the model's differs by more than
+1 ps. On release 1.0's slow view, run again by hand, only this one value
+of the 16 differed: it became 5.73 ns, and the other 15 matched to 0.01 ps
+(run record 12). The Liberty check compares each clock tree path arc as
+well (below).
 
 The tree stage also delays pclk and tck at their roots, by chains of delay
 cells and root buffers, until their registers' mean arrival meets clk's
@@ -568,12 +573,21 @@ by their own make targets, each with its check and self-test.
        each data edge and clock edge over its endpoints, and for every
        output the latest clock-to-output of each edge at 10 fF, must equal
        the Liberty's value within 20 ps (the table read at the pin's
-       capacitance plus 10 fF). An arc that either side lacks fails. The
-       clock insertion delay arcs are listed as not compared.
+       capacitance plus 10 fF). Each clock port's minimum and maximum clock
+       tree path of each edge, positive and negative unate, must equal
+       the earliest and latest arrival of its clock at the register and
+       macro clock pins within 20 ps. An arc that either side lacks fails.
+       Release 1.0's views were checked before the clock tree paths were
+       compared; run by hand since, release 1.0's slow view fails on
+       clk's latest rising-edge path (2.58 ns against 5.73 ns) and the
+       rewritten one passes (run record 12).
      - Pass: 833 values at each corner, largest difference 1.7 ps (slow), 1.6 ps (typical), 1.6 ps (fast)
      - A setup value 0.1 ns high, a clock-to-output table 50 ps high, a
-       hold arc left out, an output's capacitance zeroed, an unknown
-       statement, the typical view read at the slow corner
+       hold arc left out, an output's capacitance zeroed, clk's latest
+       rising-edge clock tree path 0.1 ns low (added since release 1.0;
+       8 of 8 cases as expected on the rewritten slow view, run by hand,
+       run record 12), an unknown statement, the typical view read at the
+       slow corner
    * - SPEF (``scripts/views/check_spef.tcl``)
      - Each corner's file annotates the hand-off netlist in OpenSTA, every
        driver with a load, and its capacitance is 1.12 (slow) or 0.88 (fast)

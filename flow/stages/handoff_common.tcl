@@ -56,3 +56,56 @@ proc mode_constraints {configuration} {
   }
   return $modes
 }
+
+# Each clock port's clock tree paths as a timing view states them: the
+# earliest and latest arrival of its clock at a register's or macro's
+# clock pin after the port's edge, in ns and without derates, by the pin's
+# transition, and positive or negative unate as that transition follows
+# the port's edge or its opposite, behind an inverter. Keys are {port
+# min_clock_tree_path|max_clock_tree_path positive_unate|negative_unate
+# rise|fall}. The session must have timed the design with propagated
+# clocks and no derates.
+proc clock_tree_paths {} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sources [$clock sources]
+    if {[llength $sources] != 1} {
+      continue
+    }
+    set port [get_full_name [lindex $sources 0]]
+    if {![llength [get_ports -quiet $port]]} {
+      continue
+    }
+    lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise_time fall_time
+    set found 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      foreach transition {rise fall} {
+        foreach side {min max} {
+          set paths [$vertex path_iterator $transition $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp "(?:^| )[string map {\\ \\\\} $name] (\[\\^v\]) \\(clock prop\\)" [$path tag] -> edge]} {
+              continue
+            }
+            set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+            set delay [expr {[sta::time_sta_ui [$path arrival]] - ($edge eq "rise" ? $rise_time : $fall_time)}]
+            set sense [expr {$edge eq $transition ? "positive_unate" : "negative_unate"}]
+            set key [list $port ${side}_clock_tree_path $sense $transition]
+            if {![dict exists $result $key] || ($side eq "min" ? $delay < [dict get $result $key] : $delay > [dict get $result $key])} {
+              dict set result $key $delay
+            }
+            incr found
+          }
+          $paths finish
+        }
+      }
+    }
+    if {!$found} {
+      error "clock $name reaches no register clock pin with a propagated arrival"
+    }
+  }
+  return $result
+}

@@ -57,7 +57,7 @@ proc read_model {file} {
       if {$kind in {pin pg_pin}} {
         set pin [lindex $groups end 1]
       } elseif {$kind eq "timing"} {
-        set arc [dict create related {} type {} values {}]
+        set arc [dict create related {} type {} sense {} values {}]
       }
       continue
     }
@@ -82,6 +82,8 @@ proc read_model {file} {
         dict set arc related $value
       } elseif {$kind eq "timing" && $name eq "timing_type"} {
         dict set arc type $value
+      } elseif {$kind eq "timing" && $name eq "timing_sense"} {
+        dict set arc sense $value
       }
       continue
     }
@@ -152,7 +154,13 @@ proc model_values {pins} {
             [look_up [dict get $values cell_$edge index_1] [dict get $values cell_$edge values] $total]
         }
       } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
-        lappend unread "$pin $type: the clock's insertion delay"
+        foreach edge {rise fall} {
+          if {![dict exists $values cell_$edge values] || [dict exists $values cell_$edge index_1]} {
+            lappend unread "$pin $type [dict get $arc sense], $edge: no scalar value in the Liberty"
+            continue
+          }
+          dict set expected [list $pin [dict get $arc sense] $type $edge] [lindex [dict get $values cell_$edge values] 0]
+        }
       } else {
         lappend unread "$pin $type $related: an arc of a kind that the check does not time"
       }
@@ -267,6 +275,13 @@ foreach clock $clocks {
   unset_input_delay -clock $clock $data_inputs
   unset_output_delay -clock $clock [all_outputs]
   puts "timed the ports against $clock"
+}
+
+# Each clock port's clock tree paths, the earliest and latest arrival of
+# its clock at the register and macro clock pins
+dict for {key value} [clock_tree_paths] {
+  lassign $key port type sense edge
+  dict set measured [list $port $sense $type $edge] $value
 }
 puts "timed [dict size $measured] arc values in the block"
 

@@ -77,6 +77,13 @@ set text [edit_pin $original irq {
 }]
 lappend cases output_capacitance [broken_copy output_capacitance $text] FAIL {irq rising_edge pclk}
 
+set text [edit_pin $original clk {
+  regexp {positive_unate;\s*timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $group match value
+  set lowered [string map [list "\"$value\"" [format {"%.5f"} [expr {$value - 0.1}]]] $match]
+  return [string map [list $match $lowered] $group]
+}]
+lappend cases clock_tree_path [broken_copy clock_tree_path $text] FAIL {clk max_clock_tree_path positive_unate, data rise}
+
 set text [string map [list "    is_macro_cell : true;" "    is_macro_cell : true;\n    dont_touch true"] $original]
 lappend cases unread_line [broken_copy unread_line $text] FAIL {is not read}
 
