@@ -134,6 +134,12 @@ puts "$delayed port registers delayed"
 # which an antenna diode's load had tipped over
 repair_timing -setup -setup_margin 0.05 -verbose
 
+# Repair hold behind the drivers sized up above, with a margin for the
+# fast corner's minimum RC, which this view does not time: the stage sized
+# u_raw0/place5943 up to buf_4 for slew at u_raw0's address pins, and
+# sign-off read hold at A_ADDR[1] at -0.080 ns (run record 12, build A)
+repair_timing -hold -hold_margin 0.1 -verbose
+
 # Legalize and reroute what changed, then fill and protect long wires
 legalize_edited
 reroute_edited $stem
