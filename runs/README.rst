@@ -524,3 +524,13 @@ each run decided.
      -
      -
      - 11
+   * - Build A: the partition from its floorplan with the reset trees sized up, --record
+     - bf_part
+     - GDS, sign-off FAIL (slack)
+     - -0.111
+     - -0.346
+     - -0.080
+     - 0
+     - 0
+     - 742,110
+     - 12

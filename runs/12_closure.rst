@@ -1,0 +1,153 @@
+Eighth pass: reset trees, repair buffers and the hand-off clock arcs (run record 12)
+===================================================================================
+
+This pass fixed the cause of the partition's last setup miss (run record
+11, build P3), ran the partition through its whole flow with that fix
+(build A), signed it off, fixed the two causes that sign-off named, and
+ran the partition again (build A2). It also corrected the hand-off
+Liberty's clock tree paths. It is not a release: every build ran outside
+one ``make signoff`` from a clean checkout, in a build folder of its own.
+Thread counts are given with each.
+
+Changes
+-------
+
+Reset trees of stronger buffers (commit 4c25d6b). Build P3's one setup
+miss ran from u_reset_sync/stage2 through nine levels of buf_1 and buf_2
+cells at 0.6 to 0.96 ns of slew, 6.5 ns in all, into the enable of a
+clock gate. repair_design builds the reset synchronizer's fanout tree of
+buf_1 cells: in the partition 87 of its 91 buffers, 7 levels deep to 542
+reset pins, and behind the top's core reset 274 of 290, 11 levels deep to
+1,670 pins (read on build P's and build T2's placed databases). The
+placement repair stage now follows each reset synchronizer's outputs
+through buffers and sizes every buffer of the tree up to buf_8 before
+timing repair. In build A it sized 90 of 91 (6 levels, 542 pins); on
+build T2's placed top, run by hand, 278 of 290 behind u_core_reset and 6
+of 6 behind the APB reset.
+
+Cloned cells' names (commit 1ac0570). Timing repair at the top cloned the
+clock gate u_linebuf/u_position_gate/u_gate as
+clone_1_u_linebuf/u_position_gate/u_gate, and OpenSTA's SPEF reader takes
+the '/' in the clone's name and in its net's for a step down the
+hierarchy: build T's ECO sessions and release 1.0's hand-off timing read
+no parasitics for those two nets (68 warnings STA-1648 and STA-1650 in
+build T's ECO log). Sign-off's own timing logged no such warning. Every
+stage now renames such clones with '_' for '/' before it writes its
+database.
+
+Hand-off clock tree paths (commit 3c5da04). Release 1.0's slow Liberty
+view of the top gives clk a latest rising-edge clock tree path of 2.58
+ns. A session that loads release 1.0's routed top as the hand-off step
+does, without derates, finds the earliest and latest arrival of each clock
+edge at every register and macro clock pin: 15 of its 16 values equal the
+view's to 0.01 ps, and the sixteenth, clk's latest rising edge, is 5.73
+ns. write_timing_model had counted only the four partitions' clock pins
+into that value; with derates the top's 5,813 register clock pins see
+5.32 to 6.02 ns and its 7 macro clock pins 2.54 to 5.66 ns. The hand-off
+step now times every clock tree path in its own session and writes that
+value where the model's differs by more than 1 ps, and the Liberty check
+compares the clock tree path arcs too. Run by hand on release 1.0's
+routed top at the slow corner (the hand-off views themselves were not
+rebuilt):
+
+.. code-block:: text
+
+   clock tree path clk max_clock_tree_path positive_unate rise: 2.57876 ns in the model, 5.73412 ns in this session, written
+   compared 16 clock tree path values with this session's
+
+   PASS liberty slow athwart_bf_slow.lib: 849 arc values within 0.020 ns, largest difference -0.0017 ns at axis_tdata[10] clk rising_edge rise
+   FAIL clk max_clock_tree_path positive_unate, data rise: 2.5788 ns in the Liberty, 5.7341 ns in the block (-3.1554)
+   FAIL liberty slow release_slow.lib: 1 failures, 849 arc values compared
+
+   ok   clock_tree_path: FAIL with 'clk max_clock_tree_path positive_unate, data rise'
+   liberty self-test: 8 passed, 0 failed
+
+The first block is the rewritten view, the second release 1.0's own, the
+third the self-test with its new broken copy.
+
+Partition repairs without buf_1, and hold after the last fixes (commit
+1f56fb8), from build A's sign-off below.
+
+Build A: the partition with the reset trees
+-------------------------------------------
+
+Build A (8 threads, commit 4c25d6b, the main build folder) ran the
+partition from its floorplan: detailed route 2,090 s, ECO 1,739 s in two
+rounds, last-fix stage 857 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow's own view
+     - Setup
+     - Hold
+     - Slew and capacitance pins
+   * - Global route after repair
+     - -0.176 ns
+     - -0.266 ns
+     -
+   * - ECO round 1, nominal extraction
+     - -0.192 ns
+     - -0.112 ns
+     - 2 and 1
+   * - ECO round 2, nominal extraction
+     - +0.284 ns
+     - +0.020 ns
+     - 1 and 0
+   * - Last-fix stage, max RC extraction
+     - met
+     - +0.085 ns
+     - 2 and 1, three drivers sized up, cfg_data_q[7]'s clock delayed
+   * - Final layout, nominal extraction
+     - +0.28 ns
+     - -0.05 ns at u_raw0's A_ADDR[1]
+     -
+
+The reset synchronizer's recovery paths, 0.86 ns of slack in build P3,
+now have 5.32 ns, and the clock-gate enables behind them 5.38 ns.
+
+Make's second step of the layout target (the partition's views) found
+common.tcl changed by commit 1ac0570 and ran the partition again from
+its floorplan; through global route its figures equalled build A's to the
+picosecond (-0.176 ns, -0.668 ns in all, hold -0.266 ns), and it was
+stopped in detailed routing. Build A's routed result stands: the renaming
+finds no clone in the partition. Its views were written from it with
+``make bf_part-abstract -o build/bf_part/6_final.odb``.
+
+``signoff run --record`` on build A (3 jobs, 3,400 s) ended in SIGNOFF
+FAIL with 28 checks passing and slack failing:
+
+.. code-block:: text
+
+   PASS  electrical   46 of 46 items passed, 2815 s
+   FAIL  slack        89 of 99 items passed, 2817 s
+         fail setup/func/slow_1p08V_125C: -0.11063 ns (at least 0), u_compress/sample_sum3[0][9]$_DFF_P_/Q to u_compress/part_imag[0][54]$_DFF_P_/D; 6 of 9488 endpoints miss, by 0.3464 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.079847 ns (at least 0), g_frontend[0].u_frontend/write_addr[1]$_DFF_P_/Q to u_raw0/g_512x64.u_sram/A_ADDR[1]; 1 of 9487 endpoints miss, by 0.07985 ns in all
+   PASS  clocks       25 of 25 items passed, 3113 s
+   SIGNOFF FAIL bf_part (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup fails alike in capture, mbist and tap, hold alike in mbist and tap
+and at the typical corner (-0.030 ns). Electrical, clocks, DRC, LVS,
+antenna, IR, equivalence, RTL comparison, bench, gate-level simulation
+and mutants pass. runs/signoff.csv holds build A's figures.
+
+The causes, read from sign-off's reports:
+
+- Setup: u_compress/sample_sum3[0][9], a Booth select, drives its loads
+  through five fanout buffers, fanout14219 and fanout14624 (buf_2),
+  fanout14649, place6525 and place6524 (buf_1, 0.47 to 0.79 ns of slew),
+  3.0 ns of the path. As with the reset tree, repair had built the
+  fanout tree of the weakest buffer; the ECO, which already repairs
+  without buf_1, kept it.
+- Hold: the last-fix stage had sized u_raw0/place5943, the driver of
+  u_raw0's A_ADDR[1], up from buf_2 to buf_4 for that pin's slew at the
+  slow corner (0.602 ns against 0.595 in its max RC view), and nothing
+  after it timed hold. Sign-off read A_ADDR[1] at -0.080 ns at the fast
+  corner, behind the buf_4.
+
+So the partition now repairs without buf_1 at every stage, and the
+last-fix stage repairs hold with a 0.1 ns margin after its setup repair.
+
+.. image:: bf_part_routed_12.png
+
+The routed partition of build A.
