@@ -23,6 +23,24 @@ global_route -start_incremental
 # Repair slew and capacitance with a small margin
 repair_design -verbose -slew_margin 5 -cap_margin 5
 
+# Give every buffer that repair added here at least buf_8's strength. The
+# stage's timing repair sees no wire on the nets of new cells (EST-0027):
+# in build A the repair split a fanout with fanout14649, a buf_1, on a
+# compressor select that had 0.474 ns of setup slack in this view, and
+# sign-off read -0.111 ns behind it (run record 12).
+set added_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $::noted_masters [$inst getName]]} {
+    continue
+  }
+  if {[regexp {^(sg13g2_buf_)(\d+)$} [[$inst getMaster] getName] -> prefix strength] && $strength < 8} {
+    puts "[$inst getName]: [[$inst getMaster] getName] to ${prefix}8"
+    replace_cell [get_cells [$inst getName]] ${prefix}8
+    incr added_buffers
+  }
+}
+puts "$added_buffers added buffers sized up"
+
 # Size up each driver that repair left over its limit, or whose loads
 # it left over theirs. repair_design judges the nets that it would buffer
 # without their routes (EST-0027), and left place7669, a buf_1 on 700 um
