@@ -76,13 +76,11 @@ set legalize_displacement {500 100}
 # between placement and global route, where repair is slow
 set setup_margin 0.3
 set hold_margin 0.05
-# No buf_1 in any repair: the partition's last two sign-offs missed setup
-# only behind fanout chains of buf_1 cells at 0.66 to 0.96 ns of slew, the
-# reset synchronizer's (-0.065 ns, run record 11, build P3) and, with that
-# tree sized up, a compressor register's Booth select fanout, 3.0 ns through
-# five buffers, three of them buf_1 (-0.111 ns, run record 12, build A).
-# The ECO already repaired without buf_1.
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+# Placement and the tree may repair with buf_1: without it, build A2's
+# tree stage could not legalize 7 port registers beside the pin field
+# (DPL-0036, run record 12). The ECO repairs without buf_1, and the
+# last-fix stage sizes its own buffers up.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 
 # Scan
 set scan_flop_family sg13g2_sdfrbpq_*
