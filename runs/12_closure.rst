@@ -145,9 +145,60 @@ The causes, read from sign-off's reports:
   after it timed hold. Sign-off read A_ADDR[1] at -0.080 ns at the fast
   corner, behind the buf_4.
 
-So the partition now repairs without buf_1 at every stage, and the
-last-fix stage repairs hold with a 0.1 ns margin after its setup repair.
+The flow's own extraction of build A's final layout at 1.12 times nominal
+capacitance reads the setup path at -0.111 ns, as sign-off does, while
+the last-fix stage's view of the ECO's result, before its edits, read the
+same path at +0.474 ns, with four buffers behind the register. The fifth,
+fanout14649, a buf_1, was the stage's own: its repair split a fanout
+there, and its setup repair, which sees no wire on a new cell's nets
+(EST-0027), found nothing to mend. The extra buffer cost the path 0.6 ns.
+
+Build A2 (8 threads, commit 1f56fb8) barred buf_1 from every repair of
+the partition and added the hold repair to the last-fix stage. Its tree
+stage stopped: detailed placement could not legalize 7 port registers
+beside the pin field (DPL-0036, smp_data_q[18] and six others), where the
+larger repair buffers had filled the rows. The bar was taken back out of
+placement and the tree (commit 4ab1d73); the ECO keeps its own bar on
+buf_1. The last-fix stage now sizes every buffer that its repair adds up
+to buf_8 (commit 73a133b), and repairs hold with a 0.1 ns margin after its
+setup repair (commit 1f56fb8).
+
+Build A3: the partition signed off
+----------------------------------
+
+Build A3 (8 threads, commit 73a133b, the main build folder) ran the
+last-fix stage, the final views and the partition's Liberty and abstract
+on build A's ECO result, with ``make build/bf_part/6_final.gds -o
+build/bf_part/5_3_eco.odb`` and ``make bf_part-abstract -o
+build/bf_part/6_final.odb``. Before the last-fix stage the committed flow
+(commit 4ab1d73) differs from build A's only in comments, in the renaming
+of clones, which finds none in the partition, and in the last-fix
+stage's own script; the rerun of build A's inputs above matched build A
+through global route. The stage (768 s) sized fanout14649 up from buf_1 to
+buf_8, made the same three driver sizings and the same port register
+delay as in build A, found 10 endpoints under its 0.1 ns hold margin and
+inserted 11 hold buffers. The final layout's nominal view reads setup
++0.28 ns at u_comp0's read data and hold +0.094 ns.
+
+``signoff run --record`` on build A3 (8 jobs, 1,800 s), with the
+partition's pending slack row taken out beforehand:
+
+.. code-block:: text
+
+   PASS  electrical   46 of 46 items passed, 339 s
+   PASS  slack        99 of 99 items passed, 340 s
+   PASS  clocks       25 of 25 items passed, 677 s
+   PASS  drc          3 of 3 items passed, 1791 s
+   figures: ... cell_area_um2=7.4229e+05 wire_length_um=2.9227e+06 power_mw=24.851 period_ns=8.51 setup_slack_ns=0.19351 hold_slack_ns=0.03771 timed_endpoints=53245 ...
+   SIGNOFF PASS bf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The partition is signed off in all five modes at all three corners:
+setup +0.194 ns, hold +0.038 ns, no slew, capacitance or fanout pin over
+its limit, every port register within 0.5 ns of the mean, DRC, LVS and
+antenna clean, IR, equivalence, RTL comparison, bench, gate-level
+simulation and mutants passing. runs/signoff.csv holds these figures.
 
 .. image:: bf_part_routed_12.png
 
-The routed partition of build A.
+The routed partition of build A3 (build A's layout but for the last-fix
+stage's 12 buffers and 4 resized cells).

@@ -534,3 +534,13 @@ each run decided.
      - 0
      - 742,110
      - 12
+   * - Build A3: build A's ECO result through the last-fix stage that sizes its buffers and repairs hold, --record
+     - bf_part
+     - GDS, SIGNOFF PASS
+     - +0.194
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 742,286
+     - 12
