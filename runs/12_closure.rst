@@ -200,5 +200,5 @@ simulation and mutants passing. runs/signoff.csv holds these figures.
 
 .. image:: bf_part_routed_12.png
 
-The routed partition of build A3 (build A's layout but for the last-fix
-stage's 12 buffers and 4 resized cells).
+The routed partition of build A3 (build A's layout but for the 13 cells
+that the last-fix stage added and the 3 that it resized).

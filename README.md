@@ -11,23 +11,27 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 ![Routed top of release 1.0 (run record 10): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (make signoff at commit b372d32)](runs/athwart_bf_routed_10.png)
 
-The design is not signed off. Release 1.0 was built by one `make
-signoff` from a fresh clone of commit b372d32 with an empty build folder
-with no DRC marker at either level (run record 10); `signoff run --release`
-ends in SIGNOFF FAIL on both, on the open items below (partition setup
--0.822 ns; top setup -0.187 ns and shift hold -0.297 ns, among others).
-Every miss stands in signoff/pending with its figure and cause, and
-below. Run record 11 changed the flow at the causes that release 1.0's
-sign-off named and measured the changes on builds restarted from release
-1.0's databases, outside one `make signoff`: the partition's setup went
-from -0.822 ns to -0.065 ns on one endpoint, with its slew, capacitance
-and port-register misses closed (build P3), and the top's chain
-stitching, views and ECO changes are in the flow but not signed off.
+The partition is signed off and the top is not. Run record 12's build A3
+of `bf_part` ends in SIGNOFF PASS with 29 checks passing (setup +0.194
+ns, hold +0.038 ns, all five modes at three corners), from `signoff run
+--record` on a layout built outside one `make signoff`: build A's
+floorplan-to-ECO result at commit 4c25d6b with the last-fix stage of
+commit 73a133b. No top built on that partition's views has been signed
+off. Release 1.0 was built by one `make signoff` from a fresh clone of
+commit b372d32 with an empty build folder with no DRC marker at either
+level (run record 10); `signoff run --release` ends in SIGNOFF FAIL on
+both, on the open items below. Every miss stands in signoff/pending with
+its figure and cause, and below. Run record 11 changed the flow at the
+causes that release 1.0's sign-off named; run record 12 sized up the
+reset synchronizers' buffer trees, made the last-fix stage size its own
+buffers and repair hold, and corrected the hand-off Liberty's clock tree
+paths.
 
 ## Targets and results
 
 Every figure comes from release 1.0 (run record 10) unless it names
-another run: both layouts built by one `make signoff` from a fresh clone
+another run; "record 12, build A3" is the signed-off partition, its layout as
+described above: both layouts built by one `make signoff` from a fresh clone
 of commit b372d32, signed off there, the partition again with `signoff
 run --record` at commit b588779 and both levels with `signoff run
 --release` at commit 218985e (the same layouts; only the pending rows and
@@ -37,15 +41,15 @@ started from.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part -0.822 ns on 45 endpoints at the compressor's Booth inputs (record 09: -0.579 ns at its first-beat select, now copied per slice; record 11, build P3: -0.065 ns on 1 endpoint, the reset synchronizer into a clock-gate enable); athwart_bf -0.187 ns on 1 endpoint, rst_n into u_part0's rst_n pin (record 08: -0.335 ns on 7) | signoff runs, runs 10 and 11 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part -0.026 ns on one scan path (record 09: +0.030 ns; record 11, build P3: +0.027 ns); athwart_bf -0.041 ns on one scan path in the at-speed modes, and in shift -0.297 ns (slow) into u_tap/tap_tdo from the lockup latch before it (record 08: -3.695 ns on 43 endpoints from the APB ports) | signoff runs, run 10 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf -0.187 ns on 1 endpoint, rst_n into u_part0's rst_n pin (record 08: -0.335 ns on 7) | signoff runs, runs 10, 11 and 12 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf -0.041 ns on one scan path in the at-speed modes, and in shift -0.297 ns (slow) into u_tap/tap_tdo from the lockup latch before it (record 08: -3.695 ns on 43 endpoints from the APB ports) | signoff runs, run 10 |
 | Recovery and removal | met | both levels met | signoff runs, run 10 |
 | Shift | 25 MHz (40 ns) | setup met at both levels; hold as above | signoff runs, run 10 |
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
 | Flat timing across both levels | met in every mode | setup -0.352 ns (-8.138 ns in all) at the slow corner in the at-speed modes, at the partitions' own worst path (record 08: -0.357 ns, -43.78 ns); hold -0.020 ns at the fast corner at the partitions' hold miss; shift hold -0.238 ns (slow) and -0.162 ns (fast) into u_tap/tap_tdo | `scripts/flat_timing.sh`, run 10 |
-| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part 0.618 ns at 1 of 256 (record 09: 0.591 ns at 3; record 11, builds P2 and P3: every one within, 0.478 ns in P2); athwart_bf every one within, 0.383 ns (record 08: 35 of 248 over) | signoff runs, run 10 |
+| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, 0.383 ns (record 08: 35 of 248 over) | signoff runs, run 10 |
 | Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 210.55 ps on 15 of 5,947 pins, worst u_tap/tap_tdo (record 08: 282 ps on 6) | signoff runs, run 10 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; the partition's chains and 15 of the top's flush by their chain definitions; the top's chain 0 loses one position at u_tap/tap_tdo, a falling-edge register behind a lockup latch | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, run 10 |
@@ -59,12 +63,12 @@ started from.
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 10 |
 | Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge; the top's clock, reset, APB read and TAP pins now in the strip beside the channel between u_part1 and u_part2 | floorplan check, run 10 |
 | Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 10 |
-| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075%, athwart_bf 0.958%, both levels 1.032% of 1.6% | signoff runs and `scripts/check_final.tcl`, run 10 |
+| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 0.958%, both levels 1.032% of 1.6% | signoff runs and `scripts/check_final.tcl`, run 10 |
 | Hold buffers | under 10% of cell area | bf_part 2.57%, athwart_bf 5.79% | `scripts/check_final.tcl`, run 10 |
-| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200) | signoff runs, run 10 |
+| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean | signoff runs, run 10 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Size | about 84,000 placed cells | bf_part 51,535 placed cells, athwart_bf 47,772; about 254,000 in all with four partitions | signoff runs, run 10 |
+| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 47,772; about 254,000 in all with four partitions | signoff runs, run 10 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
 about three times larger. LANES = 1, the smallest setting, came nearest;
@@ -138,19 +142,15 @@ first-beat select as the partition's worst path.
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- Partition setup: release 1.0 missed by -0.822 ns on 45 endpoints at
-  the compressor's Booth inputs, because the timing ECO repaired nets that
-  it had resized or buffered without their wires (EST-0027). With the ECO
-  in two rounds and the last-fix stage (run record 11), sign-off of build
-  P3 passed every mode but three at-speed modes' one endpoint, -0.065 ns
-  from the reset synchronizer into the enable of u_compress/u_gate_stage4,
-  which the stage's reroute had lengthened; hold passed at +0.027 ns. A
-  second pass of the stage on P3's result made it -0.095 ns and was taken
-  out again. The cause is the reset synchronizer's fanout tree of buf_1
-  cells at 0.8 to 0.96 ns of slew, built at placement.
-- Partition slew, capacitance and port skew (release 1.0: 8 SRAM input
-  pins, one 327.9 fF pin, one port register 0.618 ns early) passed at
-  sign-off of build P3 (run record 11); not yet in a make signoff.
+- The partition is signed off (run record 12, build A3; no pending row,
+  since its run passes), but outside one `make signoff`: its layout joins build A's stages to the ECO with a
+  later last-fix stage. Release 1.0's partition missed setup by -0.822 ns
+  and hold by -0.026 ns, with slew, capacitance and port-skew misses; the
+  causes were the ECO's repairs without wires (record 11), the reset
+  synchronizer's buf_1 tree (record 11, build P3: -0.065 ns) and the
+  last-fix stage's own buffer and driver sizing (record 12, build A:
+  -0.111 ns and hold -0.080 ns). Barring buf_1 from every repair stopped
+  the tree stage (build A2, DPL-0036) and was taken back.
 - Top setup -0.187 ns (rst_n into u_part0's rst_n pin), hold -0.041 ns on
   one scan path, shift hold -0.297 ns into u_tap/tap_tdo; 30 slew pins
   (worst 8.466 ns on a TAP wire buffer in the strip) and 3 capacitance
@@ -177,10 +177,17 @@ Open, each listed in signoff/pending with its figure and cause:
   compares every endpoint within 0.3 ns of setup and 0.1 ns of hold
   slack, and its self-test passes both cases on release 1.0's views (run
   record 11, run by hand).
-- The top's hand-off Liberty gives clk a latest rising-edge clock tree
-  path of 2.58 ns at the slow corner where its own session reads up to
-  6.02 ns; the view check compares data arcs only. The cause has not been
-  read.
+- The top's hand-off Liberty of release 1.0 gives clk a latest
+  rising-edge clock tree path of 2.58 ns at the slow corner, where the
+  top's registers reach 5.73 ns without derates: write_timing_model
+  counted only the partitions' clock pins into it. The hand-off step now
+  writes each clock tree path as its own session times it, and the
+  Liberty check compares them; run by hand on release 1.0's top (run
+  record 12), not yet in a `make signoff`.
+- No top has been built on the signed-off partition's views. The top's
+  ECO and last-fix stages were started on build T2's routed top with
+  build A's views (build T5, run record 12) and had not finished when
+  this pass ended.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
