@@ -202,3 +202,49 @@ simulation and mutants passing. runs/signoff.csv holds these figures.
 
 The routed partition of build A3 (build A's layout but for the 13 cells
 that the last-fix stage added and the 3 that it resized).
+
+The partition's project checks that need no top, run by hand on build
+A3's final netlist and database (the chain file written from that
+netlist into the hand-off folder first):
+
+.. code-block:: text
+
+   WRITE CHAINS BF_PART PASS: build/handoff/chains/bf_part.chains: 4 chains, 4415 flip-flops and 0 lockup latches, from build/bf_part/6_final.v
+   SCAN SHIFT BF_PART PASS: 4 chains of 1103 to 1104 cycles (spread 0.1%) as build/handoff/chains/bf_part.chains states, pattern unchanged at every scan_out and every cell in its stated place
+   PARTITION LATENCY PASS: pixel issue to registered partial sums takes 8 cycles on the netlist, at most 8 allowed
+   PASS hold_buffers: 1172 hold buffers (19138 um2) and 1 other delay cells (15 um2) are 2.58% of 742286 um2 of standard cells without fillers, limit 10%
+   FINAL CHECKS PASSED
+   FLOORPLAN CHECK PASSED
+   SCAN PATHS PASSED: 8 items at bf_part
+   SCAN SHIFT BF_PART SELF-TEST PASS: the cut netlist failed, the swapped cells were found by the order probe, the stated length disagreed with the flush
+
+The final checks' IR item adds the partition's 0.078% to the top's
+figure of release 1.0 (0.958%), which no new top has replaced.
+
+The top
+-------
+
+No top was signed off in this pass. Build T3 (4 threads) ran the top's
+ECO from build T2's routed top on build P's partition views, and build T4
+(4 threads) the same on build A's views; both read the same first ECO
+round (setup -0.966 ns, hold -0.201 ns, 18 slew and 6 capacitance pins)
+and were stopped, T3 to give its cores to the partition and T4 when its
+log's pipe was lost. Build T5 (4 threads, commit 1f56fb8) runs the ECO,
+the last-fix stage and the final views from build T2's routed top on
+build A's views; its first round read the same figures, and it had not
+finished when this record was written.
+
+Not run, and open
+-----------------
+
+- No top built on build A3's views, and no top with the reset tree sized
+  up, has been routed or signed off; the top's open items stand as run
+  record 11 left them.
+- The partition's sign-off is from a build outside one ``make signoff``,
+  whose stages came from two commits (above); ``make signoff`` from a
+  clean checkout has not run since release 1.0.
+- Flat timing, the hand-off views and the project's checks of both levels
+  were not run on build A3; the partition's own checks that need no top
+  were run on it by hand (below).
+- The clock tree path correction of the hand-off Liberty was run by hand
+  on release 1.0's top only.
