@@ -198,6 +198,15 @@ its limit, every port register within 0.5 ns of the mean, DRC, LVS and
 antenna clean, IR, equivalence, RTL comparison, bench, gate-level
 simulation and mutants passing. runs/signoff.csv holds these figures.
 
+``signoff run --release`` on the same layout afterwards (8 jobs, its own
+output folder), which applies the release bars and fails any open item,
+gave the same figures:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 .. image:: bf_part_routed_12.png
 
 The routed partition of build A3 (build A's layout but for the 13 cells

@@ -536,7 +536,7 @@ each run decided.
      - 12
    * - Build A3: build A's ECO result through the last-fix stage that sizes its buffers and repairs hold, --record
      - bf_part
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS (--record and --release)
      - +0.194
      - 0
      - +0.038

@@ -14,7 +14,8 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 The partition is signed off and the top is not. Run record 12's build A3
 of `bf_part` ends in SIGNOFF PASS with 29 checks passing (setup +0.194
 ns, hold +0.038 ns, all five modes at three corners), from `signoff run
---record` on a layout built outside one `make signoff`: build A's
+--record`, and `signoff run --release` on it passes too (30 checks), on
+a layout built outside one `make signoff`: build A's
 floorplan-to-ECO result at commit 4c25d6b with the last-fix stage of
 commit 73a133b. No top built on that partition's views has been signed
 off. Release 1.0 was built by one `make signoff` from a fresh clone of
