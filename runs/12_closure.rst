@@ -243,6 +243,38 @@ the last-fix stage and the final views from build T2's routed top on
 build A's views; its first round read the same figures, and it had not
 finished when this record was written.
 
+Build T6 (8 threads, commit 0ecd7c5, the main build folder) runs the top
+from its floorplan on build A3's views, the first top with the reset
+trees sized up: behind u_core_reset the placement repair sized 277 of 290
+buffers (12 levels, 1,670 pins) to buf_8. At global route, where the top
+repairs nothing (its settings), it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's own view
+     - Build T2 (build P's views)
+     - Build T6 (build A3's views)
+   * - Setup after the tree's repair
+     - met
+     - met
+   * - Setup at global route
+     - -0.257 ns
+     - -0.397 ns (TNS -0.900 ns), g_pixel[1].g_stage[0].stage_data[79]
+       into u_combine/harm_q[20]
+   * - Hold at global route
+     - -0.182 ns
+     - -0.303 ns
+   * - APB write path (20 ns bound)
+     - +1.85 ns
+     - -0.256 ns, apb_pwrite into u_apb/reg_write through a 0.96 pF
+       wire from the strip to the band
+   * - Global route wire overflow (CUGR)
+     - 16,346
+     - 16,135
+
+Its detailed routing had not finished when this record was written.
+
 Not run, and open
 -----------------
 
