@@ -3,9 +3,11 @@ Eighth pass: reset trees, repair buffers and the hand-off clock arcs (run record
 
 This pass fixed the cause of the partition's last setup miss (run record
 11, build P3), ran the partition through its whole flow with that fix
-(build A), signed it off, fixed the two causes that sign-off named, and
-ran the partition again (build A2). It also corrected the hand-off
-Liberty's clock tree paths. It is not a release: every build ran outside
+(build A), signed it off, and fixed the two causes that sign-off named:
+build A2, which barred buf_1 from every repair, stopped in its tree stage,
+and build A3, build A's ECO result through the changed last-fix stage,
+passes sign-off. It also started the top on the new partition views
+(build T6) and corrected the hand-off Liberty's clock tree paths. It is not a release: every build ran outside
 one ``make signoff`` from a clean checkout, in a build folder of its own.
 Thread counts are given with each.
 
@@ -31,7 +33,7 @@ clone_1_u_linebuf/u_position_gate/u_gate, and OpenSTA's SPEF reader takes
 the '/' in the clone's name and in its net's for a step down the
 hierarchy: build T's ECO sessions and release 1.0's hand-off timing read
 no parasitics for those two nets (68 warnings STA-1648 and STA-1650 in
-build T's ECO log). Sign-off's own timing logged no such warning. Every
+build T's stage logs, 45 of them in its ECO's). Sign-off's own timing logged no such warning. Every
 stage now renames such clones with '_' for '/' before it writes its
 database.
 
