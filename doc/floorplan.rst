@@ -133,8 +133,14 @@ and the APB request synchronizer go the other way: they move into the band
 above the APB pins' channel (x = 2,264 to 2,324 um), beside the clk-domain
 logic that they serve. In run record 07 the core reset synchronizer stood
 in the strip by rst_n and drove its 859 recovery endpoints over a 1.36 pF
-net that the router detoured round the channels. Only the pclk side of the
-APB slave stays in the strip. No partition pin lies
+net that the router detoured round the channels. Placement repair then
+builds each reset synchronizer's fanout tree and sizes every buffer of it
+up to buf_8: repair alone had built the trees of buf_1 cells, 11 levels
+deep to the top's 1,670 core reset pins, and in the partition a chain of
+them at up to 0.96 ns of slew had missed setup into a clock gate's enable
+(run record 11, build P3); with the trees sized up, the partition's
+reset recovery paths have 5.3 ns of slack (run record 12, build A3). Only
+the pclk side of the APB slave stays in the strip. No partition pin lies
 under the keep-out's footprint, because every pin field is at its
 partition's west end.
 
