@@ -275,7 +275,14 @@ repairs nothing (its settings), it read:
      - 16,346
      - 16,135
 
-Its detailed routing had not finished when this record was written.
+Its detailed routing took 2,510 s and ended with no router marker (6 nets
+over the antenna ratio, left to the ECO's antenna rounds). The ECO's first
+round, on the flow's own nominal extraction of the routed top, read setup
+-0.897 ns, hold -0.261 ns, 18 slew and 1 capacitance pin (build T2's
+first round: -0.966 ns, -0.201 ns, 18 and 6). The ECO was still running
+when this record was written. Build T5's second ECO round, on build A's
+views, began at setup +0.425 ns, hold +0.032 ns, 25 slew and no
+capacitance pins (build T's second round: +0.220 ns, -0.002 ns, 21 and 2).
 
 Not run, and open
 -----------------

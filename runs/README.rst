@@ -544,3 +544,13 @@ each run decided.
      - 0
      - 742,286
      - 12
+   * - Build T6: top on build A3's views from its floorplan, reset trees sized up
+     - athwart_bf
+     - ECO round 1 (flow's own extraction; the run went on)
+     - -0.897
+     -
+     - -0.261
+     - 16,135 (CUGR wire overflow)
+     - 0 (router)
+     -
+     - 12

@@ -190,9 +190,11 @@ Open, each listed in signoff/pending with its figure and cause:
   floorplan, with the reset trees sized up: at global route it read
   setup -0.397 ns and hold -0.303 ns (build T2: -0.257 and -0.182 ns),
   with the APB write path at -0.256 ns over a 0.96 pF wire from the strip
-  to the band. Build T5 runs the top's ECO and last-fix stages from build
-  T2's routed top on build A's views. Neither had finished when this pass
-  ended.
+  to the band; detailed routing ended with no router marker, and the
+  ECO's first round read setup -0.897 ns, hold -0.261 ns, 18 slew and 1
+  capacitance pin. Build T5 runs the top's ECO and last-fix stages from
+  build T2's routed top on build A's views. Neither had finished when this
+  pass ended.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
