@@ -282,7 +282,9 @@ round, on the flow's own nominal extraction of the routed top, read setup
 first round: -0.966 ns, -0.201 ns, 18 and 6). The ECO was still running
 when this record was written. Build T5's second ECO round, on build A's
 views, began at setup +0.425 ns, hold +0.032 ns, 25 slew and no
-capacitance pins (build T's second round: +0.220 ns, -0.002 ns, 21 and 2).
+capacitance pins (build T's second round: +0.220 ns, -0.002 ns, 21 and 2);
+T5 was then stopped in that round's reroute, since build T6 is the top
+on the signed-off partition's views.
 
 Not run, and open
 -----------------

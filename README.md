@@ -192,9 +192,9 @@ Open, each listed in signoff/pending with its figure and cause:
   with the APB write path at -0.256 ns over a 0.96 pF wire from the strip
   to the band; detailed routing ended with no router marker, and the
   ECO's first round read setup -0.897 ns, hold -0.261 ns, 18 slew and 1
-  capacitance pin. Build T5 runs the top's ECO and last-fix stages from
-  build T2's routed top on build A's views. Neither had finished when this
-  pass ended.
+  capacitance pin. Build T5, the top's ECO from build T2's routed top on
+  build A's views, was stopped in its second round. T6 had not finished
+  when this pass ended.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
