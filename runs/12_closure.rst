@@ -290,7 +290,7 @@ Not run, and open
 -----------------
 
 - No top built on build A3's views, and no top with the reset tree sized
-  up, has been routed or signed off; the top's open items stand as run
+  up, has finished its ECO or been signed off; the top's open items stand as run
   record 11 left them.
 - The partition's sign-off is from a build outside one ``make signoff``,
   whose stages came from two commits (above); ``make signoff`` from a

@@ -185,8 +185,8 @@ Open, each listed in signoff/pending with its figure and cause:
   writes each clock tree path as its own session times it, and the
   Liberty check compares them; run by hand on release 1.0's top (run
   record 12), not yet in a `make signoff`.
-- No top built on the signed-off partition's views has been routed or
-  signed off. Build T6 (run record 12) runs the top on them from its
+- No top built on the signed-off partition's views has finished its ECO
+  or been signed off. Build T6 (run record 12) runs the top on them from its
   floorplan, with the reset trees sized up: at global route it read
   setup -0.397 ns and hold -0.303 ns (build T2: -0.257 and -0.182 ns),
   with the APB write path at -0.256 ns over a 0.96 pF wire from the strip
