@@ -23,7 +23,7 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {4.8 4.8} -spacing
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.4 -offset 12.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -pitch 50.4 -offset 25.2 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partitions: their TopMetal1 supply pins meet the TopMetal2 straps

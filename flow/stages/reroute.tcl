@@ -58,6 +58,44 @@ proc reroute_edited {stem} {
   puts "rerouting [dict size $touched] nets"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc ${stem}_drc.rpt -verbose 1
+  reroute_markers $stem 2
+}
+
+# Route again, from global routing, each net that the router's report
+# still names. In build T6 the last-fix stage's reroute ended with one
+# short that 64 iterations of detailed routing did not clear: a Metal3
+# wire of u_tap/net13918 across u_part1, where its guide ran (run record
+# 13).
+proc reroute_markers {stem rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names {}
+    set channel [open ${stem}_drc.rpt]
+    foreach line [split [read $channel] \n] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names [string map {\\ ""} $name] 1
+      }
+    }
+    close $channel
+    set nets {}
+    foreach name [dict keys $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    puts "marker round $round: [llength $nets] nets named in ${stem}_drc.rpt"
+    if {![llength $nets]} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc ${stem}_drc.rpt -verbose 1
+  }
 }
 
 # Protect what a reroute left long. An incremental route may end
