@@ -7,14 +7,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
-# Time the layout with wire capacitance at sign-off's max RC. The timing
-# ECO's nominal extraction left one partition net at 293 fF on a buf_1,
-# which sign-off read as 327 fF against 300 (run record 11).
-exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=1.12 STAGE_INPUT=$::env(STAGE_INPUT) \
-  STAGE_OUTPUT=${stem}_max.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
-read_spef ${stem}_max.spef
+# Time the layout with wire capacitance at sign-off's max RC at the slow
+# corner and its min RC at the fast corner. The timing ECO's nominal
+# extraction left one partition net at 293 fF on a buf_1, which sign-off
+# read as 327 fF against 300 (run record 11). With the max RC view for
+# both corners, the stage left build T6's hold at part0_cmp_data[43]'s
+# scan input at -0.039 ns in sign-off's fast corner (run record 13).
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=$factor STAGE_INPUT=$::env(STAGE_INPUT) \
+    STAGE_OUTPUT=${stem}_$corner.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner $corner ${stem}_$corner.spef
+}
 set_propagated_clock [all_clocks]
-report_stage "routed, extracted at max RC"
+report_stage "routed, extracted at max RC (slow) and min RC (fast)"
 source flow/stages/reroute.tcl
 note_layout
 remove_fillers
@@ -85,6 +90,85 @@ dict for {name inst} $drivers {
   $inst swapMaster $stronger
 }
 
+# Split each long routed net whose load still misses its slew limit
+# behind the strongest buffer: a buffer goes where half of the net's
+# routed length lies, and drives that load. In build T6, strip-to-band
+# nets that the router took around a full channel, up to 7.6 mm for 1 mm
+# between their pins, left three wire buffers' inputs at up to 3.65 ns
+# against 2.51 behind buf_16 drivers (run record 13).
+proc half_route_point {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  set total 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$last ne ""} {
+        lassign $last x0 y0
+        set length [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$length > 0} {
+          lappend segments [list $x0 $y0 $x $y $length]
+          incr total $length
+        }
+      }
+      set last [list $x $y]
+    }
+  }
+  set half [expr {$total / 2.0}]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1 length
+    if {$half <= $length} {
+      set fraction [expr {$half / $length}]
+      return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $total]
+    }
+    set half [expr {$half - $length}]
+  }
+  return ""
+}
+set split_min_length 1000.0
+report_check_types -max_slew -violators -digits 4 > ${stem}_slew_sized.rpt
+set channel [open ${stem}_slew_sized.rpt]
+set split 0
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set point [half_route_point $net]
+  if {$point eq ""} {
+    continue
+  }
+  lassign $point x y total
+  if {$total / $dbu < $split_min_length} {
+    puts [format "%s: %.0f um of route, not split" $name [expr {$total / $dbu}]]
+    continue
+  }
+  incr split
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name route_split_$split -net_name route_split_net_$split
+  puts [format "%s: %.0f um of route on %s, split by route_split_%d at (%.1f, %.1f)" $name [expr {$total / $dbu}] \
+    [$net getName] $split [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+close $channel
+puts "$split long nets split"
+
 # Delay the clock of each clk port register that stands more than
 # fix_port_window before the port registers' mean arrival at the slow
 # corner, by the shortest cell in fix_delay_cells that brings it within
@@ -149,8 +233,11 @@ puts "$delayed port registers delayed"
 # Repair setup on the max RC view, which read the partition's worst path
 # within 5 ps of sign-off (-0.070 against -0.065 ns, run record 11): a
 # clock gate's enable behind the reset synchronizer's buf_1 fanout chain,
-# which an antenna diode's load had tipped over
-repair_timing -setup -setup_margin 0.05 -verbose
+# which an antenna diode's load had tipped over. The margin is 0.15 ns:
+# on build T6 sign-off read the APB read path u_apb/reg_addr[3] to
+# u_regs/reg_rdata[13] at -0.031 ns, where this stage's repair had left
+# +0.054 ns before its reroute (run record 13).
+repair_timing -setup -setup_margin 0.15 -verbose
 
 # Repair hold behind the drivers sized up above, with a margin for the
 # fast corner's minimum RC, which this view does not time: the stage sized
