@@ -13,13 +13,24 @@ set stem [file rootname $::env(STAGE_OUTPUT)]
 # read as 327 fF against 300 (run record 11). With the max RC view for
 # both corners, the stage left build T6's hold at part0_cmp_data[43]'s
 # scan input at -0.039 ns in sign-off's fast corner (run record 13).
-foreach {corner factor} {slow 1.12 fast 0.88} {
+#
+# The partition was signed off with this stage as it stood before the
+# fast corner's view, the split of long nets and clock leaves and the
+# wider setup margin (run record 12, build A3); those steps run at the
+# top only, so that the partition's layout repeats.
+set top_steps [expr {$level eq "athwart_bf"}]
+set corner_factors [expr {$top_steps ? {slow 1.12 fast 0.88} : {max 1.12}}]
+foreach {corner factor} $corner_factors {
   exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=$factor STAGE_INPUT=$::env(STAGE_INPUT) \
     STAGE_OUTPUT=${stem}_$corner.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner $corner ${stem}_$corner.spef
+  if {$corner eq "max"} {
+    read_spef ${stem}_$corner.spef
+  } else {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 set_propagated_clock [all_clocks]
-report_stage "routed, extracted at max RC (slow) and min RC (fast)"
+report_stage "routed, extracted at max RC[expr {$top_steps ? { (slow) and min RC (fast)} : {}}]"
 source flow/stages/reroute.tcl
 note_layout
 remove_fillers
@@ -142,7 +153,7 @@ report_check_types -max_slew -violators -digits 4 > ${stem}_slew_sized.rpt
 set channel [open ${stem}_slew_sized.rpt]
 set split 0
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-foreach line [split [read $channel] \n] {
+foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
     continue
   }
@@ -163,11 +174,68 @@ foreach line [split [read $channel] \n] {
   incr split
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name route_split_$split -net_name route_split_net_$split
-  puts [format "%s: %.0f um of route on %s, split by route_split_%d at (%.1f, %.1f)" $name [expr {$total / $dbu}] \
-    [$net getName] $split [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  puts [format "%s: %.0f um of route on %s, split by a buf_8 at (%.1f, %.1f)" $name [expr {$total / $dbu}] \
+    [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 close $channel
 puts "$split long nets split"
+
+# Split each clock leaf net whose register clock pins stand over 0.15 ns
+# of slew at the slow corner, about 0.12 ns at the typical corner where
+# the specification allows 0.15 ns: a buf_8 halfway between the leaf
+# buffer and the sinks in the farther half of its reach drives those
+# sinks. The tree builder gave a gated pixel-stage leaf of build T6 four
+# sinks from x 1,522 to 2,057 um behind one buffer, 1,319 um of route, and
+# sign-off read 185 ps at the typical corner on three of them (run
+# record 13).
+set clock_pin_slew 0.15
+set leaf_nets {}
+foreach pin [expr {$top_steps ? [all_registers -clock_pins -edge_triggered] : {}}] {
+  if {[get_property $pin slew_max] > $clock_pin_slew} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaf_nets [$net getName] $net
+  }
+}
+set leaf_split 0
+dict for {name net} $leaf_nets {
+  set driver ""
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal] && ![string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]} {
+      lappend sinks $term
+    }
+  }
+  if {$driver eq "" || ![llength $sinks]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set reach 0
+  foreach term $sinks {
+    lassign [[$term getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach term $sinks {
+    lassign [[$term getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2.0} {
+      lappend group [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set x [expr {($driver_x + $sum_x / double([llength $group])) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / double([llength $group])) / 2.0 / $dbu}]
+  incr leaf_split
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location [list $x $y] \
+    -buffer_name clock_leaf_split_$leaf_split -net_name clock_leaf_split_net_$leaf_split
+  puts [format "%s: %d of %d sinks within %.0f um, behind a buf_8 at (%.1f, %.1f)" $name [llength $group] \
+    [llength $sinks] [expr {$reach / $dbu}] $x $y]
+}
+puts "$leaf_split clock leaf nets split"
 
 # Delay the clock of each clk port register that stands more than
 # fix_port_window before the port registers' mean arrival at the slow
@@ -237,7 +305,7 @@ puts "$delayed port registers delayed"
 # on build T6 sign-off read the APB read path u_apb/reg_addr[3] to
 # u_regs/reg_rdata[13] at -0.031 ns, where this stage's repair had left
 # +0.054 ns before its reroute (run record 13).
-repair_timing -setup -setup_margin 0.15 -verbose
+repair_timing -setup -setup_margin [expr {$top_steps ? 0.15 : 0.05}] -verbose
 
 # Repair hold behind the drivers sized up above, with a margin for the
 # fast corner's minimum RC, which this view does not time: the stage sized
