@@ -554,3 +554,33 @@ each run decided.
      - 0 (router)
      -
      - 12
+   * - Build T6 signed off: top on build A3's views, two-round ECO and last-fix stage, --record
+     - athwart_bf
+     - GDS, sign-off FAIL (levels; open on slack, clocks, electrical)
+     - -0.031
+     - -0.031
+     - -0.039
+     - 16,135 (CUGR wire overflow)
+     - 0 (deck); 1 router marker against u_part1's obstruction
+     - 839,490
+     - 13
+   * - make signoff from a fresh clone of 5f68a5b, partition (top stopped in its ECO)
+     - bf_part
+     - GDS, SIGNOFF PASS (inside make signoff; build A3's database byte for byte)
+     - +0.194
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 742,286
+     - 13
+   * - Build T7: top from its power grid with two-cut rail via stacks
+     - athwart_bf
+     - global route (the run went on)
+     - -0.469
+     - -0.693
+     - -0.126
+     - 15,897 (CUGR wire overflow)
+     -
+     -
+     - 13

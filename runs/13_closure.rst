@@ -1,0 +1,226 @@
+Ninth pass: the top on the signed-off partition, its channels and its last fixes (run record 13)
+================================================================================================
+
+This pass finished build T6, the top built on the signed-off partition's
+views (run record 12), and signed it off: SIGNOFF FAIL on three open
+classes with one endpoint or a few pins each, everything else passing.
+It read the causes from sign-off's reports and the routed layout, changed
+the top's power grid and the last-fix stage at those causes, and started
+two builds with the changes: build T6b, T6's ECO result through the new
+last-fix stage, and build T7, the top from its power grid. It also began
+a ``make signoff`` from a fresh clone, whose partition repeated build A3
+and passed sign-off, and stopped its top to give the cores to T6b and T7.
+Thread counts are given with each build; every build ran in a build
+folder of its own.
+
+Build T6: the top on the signed-off partition
+---------------------------------------------
+
+Build T6 (8 threads, commit 0ecd7c5; the flow at commit 5f68a5b is the
+same) ran the top from its floorplan on build A3's views. Its stages
+after detailed routing (2,510 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow's own view
+     - Setup
+     - Hold
+     - Slew and capacitance pins
+   * - ECO round 1, nominal extraction
+     - -0.897 ns
+     - -0.261 ns
+     - 18 and 1
+   * - ECO round 2, nominal extraction
+     - +0.175 ns
+     - -0.239 ns (one endpoint, part0_cmp_data[10])
+     - 14 and 0
+   * - Last-fix stage, max RC extraction
+     - -0.265 ns, repaired to +0.054 ns
+     - +0.051 ns, 125 hold buffers for its 0.1 ns margin
+     - 9 slew and 6 capacitance pins, drivers sized up
+   * - Final layout, nominal extraction
+     - met
+     - -0.016 ns
+     -
+
+The ECO took 5,720 s in two rounds and the last-fix stage 4,578 s, most
+of it in 64 iterations of detailed routing that did not clear one short
+(below). ``signoff run --record`` on build T6 (7 jobs, 2,440 s):
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1946 s
+   PASS  drc          3 of 3 items passed, 2359 s
+   PASS  ir           2 of 2 items passed, 1586 s
+   OPEN  electrical   31 of 46 items passed, 1139 s
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst u_apb/wire13496/A 3.649 ns (at most 2.507), u_tap/wire13922/A 3.187 ns (at most 2.507)
+   OPEN  slack        91 of 105 items passed, 1149 s
+         fail setup/func/slow_1p08V_125C: -0.031275 ns (at least 0), u_apb/reg_addr[3]$_DFF_PN0_/Q to u_regs/reg_rdata[13]$_DFFE_PN0P_/D; 1 of 12881 endpoints miss, by 0.03127 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.039203 ns (at least 0), g_pixel[0].g_stage[0].stage_data[2]$_DFF_P_/Q to part0_cmp_data[43]$_DFF_P_/SCD; 1 of 12744 endpoints miss, by 0.0392 ns in all
+   OPEN  clocks       50 of 55 items passed, 1473 s
+         fail slew/func/typ_1p20V_25C: 185.12 ps (at most 150), g_pixel[2].g_stage[0].stage_data[3]$_DFF_P_/CLK; 3 of 5946 pins over
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail pending/*: nothing fails under the pending row athwart_bf:levels: remove the row
+   SIGNOFF FAIL athwart_bf (not signed off): 26 passed; failed: levels; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+The same misses repeat in the other modes: setup in func, capture, mbist
+and tap (shift meets it), hold in all five modes (-0.019 ns at the typical
+corner), slew at all three corners (2 pins typical, 1 fast), clock-pin
+slew in all five. DRC, LVS, antennas, IR (VDD 0.96%, VSS 0.797%, at most
+1%, worst at u_part3), equivalence, crossings, the bench, gate-level
+simulation, mutants and every port register's window (clk 0.468 ns of
+0.5 at the slow corner) pass. The levels check failed only because the
+pending row that said no top on the signed-off partition had been signed
+off no longer held: the top now reads build A3's views and its verdict.
+The row is removed. runs/signoff.csv holds T6's figures (setup -0.031 ns,
+hold -0.039 ns, 148.1 mW).
+
+.. image:: athwart_bf_routed_13.png
+
+The routed top of build T6: the band along the north edge, the four
+partitions along the south, and the three channels between them.
+
+Causes read from sign-off and the layout
+----------------------------------------
+
+Slew and the one short: a full channel. The three slew pins are inputs of
+wire buffers on strip-to-band nets of the APB slave and the TAP, whose
+drivers the last-fix stage had already sized to buf_16. Their nets are
+routed 5,837 to 7,579 um for 600 to 1,100 um between their pins: one from
+the channel between u_part1 and u_part2 west round u_part1 (x 1,136 to
+2,294 um), one east to the die's edge (x 4,564 um). On T6's final layout
+84 nets cross the line y = 1,656 um in that channel, 37 on Metal2 and 42
+on Metal4. The channel is 29.76 um wide (x 2,279.04 to 2,308.80 um), 62
+upright tracks a layer, and two TopMetal1 straps of the core grid stand in
+it, VDD at x 2,287.6 to 2,293.6 um and VSS at 2,297.8 to 2,303.8 um, each
+dropping a via stack to the cell rails at every row: 5.6 um of Metal2 to
+Metal5 every 3.78 um, which closes about 12 upright tracks a strap on each
+layer, some 24 of 62. The router's global view showed the same place as
+its bottleneck (gcell 317, 230).
+
+One router marker stands in the final layout. The last-fix stage's
+reroute ended with one short between u_tap/net13918 and u_part1 on Metal3
+(marker box x 1,164.8 to 2,274.2 um, y 1,026.4 to 1,026.6 um), which 64
+iterations did not clear, and its antenna round's reroute reported it
+again. That net runs upright from y 1,027 to 1,799 um in the 4.8 um
+between u_part1's obstruction, which ends at x 2,274.24 um, and its
+outline at x 2,279.04 um: the partition's abstract obstructs Metal1 to
+TopMetal1 only over its core, so the top routes inside the partition's
+outline there. The partition's final database has no wire, supply shape
+or pin on Metal1 to Metal5 east of its core's edge (read with a script
+on build A3's 6_final.odb), and the net keeps at least 0.38 um from that
+edge, so the marker stands against the abstract's obstruction, not
+against a shape of the partition; which edge of the marker's box the
+router measured was not resolved. Sign-off's DRC passed, but it checks
+the partition as a black box (its note: "black boxes, not checked inside:
+bf_part"), so the merged layout in such margins is checked by neither
+sign-off nor a project script. Both are listed as open below.
+
+Clock-pin slew: a gated leaf that reaches too far. The leaf buffer
+clkbuf_5_10__f_g_pixel[2].g_stage[0].stage_clk (buf_16) drives four
+registers from x 1,522 to 2,057 um over 1,319 um of route; the three far
+ones read 185 ps at the typical corner and 234 ps at the slow one. Seven
+register clock pins, all on four such gated pixel-stage leaves, exceed
+0.15 ns at the slow corner.
+
+Hold at the fast corner: the last-fix stage read the max RC extraction
+for both of its corners, so its fast corner saw more wire delay than
+sign-off's min RC, and its 0.1 ns margin did not cover the scan path
+into part0_cmp_data[43].
+
+Setup: the stage repaired the APB read path to +0.054 ns at max RC before
+its reroute; sign-off read -0.031 ns after it.
+
+Changes
+-------
+
+Top grid (commit 7c7138b). The cell rails' via stacks up to TopMetal1 are
+now two cuts wide (``add_pdn_connect -max_columns 2``): 0.7 um of Metal2
+to Metal4 a stack in place of 5.6 um, which frees about 20 upright tracks
+on each of Metal2 and Metal4 in each channel. Checked on build T6's
+macro-stage database with the grid stage alone before the run.
+
+Reroute of marked nets (commit 7c7138b). After the reroute that follows
+an edit, every net that the router's report still names is routed again
+from global routing, up to two rounds. The partition's ECO and last-fix
+reroutes of build A and A3 ended with no marker, so this step does
+nothing there.
+
+Last-fix stage (commits 0924bd9 and e9b44dd), at the top only, so that
+the signed-off partition repeats:
+
+- It extracts at 0.88 times nominal capacitance for the fast corner and
+  1.12 times for the slow one, read per corner, so that hold repair sees
+  sign-off's min RC.
+- It splits each net that still misses slew after its drivers are sized
+  up and has over 1 mm of route, by a buf_8 at half its routed length.
+  Run alone on T6's final layout with sign-off's parasitics, it split
+  exactly sign-off's three pins.
+- It splits each clock leaf net whose register clock pins read over 0.15
+  ns at the slow corner (about 0.12 ns typical), by a buf_8 halfway to
+  the farther half of its sinks. Run alone on T6's final layout with
+  sign-off's parasitics, it split four leaves and left their seven pins
+  at 27 to 33 ps.
+- It repairs setup with 0.15 ns of margin (0.05 ns before; the partition
+  keeps 0.05 ns).
+
+Make's top thread count (commit 5f68a5b): 8, the count of builds A3 and
+T6, so that one ``make signoff`` repeats them.
+
+``make signoff`` from a fresh clone
+-----------------------------------
+
+One ``make signoff`` began at 04:05 from a fresh clone of commit 5f68a5b
+with an empty build folder. Its partition's layout repeated build A3:
+the same detailed routing markers in every iteration, the same final
+database (6_final.odb byte for byte) and the same abstract and Liberty
+views. Its partition sign-off, inside the make run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3696 s
+   PASS  mutants      2 of 2 items passed, 4371 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bf_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+So the signed-off partition is now built by ``make`` from a clean
+checkout. The make run was stopped at 07:15 in its top's ECO, which at
+the same commit and thread count repeats build T6, to free its cores for
+builds T6b and T7; it made no release, and ``signoff run --release`` was
+not run on it.
+
+Builds T6b and T7
+-----------------
+
+Build T6b (8 threads, commit e9b44dd) runs the new last-fix stage, the
+final views and the GDS on build T6's ECO result, with ``make
+build/athwart_bf/6_final.gds -o build/athwart_bf/5_3_eco.odb -o
+build/bf_part/abstract.hash``. On T6's ECO result the stage split 9
+strip-to-band nets of 5,840 to 8,891 um of route and 4 clock leaves.
+
+Build T7 (8 threads, commit 7c7138b, then e9b44dd from its ECO on) runs
+the top from its power grid with the narrow via stacks. Its global route
+read setup -0.469 ns and hold -0.126 ns (T6: -0.397 and -0.303 ns), and
+the global router's overflow figure 15,897 (T6: 16,135), its bottleneck
+now at the strip (gcell 318, 14) rather than in the channel.
+
+Not run, and open
+-----------------
+
+- No top is signed off. Build T6's three open classes stand in
+  signoff/pending with their figures.
+- Builds T6b and T7 had not finished when this record was written.
+- The narrow via stacks have not been through sign-off's IR check; T6's
+  VDD drop is 0.96% of the 1% allowed.
+- Build T6's final layout keeps the router's one marker, a short of
+  u_tap/net13918 against u_part1's obstruction on Metal3, and the top
+  routes in the 4.8 um margin between each partition's obstruction and
+  its outline. The partition has no shape there, but no check of the
+  merged layout looks at those margins, since sign-off's DRC treats the
+  partition as a black box. The last-fix stage now reroutes nets that
+  the router's report names.
+- ``make signoff`` from a clean checkout has not run to its end since
+  release 1.0; there is no new release.
+- Flat timing, the hand-off views, the scan and MBIST simulations on the
+  final netlists and the project's checks were not run on build T6.

@@ -14,19 +14,21 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 The partition is signed off and the top is not. Run record 12's build A3
 of `bf_part` ends in SIGNOFF PASS with 29 checks passing (setup +0.194
 ns, hold +0.038 ns, all five modes at three corners), from `signoff run
---record`, and `signoff run --release` on it passes too (30 checks), on
-a layout built outside one `make signoff`: build A's
-floorplan-to-ECO result at commit 4c25d6b with the last-fix stage of
-commit 73a133b. No top built on that partition's views has been signed
-off. Release 1.0 was built by one `make signoff` from a fresh clone of
-commit b372d32 with an empty build folder with no DRC marker at either
-level (run record 10); `signoff run --release` ends in SIGNOFF FAIL on
-both, on the open items below. Every miss stands in signoff/pending with
-its figure and cause, and below. Run record 11 changed the flow at the
-causes that release 1.0's sign-off named; run record 12 sized up the
-reset synchronizers' buffer trees, made the last-fix stage size its own
-buffers and repair hold, and corrected the hand-off Liberty's clock tree
-paths.
+--record`, and `signoff run --release` on it passes too (30 checks). In
+run record 13 one `make signoff` from a fresh clone of commit 5f68a5b
+built that partition again, byte for byte the same database, and its
+sign-off inside the make run passed (29 checks); that run was stopped in
+the top's ECO, so it made no release. The top built on the signed-off
+partition's views (run record 13, build T6) ends in SIGNOFF FAIL: setup
+-0.031 ns on one APB read path, hold -0.039 ns on one scan path, slew
+over the limit on 3 wire-buffer inputs and clock-pin slew of 185 ps on 3
+registers, while DRC, LVS, antennas, IR, equivalence, the bench,
+gate-level simulation and mutants pass. The flow has been changed at
+each of those causes (run record 13) and the top is being rebuilt with
+the changes. Release 1.0 was built by one `make signoff` from a fresh
+clone of commit b372d32 with an empty build folder (run record 10);
+`signoff run --release` ends in SIGNOFF FAIL on both of its levels. Every
+miss stands in signoff/pending with its figure and cause, and below.
 
 ## Targets and results
 
@@ -38,20 +40,24 @@ run --record` at commit b588779 and both levels with `signoff run
 --release` at commit 218985e (the same layouts; only the pending rows and
 recorded figures differ). Figures of the project's own scripts name the
 script. "Record 08" or "record 09" gives the figure that this pass
-started from.
+started from. "Record 13, build T6" is the top built on build A3's
+views, its layout made by the flow of commit 0ecd7c5 in two sittings
+(to detailed routing, then the ECO to GDS), whose stage scripts commit
+5f68a5b keeps unchanged, and signed off with `signoff run --record`
+against the configuration of commit 5f68a5b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf -0.187 ns on 1 endpoint, rst_n into u_part0's rst_n pin (record 08: -0.335 ns on 7) | signoff runs, runs 10, 11 and 12 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf -0.041 ns on one scan path in the at-speed modes, and in shift -0.297 ns (slow) into u_tap/tap_tdo from the lockup latch before it (record 08: -3.695 ns on 43 endpoints from the APB ports) | signoff runs, run 10 |
-| Recovery and removal | met | both levels met | signoff runs, run 10 |
-| Shift | 25 MHz (40 ns) | setup met at both levels; hold as above | signoff runs, run 10 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf -0.031 ns on 1 endpoint, the APB read path u_apb/reg_addr[3] to u_regs/reg_rdata[13], in func, capture, mbist and tap (record 13, build T6; release 1.0: -0.187 ns on rst_n into u_part0's rst_n pin) | signoff runs, runs 10, 11, 12 and 13 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf -0.039 ns on one scan path (g_pixel[0].g_stage[0].stage_data[2] to part0_cmp_data[43]) in all five modes, met at the slow corner (record 13, build T6; release 1.0: -0.041 ns, and in shift -0.297 ns into u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
+| Recovery and removal | met | both levels met (record 13, build T6 and build A3) | signoff runs, runs 10, 12 and 13 |
+| Shift | 25 MHz (40 ns) | setup met at both levels (top +0.384 ns, record 13, build T6); hold as above | signoff runs, runs 10 and 13 |
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
 | Flat timing across both levels | met in every mode | setup -0.352 ns (-8.138 ns in all) at the slow corner in the at-speed modes, at the partitions' own worst path (record 08: -0.357 ns, -43.78 ns); hold -0.020 ns at the fast corner at the partitions' hold miss; shift hold -0.238 ns (slow) and -0.162 ns (fast) into u_tap/tap_tdo | `scripts/flat_timing.sh`, run 10 |
-| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, 0.383 ns (record 08: 35 of 248 over) | signoff runs, run 10 |
-| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 210.55 ps on 15 of 5,947 pins, worst u_tap/tap_tdo (record 08: 282 ps on 6) | signoff runs, run 10 |
+| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, clk 0.468 ns, pclk 0.193 ns, tck 0.183 ns at the slow corner (record 13, build T6; release 1.0: 0.383 ns) | signoff runs, runs 10 and 13 |
+| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 185.12 ps on 3 of 5,946 pins of a gated pixel-stage leaf (record 13, build T6; release 1.0: 210.55 ps on 15, worst u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; the partition's chains and 15 of the top's flush by their chain definitions; the top's chain 0 loses one position at u_tap/tap_tdo, a falling-edge register behind a lockup latch | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, run 10 |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL and on release 1.0's final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, run 10 |
@@ -64,12 +70,12 @@ started from.
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 10 |
 | Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge; the top's clock, reset, APB read and TAP pins now in the strip beside the channel between u_part1 and u_part2 | floorplan check, run 10 |
 | Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 10 |
-| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 0.958%, both levels 1.032% of 1.6% | signoff runs and `scripts/check_final.tcl`, run 10 |
+| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 0.958% (record 13, build T6: VDD 0.96%, VSS 0.797%), both levels 1.032% of 1.6% (release 1.0) | signoff runs and `scripts/check_final.tcl`, runs 10, 12 and 13 |
 | Hold buffers | under 10% of cell area | bf_part 2.57%, athwart_bf 5.79% | `scripts/check_final.tcl`, run 10 |
-| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean | signoff runs, run 10 |
+| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, build T6: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean, with one router marker left against u_part1's obstruction | signoff runs, runs 10, 12 and 13 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 47,772; about 254,000 in all with four partitions | signoff runs, run 10 |
+| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 47,772 (record 13, build T6: 48,023); about 254,000 in all with four partitions | signoff runs, runs 10, 12 and 13 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
 about three times larger. LANES = 1, the smallest setting, came nearest;
@@ -144,35 +150,39 @@ first-beat select as the partition's worst path.
 Open, each listed in signoff/pending with its figure and cause:
 
 - The partition is signed off (run record 12, build A3; no pending row,
-  since its run passes), but outside one `make signoff`: its layout joins build A's stages to the ECO with a
-  later last-fix stage. Release 1.0's partition missed setup by -0.822 ns
-  and hold by -0.026 ns, with slew, capacitance and port-skew misses; the
-  causes were the ECO's repairs without wires (record 11), the reset
-  synchronizer's buf_1 tree (record 11, build P3: -0.065 ns) and the
-  last-fix stage's own buffer and driver sizing (record 12, build A:
-  -0.111 ns and hold -0.080 ns). Barring buf_1 from every repair stopped
-  the tree stage (build A2, DPL-0036) and was taken back.
-- Top setup -0.187 ns (rst_n into u_part0's rst_n pin), hold -0.041 ns on
-  one scan path, shift hold -0.297 ns into u_tap/tap_tdo; 30 slew pins
-  (worst 8.466 ns on a TAP wire buffer in the strip) and 3 capacitance
-  pins; clock-pin slew 210.55 ps on 15 pins of tck's tree; one antenna
-  net (release 1.0). Run record 11 put a fix for each cause into the flow
-  (partition views written with scan off for the rst_n path, the new
-  stitching for the TDO register, up to three antenna rounds, tck's
-  inverter sized and moved, clock wires over 600 um buffered), but no top
-  built with all of them was signed off. Build T, with the new stitching,
-  the two-round ECO and the antenna rounds on release 1.0's partition
-  views, was signed off for slack, clocks, electrical and antenna only:
-  hold passed in every mode, shift included; setup -0.061 ns on the rst_n
-  path; 17 slew pins (worst 6.348 ns) and 3 capacitance pins; clock-pin
-  slew 269.01 ps on 10 pixel-stage leaves; no antenna net.
+  since its run passes), and one `make signoff` from a fresh clone of
+  commit 5f68a5b built the same database and passed its sign-off (run
+  record 13); that run was stopped in the top's ECO, so there is no
+  release with it. Release 1.0's partition missed setup by -0.822 ns and
+  hold by -0.026 ns; the causes were the ECO's repairs without wires
+  (record 11), the reset synchronizer's buf_1 tree (record 11) and the
+  last-fix stage's own buffer and driver sizing (record 12).
+- The top on the signed-off partition's views (run record 13, build T6)
+  fails on four items: setup -0.031 ns on the APB read path
+  u_apb/reg_addr[3] to u_regs/reg_rdata[13]; hold -0.039 ns at the fast
+  corner on one scan path into part0_cmp_data[43]; slew up to 3.649 ns
+  (limit 2.507) on 3 wire-buffer inputs of strip-to-band nets that the
+  router took 5.8 to 7.6 mm around the full channel between u_part1 and
+  u_part2; clock-pin slew 185.12 ps on 3 registers of a gated
+  pixel-stage leaf that reaches 535 um. The causes and the changes: the
+  channel's two power straps dropped via stacks that closed about 24 of
+  its 62 upright tracks a layer (now two cuts wide, build T7); the
+  last-fix stage timed the fast corner with max RC, split no long net or
+  clock leaf, and kept 0.05 ns of setup margin (all changed for the top,
+  build T6b). Neither T6b nor T7 had finished when this was written.
+- The top routes in the 4.8 um margin between each partition's
+  obstruction and its outline, and build T6 keeps one router marker
+  there (u_tap/net13918 against u_part1's obstruction on Metal3). The
+  partition has no shape in that margin, but sign-off's DRC checks the
+  partition as a black box and no project check reads the merged layout
+  there.
 - Scan chain 0 of the top loses one position at u_tap/tap_tdo in release
   1.0: the chain stitching put a lockup latch before that falling-edge
   register as before a rising-edge one. The stitching now places a latch
   only between registers of the same edge, and the placed top of run
   record 11 flushes all 16 chains; not yet on a final netlist.
-- Flat timing fails in every mode, at the partitions' own misses and the
-  top's shift hold.
+- Flat timing fails in every mode in release 1.0, at the partitions' own
+  misses and the top's shift hold; it has not run on builds A3 and T6.
 - The self-test of the top's hand-off SDC check failed in release 1.0:
   the check compared worst slack and failing endpoints only. It now
   compares every endpoint within 0.3 ns of setup and 0.1 ns of hold
@@ -185,22 +195,17 @@ Open, each listed in signoff/pending with its figure and cause:
   writes each clock tree path as its own session times it, and the
   Liberty check compares them; run by hand on release 1.0's top (run
   record 12), not yet in a `make signoff`.
-- No top built on the signed-off partition's views has finished its ECO
-  or been signed off. Build T6 (run record 12) runs the top on them from its
-  floorplan, with the reset trees sized up: at global route it read
-  setup -0.397 ns and hold -0.303 ns (build T2: -0.257 and -0.182 ns),
-  with the APB write path at -0.256 ns over a 0.96 pF wire from the strip
-  to the band; detailed routing ended with no router marker, and the
-  ECO's first round read setup -0.897 ns, hold -0.261 ns, 18 slew and 1
-  capacitance pin. Build T5, the top's ECO from build T2's routed top on
-  build A's views, was stopped in its second round. T6 had not finished
-  when this pass ended.
+- The hand-off views, the scan and MBIST simulations on the final
+  netlists and the project's checks have not run on builds A3 and T6.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
 
 Release 1.0 is the layout that one `make signoff` built from a fresh
-clone of commit b372d32 with an empty build folder (run record 10). Its
+clone of commit b372d32 with an empty build folder (run record 10). No
+later release exists: the `make signoff` of run record 13, from a fresh
+clone of commit 5f68a5b, built and signed off the partition (SIGNOFF
+PASS) and was stopped in the top's ECO. Its
 `signoff run --release` runs read commit 218985e, which differs from
 b372d32 only in signoff/pending and runs/signoff.csv. The design is not
 signed off:
