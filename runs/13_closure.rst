@@ -197,20 +197,40 @@ Build T6b (8 threads, commit e9b44dd) runs the new last-fix stage, the
 final views and the GDS on build T6's ECO result, with ``make
 build/athwart_bf/6_final.gds -o build/athwart_bf/5_3_eco.odb -o
 build/bf_part/abstract.hash``. On T6's ECO result the stage split 9
-strip-to-band nets of 5,840 to 8,891 um of route and 4 clock leaves.
+strip-to-band nets of 5,840 to 8,891 um of route and 4 clock leaves,
+repaired setup at max RC from -0.265 to +0.150 ns (its margin) and hold at
+the fast corner's min RC from +0.026 to +0.100 ns with 175 hold buffers
+(T6: 125), legalized with up to 87.1 um of displacement (T6: 47.3 um) and
+rerouted 441 nets (T6: 324). The reroute did not converge: 2,383 markers,
+then 431, 407, 238 and down to 222 shorts (Metal2 92, Metal3 90, Metal4
+2, Metal5 38), where it stayed for nine iterations, then rose to 832 and
+1,043 as the router widened its search. T6b was stopped there, after 40
+minutes of detailed routing, before its report of markers was written;
+where the shorts lay was therefore not read. T6's own last-fix reroute
+on the same layout, with fewer edits, had gone from 1,697 markers to one.
+The top's channels and strip, as T6 has them, leave too little room for
+the edits that its last misses call for.
 
 Build T7 (8 threads, commit 7c7138b, then e9b44dd from its ECO on) runs
 the top from its power grid with the narrow via stacks. Its global route
 read setup -0.469 ns and hold -0.126 ns (T6: -0.397 and -0.303 ns), and
 the global router's overflow figure 15,897 (T6: 16,135), its bottleneck
-now at the strip (gcell 318, 14) rather than in the channel.
+now at the strip (gcell 318, 14) rather than in the channel. Its
+detailed routing took 1,836 s (T6: 2,510 s) and ended with no marker. The
+ECO's first round, on the flow's nominal extraction, read setup -2.089 ns
+at u_regs/reg_rdata[13], the same APB read path as T6's sign-off miss
+(T6's first round: -0.897 ns), hold -0.121 ns (T6: -0.261 ns) and 15
+slew pins (T6: 18); the round's repair brought the path within its
+0.5 ns margin by resizing 68 cells.
 
 Not run, and open
 -----------------
 
 - No top is signed off. Build T6's three open classes stand in
   signoff/pending with their figures.
-- Builds T6b and T7 had not finished when this record was written.
+- Build T6b was stopped: its reroute after the new last fixes did not
+  converge (222 shorts and more). Build T7 had not finished when this
+  record was written; its last-fix stage makes the same kinds of edit.
 - The narrow via stacks have not been through sign-off's IR check; T6's
   VDD drop is 0.96% of the 1% allowed.
 - Build T6's final layout keeps the router's one marker, a short of

@@ -584,3 +584,13 @@ each run decided.
      -
      -
      - 13
+   * - Build T6b: build T6's ECO result through the last-fix stage with the fast corner's min RC and the splits (stopped)
+     - athwart_bf
+     - last-fix reroute, not converging (222 shorts, then more)
+     - +0.150 (stage's max RC view, before the reroute)
+     -
+     - +0.100 (stage's min RC view, before the reroute)
+     -
+     - 222 to 1,043 (router)
+     -
+     - 13

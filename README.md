@@ -169,7 +169,9 @@ Open, each listed in signoff/pending with its figure and cause:
   its 62 upright tracks a layer (now two cuts wide, build T7); the
   last-fix stage timed the fast corner with max RC, split no long net or
   clock leaf, and kept 0.05 ns of setup margin (all changed for the top,
-  build T6b). Neither T6b nor T7 had finished when this was written.
+  build T6b). T6b's reroute after those edits on T6's layout did not
+  converge (222 shorts, then more) and was stopped; build T7, with more
+  free tracks in its channels, had not finished when this was written.
 - The top routes in the 4.8 um margin between each partition's
   obstruction and its outline, and build T6 keeps one router marker
   there (u_tap/net13918 against u_part1's obstruction on Metal3). The
