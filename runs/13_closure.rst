@@ -220,8 +220,9 @@ detailed routing took 1,836 s (T6: 2,510 s) and ended with no marker. The
 ECO's first round, on the flow's nominal extraction, read setup -2.089 ns
 at u_regs/reg_rdata[13], the same APB read path as T6's sign-off miss
 (T6's first round: -0.897 ns), hold -0.121 ns (T6: -0.261 ns) and 15
-slew pins (T6: 18); the round's repair brought the path within its
-0.5 ns margin by resizing 68 cells.
+slew pins (T6: 18); the round's setup repair brought the worst path to
++0.390 ns, short of its 0.5 ns margin on 19 endpoints, by resizing 68
+cells, and its hold repair added 489 buffers.
 
 Not run, and open
 -----------------
