@@ -81,6 +81,34 @@ hold -0.039 ns, 148.1 mW).
 The routed top of build T6: the band along the north edge, the four
 partitions along the south, and the three channels between them.
 
+The project's checks on build T6
+--------------------------------
+
+Run by hand on build A3's and build T6's final netlists, outside make,
+with the chain files written from those netlists into a folder of their
+own:
+
+.. code-block:: text
+
+   WRITE CHAINS ATHWART_BF PASS: build/handoff_t6/chains/athwart_bf.chains: 16 chains, 23589 flip-flops and 17 lockup latches, from build/athwart_bf/6_final.v, build/bf_part/6_final.v
+   SCAN SHIFT BF_PART PASS: 4 chains of 1103 to 1104 cycles (spread 0.1%) as build/handoff_t6/chains/bf_part.chains states, pattern unchanged at every scan_out and every cell in its stated place
+   SCAN SHIFT ATHWART_BF PASS: 16 chains of 1473 to 1475 cycles (spread 0.1%) as build/handoff_t6/chains/athwart_bf.chains states, pattern unchanged at every scan_out and every cell in its stated place
+   MBIST NETLIST PASS: mbist BENCH PASS, 23342 cycles in 1.911 s, mbist_cycles 5590; trst BENCH PASS, 7042 cycles in 0.832 s; fault BENCH PASS, 6442 cycles in 0.937 s
+   PARTITION LATENCY PASS: pixel issue to registered partial sums takes 8 cycles on the netlist, at most 8 allowed
+
+Chain 0 of the top, which lost a position at u_tap/tap_tdo in release
+1.0, now flushes on a final netlist. MBIST takes 5,590 core cycles on the
+final netlists of both levels, of the 20,000 allowed.
+
+Flat timing (scripts/flat_timing.sh, both final netlists, the flow's
+nominal parasitics for each level, each mode at the slow and fast
+corners, one thread, about 3 minutes a run): setup passes everywhere
+(+0.276 ns in the at-speed modes at the slow corner, +0.466 ns in shift),
+and hold fails in every mode on one endpoint, -0.001 ns at the slow corner
+and -0.032 ns at the fast, at part0_cmp_data[43] SCD, the top's own
+sign-off hold miss. The session reported 1,244 drivers without
+parasitics; which they are was not read at the time of writing.
+
 Causes read from sign-off and the layout
 ----------------------------------------
 
@@ -243,5 +271,6 @@ Not run, and open
   the router's report names.
 - ``make signoff`` from a clean checkout has not run to its end since
   release 1.0; there is no new release.
-- Flat timing, the hand-off views, the scan and MBIST simulations on the
-  final netlists and the project's checks were not run on build T6.
+- The hand-off views, the final and floorplan checks and the scan-path
+  proof were not run on build T6; flat timing and the scan, MBIST and
+  latency simulations were run by hand (above), not by make.

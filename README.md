@@ -181,10 +181,13 @@ Open, each listed in signoff/pending with its figure and cause:
 - Scan chain 0 of the top loses one position at u_tap/tap_tdo in release
   1.0: the chain stitching put a lockup latch before that falling-edge
   register as before a rising-edge one. The stitching now places a latch
-  only between registers of the same edge, and the placed top of run
-  record 11 flushes all 16 chains; not yet on a final netlist.
-- Flat timing fails in every mode in release 1.0, at the partitions' own
-  misses and the top's shift hold; it has not run on builds A3 and T6.
+  only between registers of the same edge, and on build T6's final
+  netlist all 16 chains flush by their chain definitions (run record 13,
+  by hand, not yet in a `make signoff`).
+- Flat timing on build A3's and build T6's final netlists (run record 13,
+  by hand) passes setup in every mode and fails hold on one endpoint,
+  -0.032 ns at the fast corner, the top's own hold miss; release 1.0 also
+  failed setup at the partitions' own misses.
 - The self-test of the top's hand-off SDC check failed in release 1.0:
   the check compared worst slack and failing endpoints only. It now
   compares every endpoint within 0.3 ns of setup and 0.1 ns of hold
@@ -197,8 +200,9 @@ Open, each listed in signoff/pending with its figure and cause:
   writes each clock tree path as its own session times it, and the
   Liberty check compares them; run by hand on release 1.0's top (run
   record 12), not yet in a `make signoff`.
-- The hand-off views, the scan and MBIST simulations on the final
-  netlists and the project's checks have not run on builds A3 and T6.
+- The hand-off views and the final and floorplan checks have not run on
+  build T6; the scan, MBIST and latency simulations ran on its final
+  netlists by hand (run record 13).
 - The design is about three times the planned 84,000 cells.
 
 ## Release
