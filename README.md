@@ -55,12 +55,12 @@ against the configuration of commit 5f68a5b.
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
-| Flat timing across both levels | met in every mode | setup -0.352 ns (-8.138 ns in all) at the slow corner in the at-speed modes, at the partitions' own worst path (record 08: -0.357 ns, -43.78 ns); hold -0.020 ns at the fast corner at the partitions' hold miss; shift hold -0.238 ns (slow) and -0.162 ns (fast) into u_tap/tap_tdo | `scripts/flat_timing.sh`, run 10 |
+| Flat timing across both levels | met in every mode | setup met in every mode (+0.276 ns at the slow corner), hold -0.032 ns at the fast corner on one endpoint, the top's own hold miss, with the flow's nominal parasitics (record 13, builds A3 and T6, by hand); release 1.0: setup -0.352 ns at the partitions' own worst path, shift hold -0.238 ns into u_tap/tap_tdo | `scripts/flat_timing.sh`, runs 10 and 13 |
 | Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, clk 0.468 ns, pclk 0.193 ns, tck 0.183 ns at the slow corner (record 13, build T6; release 1.0: 0.383 ns) | signoff runs, runs 10 and 13 |
 | Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 185.12 ps on 3 of 5,946 pins of a gated pixel-stage leaf (record 13, build T6; release 1.0: 210.55 ps on 15, worst u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; the partition's chains and 15 of the top's flush by their chain definitions; the top's chain 0 loses one position at u_tap/tap_tdo, a falling-edge register behind a lockup latch | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, run 10 |
-| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL and on release 1.0's final netlists of both levels, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, run 10 |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; on build T6's and A3's final netlists all 20 chains flush by their chain definitions, with 17 lockup latches at the top (record 13, by hand); release 1.0's chain 0 lost one position at u_tap/tap_tdo | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, runs 10 and 13 |
+| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL, on release 1.0's final netlists and on build T6's and A3's (record 13, by hand), with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, runs 10 and 13 |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on release 1.0's final partition netlist | `scripts/netsim/latency.tcl`, run 10 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
