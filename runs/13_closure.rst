@@ -97,7 +97,36 @@ own:
    PARTITION LATENCY PASS: pixel issue to registered partial sums takes 8 cycles on the netlist, at most 8 allowed
 
 Chain 0 of the top, which lost a position at u_tap/tap_tdo in release
-1.0, now flushes on a final netlist. MBIST takes 5,590 core cycles on the
+1.0, now flushes on a final netlist.
+
+The final, floorplan and scan-path checks on the same databases
+(scripts/check_final.tcl, check_floorplan.tcl and check_scan_paths.tcl,
+by hand): the floorplan checks pass at both levels, the scan-path proofs
+pass (8 items in the partition, 69 at the top), and the partition's
+final checks pass. The top's final checks fail on one item:
+
+.. code-block:: text
+
+   PASS hold_buffers: 3166 hold buffers (51690 um2) and 15 other delay cells (245 um2) are 6.19% of 839494 um2 of standard cells without fillers, limit 10%
+   FAIL lockup_latches: chain from scan_in[0] passes from u_apb/u_acknowledge_sync/data_out$_DFF_PN1_ (pclk tree) to u_tap/tap_tdo$_DFF_NN0_ (tck tree) with no lockup latch
+   PASS ir_drop: bf_part 0.078% and athwart_bf 0.960% add to 1.038% at the workload's power, 1.298% at 1.25 times it, limit 1.6% and 2%
+   PASS clock_latency: partitions' registers, counted through, lie at most 0.1465 ns from the top's registers' mean, limit 0.500 ns
+   FINAL CHECKS FAILED: lockup_latches
+
+The requirements ask for a lockup latch wherever a chain crosses clock
+trees. Run record 11 changed the stitching to leave out the latch between
+registers of different edges, since release 1.0's latch before
+u_tap/tap_tdo, an sg13g2_dllrq_1 open while the launching clock is low,
+opened at the very edge at which that falling-edge register samples, so
+that chain 0 lost a position and shift hold missed. That change broke the
+requirement at this one crossing, and no check ran on a final top between
+record 11 and this one. A latch that closes at the capturing register's
+edge keeps the chain's length and meets it: before a falling-edge
+register behind a rising-edge launcher, an sg13g2_dlhrq_1 (open while the
+launching clock is high) on the launching tree. It is not built; it
+changes the stitching, the final check's and the chain writer's latch
+cells and the scan simulation's models, and needs a top from its chain
+stage. MBIST takes 5,590 core cycles on the
 final netlists of both levels, of the 20,000 allowed.
 
 Flat timing (scripts/flat_timing.sh, both final netlists, the flow's
@@ -271,6 +300,9 @@ Not run, and open
   the router's report names.
 - ``make signoff`` from a clean checkout has not run to its end since
   release 1.0; there is no new release.
-- The hand-off views, the final and floorplan checks and the scan-path
-  proof were not run on build T6; flat timing and the scan, MBIST and
-  latency simulations were run by hand (above), not by make.
+- The top's final check fails on the missing lockup latch at the
+  pclk-to-tck crossing before u_tap/tap_tdo (above); builds T6b and T7
+  have the same stitching.
+- The project's checks on build T6 were run by hand (above), not by
+  make; the hand-off views of builds A3 and T6 were being built when this
+  record was written.

@@ -200,9 +200,15 @@ Open, each listed in signoff/pending with its figure and cause:
   writes each clock tree path as its own session times it, and the
   Liberty check compares them; run by hand on release 1.0's top (run
   record 12), not yet in a `make signoff`.
-- The hand-off views and the final and floorplan checks have not run on
-  build T6; the scan, MBIST and latency simulations ran on its final
-  netlists by hand (run record 13).
+- The top's final check fails on build T6 (run record 13, by hand): the
+  chain from scan_in[0] crosses from the pclk tree to the tck tree before
+  u_tap/tap_tdo, a falling-edge register, with no lockup latch, where the
+  requirements ask for one at every crossing. Run record 11's stitching
+  left it out because release 1.0's latch there opened at the edge at
+  which that register samples; a latch that closes at that edge
+  (sg13g2_dlhrq_1 on the launching tree) would meet both, and is not
+  built. The other final, floorplan and scan-path checks pass at both
+  levels.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
