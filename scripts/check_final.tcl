@@ -32,6 +32,9 @@ if {[info exists ::env(CHECK_PARTITION_DATABASE)]} {
 if {![info exists lockup_cell]} {
   set lockup_cell sg13g2_dllrq_1
 }
+# The latch open while its clock is high, which the top's stitching puts
+# before a falling-edge register
+set lockup_high_cell sg13g2_dlhrq_1
 set script [info script]
 set failures {}
 
@@ -185,7 +188,7 @@ proc scan_loads {net} {
       set pin [[$term getMTerm] getName]
       if {[string match $::scan_flop_family $master] && $pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {$master eq $::lockup_cell && $pin eq "D"} {
+      } elseif {$master in [list $::lockup_cell $::lockup_high_cell] && $pin eq "D"} {
         lappend found [list lockup $inst]
       } elseif {[$inst isBlock] && [string match scan_in* $pin]} {
         lappend found [list partition $term]
@@ -278,7 +281,11 @@ proc check_lockup_latches {} {
         set net [[$object findITerm Q] getNet]
       } else {
         incr latches
-        lappend elements [list lockup [$object getName] [clock_root [$object findITerm GATE_N]]]
+        set gate [$object findITerm GATE_N]
+        if {$gate eq "NULL"} {
+          set gate [$object findITerm GATE]
+        }
+        lappend elements [list lockup [$object getName] [clock_root $gate]]
         set net [[$object findITerm Q] getNet]
       }
       if {$net eq "NULL" || [dict exists $visited $net]} {

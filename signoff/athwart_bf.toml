@@ -82,7 +82,7 @@ reason = "the APB slave follows the transfer phases from apb_psel and its regist
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
-reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one clock tree to another"
+reason = "lockup latches (sg13g2_dllrq_1, and sg13g2_dlhrq_1 before a falling-edge register) where a chain passes from one clock tree to another"
 
 # Crossings at the top (Athwart-BF specification, section Clocks, resets
 # and modes). Test modes come first: in scan mode the reset synchronizers

@@ -206,28 +206,29 @@ foreach entry $keyed {
 }
 puts "$flops top flip-flops in [llength $keyed] units"
 
-# Add a lockup latch after a flip-flop, clocked by that flip-flop's clock.
-# A latch is needed only where the chain passes between two clock trees
-# at the same edge. Where a rising-edge register feeds a falling-edge one,
-# or the other way round, the half period between the edges is the
-# lockup: a latch there, open while the launching clock is low, opened at
-# the very edge at which the falling-edge register samples, and that
-# register took the bit launched in the same cycle. Release 1.0's top
-# (run record 10) missed shift hold by -0.297 ns from such a latch into
-# u_tap/tap_tdo, and its chain 0 lost a position there in the netlist
-# simulation of scan shift.
-proc needs_lockup {from to_falling} {
-  return [expr {[falling_edge $from] == $to_falling}]
-}
-
+# Add a lockup latch after a flip-flop, clocked by that flip-flop's clock,
+# wherever the chain passes from one clock tree to another, as the
+# requirements ask. The latch closes at the edge at which the next
+# register samples: it is open while the launching clock is low
+# (lockup_cell, sg13g2_dllrq_1) before a rising-edge register, and open
+# while it is high (sg13g2_dlhrq_1) before a falling-edge one, so that in
+# every case the next register takes the same bit as it would with no
+# latch, and the chain's length stays as its chain file states. Release
+# 1.0 put the low-open latch before the falling-edge u_tap/tap_tdo: it
+# opened at the very edge at which that register samples, chain 0 lost a
+# position in the netlist simulation of scan shift and shift hold missed
+# by -0.297 ns (run record 10). Run record 11 then left latches out
+# between registers of different edges, against the requirement, and the
+# final check failed on that crossing (run record 13).
 set lockup_master [$db findMaster $lockup_cell]
+set lockup_high_master [$db findMaster sg13g2_dlhrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockups 0
-proc add_lockup {flop data_net chain} {
-  global block lockup_master tie_master lockups
+proc add_lockup {flop data_net chain to_falling} {
+  global block lockup_master lockup_high_master tie_master lockups
   incr lockups
   set name "scan_lockup_${chain}_$lockups"
-  set latch [odb::dbInst_create $block $lockup_master $name]
+  set latch [odb::dbInst_create $block [expr {$to_falling ? $lockup_high_master : $lockup_master}] $name]
   set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
   lassign [$flop getLocation] x y
   foreach inst [list $latch $tie] {
@@ -237,7 +238,7 @@ proc add_lockup {flop data_net chain} {
   set high [odb::dbNet_create $block "${name}_high"]
   [pin $tie L_HI] connect $high
   [pin $latch RESET_B] connect $high
-  [pin $latch GATE_N] connect [[pin $flop CLK] getNet]
+  [pin $latch [expr {$to_falling ? "GATE" : "GATE_N"}]] connect [[pin $flop CLK] getNet]
   [pin $latch D] connect $data_net
   set output [odb::dbNet_create $block "${name}_q"]
   [pin $latch Q] connect $output
@@ -254,8 +255,8 @@ set previous_domain ""
 set filled 0
 foreach entry $keyed {
   lassign $entry order row along unit domain
-  if {$previous_flop ne "" && $domain ne $previous_domain && [needs_lockup $previous_flop [falling_edge [lindex $unit 0]]]} {
-    set previous [add_lockup $previous_flop $previous $chain_index]
+  if {$previous_flop ne "" && $domain ne $previous_domain} {
+    set previous [add_lockup $previous_flop $previous $chain_index [falling_edge [lindex $unit 0]]]
   }
   foreach flop $unit {
     [pin $flop SCE] connect $enable
@@ -270,10 +271,9 @@ foreach entry $keyed {
   set previous_domain $domain
   incr filled [llength $unit]
   if {$filled >= ($chain_index + 1) * $flops / double($scan_chains) || $entry eq [lindex $keyed end]} {
-    # The partitions' chains begin with rising-edge clk registers
-    if {[needs_lockup $previous_flop 0]} {
-      set previous [add_lockup $previous_flop $previous $chain_index]
-    }
+    # The partitions' chains begin with rising-edge clk registers on the
+    # partition's own tree
+    set previous [add_lockup $previous_flop $previous $chain_index 0]
     set partition [$block findInst "u_part[expr {$chain_index / 4}]"]
     set partition_input [pin $partition "scan_in\[[expr {$chain_index % 4}]\]"]
     $partition_input disconnect
