@@ -439,10 +439,13 @@ Test
      - TAP data registers selected for shift
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each a segment
-of the top followed by a segment of one partition. A lockup latch follows
-wherever a chain passes between the registers of two clock trees that
-shift on the same edge. Between a rising-edge and a falling-edge register
-the half period is the lockup, so no latch stands there. The chain
+of the top followed by a segment of one partition. A lockup latch on the
+launching tree follows wherever a chain passes between the registers of
+two clock trees: sg13g2_dllrq_1 (open while its clock is low) before a
+rising-edge register, sg13g2_dlhrq_1 (open while high) before a
+falling-edge one, the tck registers u_tap/tap_tdo and tap_tdo_en. Builds
+up to run record 13's T7 were stitched without the latch before
+u_tap/tap_tdo, which the final check fails. The chain
 definitions are in build/handoff/chains/, in the format that the Athwart-BF
 interface gives in its section "Scan chain file".
 

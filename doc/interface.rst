@@ -735,12 +735,15 @@ Chain i runs from scan_in[i] through a segment of the top, a lockup latch,
 and segment i mod 4 of partition u_part(i div 4) to scan_out[i]. The top's
 flip-flops are stitched in the order pclk, tck, clk, so chain 0 holds every
 pclk and tck flip-flop, with a lockup latch on the launching tree at each
-change between registers of the same edge. It also holds the TAP's two
-flip-flops on the falling edge of tck (tap_tdo and tap_tdo_en). A
-falling-edge flip-flop that follows a rising-edge one shares its shift
-cycle, and between the two no lockup latch is placed: the half period is
-the lockup. A falling-edge flip-flop that follows another one takes a
-cycle of its own. The figures
+change of tree. It also holds the TAP's two flip-flops on the falling edge
+of tck (tap_tdo and tap_tdo_en). The latch closes at the edge at which
+the next register samples: sg13g2_dllrq_1, open while its clock is low,
+before a rising-edge register, and sg13g2_dlhrq_1, open while its clock
+is high, before a falling-edge one. A falling-edge flip-flop that follows
+a rising-edge one, with or without a latch between them, shares its
+shift cycle; a falling-edge flip-flop that follows another one takes a
+cycle of its own. Layouts up to run record 13's build T7 have no latch
+before u_tap/tap_tdo. The figures
 below come from the final netlists of run 08.
 
 .. list-table::

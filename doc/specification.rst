@@ -777,11 +777,14 @@ scan_out[15:0]. Chain i is segment i of the top followed by segment (i mod 4)
 of partition (i div 4). Each partition has four equal segments on
 scan_in[3:0] and scan_out[3:0], and the top sixteen equal segments. Chains
 are stitched in placement order after global placement, and a lockup latch
-(sg13g2_dllrq_1), open while the launching register's clock is low,
-follows wherever a chain passes from one clock tree to another between two
-registers of the same edge. Between a rising-edge and a falling-edge
-register the half period is the lockup, and a latch there would open at
-the very edge at which the falling-edge register samples. The stages of each synchronizer are stitched as one unit, and a
+on the launching register's tree follows wherever a chain passes from one
+clock tree to another. The latch closes at the edge at which the next
+register samples: sg13g2_dllrq_1, open while its clock is low, before a
+rising-edge register, and sg13g2_dlhrq_1, open while its clock is high,
+before a falling-edge one. Each register then takes the same bit as it
+would with no latch, so a latch adds no shift cycle; a low-open latch
+before a falling-edge register would open at the very edge at which that
+register samples. The stages of each synchronizer are stitched as one unit, and a
 lockup latch, partition port or chain end follows only its last stage. The
 scan ports exist in the RTL of both levels, with scan_out driven low until
 stitching.
