@@ -123,10 +123,25 @@ requirement at this one crossing, and no check ran on a final top between
 record 11 and this one. A latch that closes at the capturing register's
 edge keeps the chain's length and meets it: before a falling-edge
 register behind a rising-edge launcher, an sg13g2_dlhrq_1 (open while the
-launching clock is high) on the launching tree. It is not built; it
-changes the stitching, the final check's and the chain writer's latch
-cells and the scan simulation's models, and needs a top from its chain
-stage. MBIST takes 5,590 core cycles on the
+launching clock is high) on the launching tree.
+
+Stitching (commit d301b2c). A lockup latch now follows every crossing
+between trees, on the launching tree: sg13g2_dllrq_1 before a rising-edge
+register, sg13g2_dlhrq_1 before a falling-edge one, so that each register
+takes the same bit as with no latch. The final check knows the second
+cell. Run on build T7's placed top (its global placement) in a folder of
+its own, the chain stage made 18 latches (17 before), and on that
+stitched top:
+
+.. code-block:: text
+
+   PASS lockup_latches: 16 chains, 5929 flip-flops and 18 lockup latches on the trees of pclk, tck, clk, u_partN, 18 crossings (1 pclk to tck, 1 tck to clk, 16 clk to u_partN), each behind a lockup latch on the launching tree
+   WRITE CHAINS ATHWART_BF PASS: /tmp/gt/athwart_bf_stitched.chains: 16 chains, 23589 flip-flops and 18 lockup latches, from /tmp/gt/3_2_chains.odb, build/bf_part/3_2_chains.odb
+   SCAN SHIFT ATHWART_BF PASS: 16 chains of 1473 to 1475 cycles (spread 0.1%) as /tmp/gt/athwart_bf_stitched.chains states, pattern unchanged at every scan_out and every cell in its stated place
+
+Chain 0 keeps 1,474 shift cycles with its third latch. No top has been
+laid out with the new stitching; builds T6b and T7 were stitched before
+it. MBIST takes 5,590 core cycles on the
 final netlists of both levels, of the 20,000 allowed.
 
 Flat timing (scripts/flat_timing.sh, both final netlists, the flow's
@@ -300,9 +315,10 @@ Not run, and open
   the router's report names.
 - ``make signoff`` from a clean checkout has not run to its end since
   release 1.0; there is no new release.
-- The top's final check fails on the missing lockup latch at the
-  pclk-to-tck crossing before u_tap/tap_tdo (above); builds T6b and T7
-  have the same stitching.
+- The top's final check fails on build T6 on the missing lockup latch at
+  the pclk-to-tck crossing before u_tap/tap_tdo (above); builds T6b and
+  T7 have the same stitching. The new stitching passes that check on a
+  placed top; no top has been laid out with it.
 - The project's checks on build T6 were run by hand (above), not by
   make; the hand-off views of builds A3 and T6 were being built when this
   record was written.

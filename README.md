@@ -205,10 +205,11 @@ Open, each listed in signoff/pending with its figure and cause:
   u_tap/tap_tdo, a falling-edge register, with no lockup latch, where the
   requirements ask for one at every crossing. Run record 11's stitching
   left it out because release 1.0's latch there opened at the edge at
-  which that register samples; a latch that closes at that edge
-  (sg13g2_dlhrq_1 on the launching tree) would meet both, and is not
-  built. The other final, floorplan and scan-path checks pass at both
-  levels.
+  which that register samples. The stitching now puts a latch that
+  closes at that edge (sg13g2_dlhrq_1 on the launching tree) there, which
+  passes the check and the scan flush on a placed top (run record 13);
+  no top has been laid out with it. The other final, floorplan and
+  scan-path checks pass at both levels.
 - The design is about three times the planned 84,000 cells.
 
 ## Release
