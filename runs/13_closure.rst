@@ -153,6 +153,32 @@ and -0.032 ns at the fast, at part0_cmp_data[43] SCD, the top's own
 sign-off hold miss. The session reported 1,244 drivers without
 parasitics; which they are was not read at the time of writing.
 
+Hand-off views of builds A3 and T6
+----------------------------------
+
+``make handoff-partition handoff-top handoff-chains HANDOFF_THREADS=4``
+built the hand-off folder from build A3 and build T6, each view checked
+where it is made:
+
+.. code-block:: text
+
+   PASS spef: build/handoff/athwart_bf/athwart_bf_slow.spef, build/handoff/athwart_bf/athwart_bf_typ.spef, build/handoff/athwart_bf/athwart_bf_fast.spef
+   spef self-test: 2 passed, 0 failed
+   PASS sdc func build/handoff/athwart_bf/constraints/athwart_bf_func.sdc: setup -0.031 ns (TNS -0.031), hold -0.039 ns (TNS -0.039) and 2 failing endpoints as from the mode's files
+   sdc self-test: 2 passed, 0 failed
+   PASS lef build/handoff/athwart_bf/athwart_bf.lef: 262 ports on their edges and layers within 0.005 um, size 4587.840 x 2525.040, keep-out obstructed on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+   lef self-test: 9 passed, 0 failed
+   clock tree path clk max_clock_tree_path positive_unate rise: 2.61787 ns in the model, 5.83382 ns in this session, written
+   PASS liberty slow build/handoff/athwart_bf/athwart_bf_slow.lib: 848 arc values within 0.020 ns, largest difference -0.0016 ns at axis_tdata[9] clk rising_edge rise
+   PASS liberty fast build/handoff/athwart_bf/athwart_bf_fast.lib: 848 arc values within 0.020 ns, largest difference -0.0015 ns at axis_tdata[6] clk rising_edge rise
+   liberty self-test: 8 passed, 0 failed
+   WRITE CHAINS ATHWART_BF PASS: build/handoff/chains/athwart_bf.chains: 16 chains, 23589 flip-flops and 17 lockup latches, from build/athwart_bf/6_final.v, build/bf_part/6_final.v
+
+The SDC check and its self-test, which failed in release 1.0's hand-off,
+and the clock tree path correction of run record 12 now pass on a built
+top; the SDC of every mode times the block as sign-off did (the other
+four modes' lines are alike). These views carry T6's open sign-off items.
+
 Causes read from sign-off and the layout
 ----------------------------------------
 
@@ -319,6 +345,6 @@ Not run, and open
   the pclk-to-tck crossing before u_tap/tap_tdo (above); builds T6b and
   T7 have the same stitching. The new stitching passes that check on a
   placed top; no top has been laid out with it.
-- The project's checks on build T6 were run by hand (above), not by
-  make; the hand-off views of builds A3 and T6 were being built when this
-  record was written.
+- The project's checks on build T6 were run by hand (above), and its
+  hand-off views by their make targets (above), not inside one ``make
+  signoff``.

@@ -193,6 +193,11 @@ Open, each listed in signoff/pending with its figure and cause:
   compares every endpoint within 0.3 ns of setup and 0.1 ns of hold
   slack, and its self-test passes both cases on release 1.0's views (run
   record 11, run by hand).
+- The hand-off views of build A3 and build T6 were built and checked by
+  `make handoff-partition handoff-top handoff-chains` (run record 13):
+  SPEF, SDC of the five modes, abstract LEF and Liberty of three corners
+  pass their checks and self-tests, with clk's clock tree path written as
+  the session times it (5.834 ns). They carry T6's open sign-off items.
 - The top's hand-off Liberty of release 1.0 gives clk a latest
   rising-edge clock tree path of 2.58 ns at the slow corner, where the
   top's registers reach 5.73 ns without derates: write_timing_model
