@@ -237,6 +237,59 @@ dict for {name net} $leaf_nets {
 }
 puts "$leaf_split clock leaf nets split"
 
+# Split each clock net whose driver exceeds the library's fanout limit of
+# 8: its loads, in order along x, go behind buf_16 cells of at most 8
+# each, placed at their loads' mean. repair_design leaves clock nets
+# alone, and in build T7 the tree stage's wire buffers wire17303 and
+# wire17304 drove 15 and 13 leaf buffers of one gated pixel-stage clock,
+# which sign-off failed (run record 13).
+set fanout_limit 8
+report_check_types -max_fanout -violators > ${stem}_fanout.rpt
+set channel [open ${stem}_fanout.rpt]
+set fanout_split 0
+foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]} {
+      lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set term [lindex $load 1]
+      lappend group [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / double([llength $group]) / $dbu}]
+    set y [expr {$sum_y / double([llength $group]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -location [list $x $y] \
+      -buffer_name clock_fanout_split -net_name clock_fanout_split_net
+    incr fanout_split
+  }
+  puts [format "%s: %d loads behind %d buf_16 cells" [$net getName] [llength $loads] $groups]
+}
+close $channel
+puts "$fanout_split clock fanout buffers added"
+
 # Delay the clock of each clk port register that stands more than
 # fix_port_window before the port registers' mean arrival at the slow
 # corner, by the shortest cell in fix_delay_cells that brings it within
