@@ -322,6 +322,67 @@ slew pins (T6: 18); the round's setup repair brought the worst path to
 +0.390 ns, short of its 0.5 ns margin on 19 endpoints, by resizing 68
 cells, and its hold repair added 489 buffers.
 
+Build T7: the top with narrow rail via stacks, signed off
+---------------------------------------------------------
+
+Build T7 ran the ECO (4,992 s; second round from setup -0.048 ns, hold
+-0.099 ns, 12 slew and 1 capacitance pins, rerouted to no marker) and the
+new last-fix stage (884 s, the flow of commit e9b44dd). At max RC the
+stage read setup -0.077 ns and hold +0.038 ns; it split 6 strip-to-band
+nets of 5,752 to 8,840 um of route and 4 clock leaves, repaired setup to
++0.067 ns (one endpoint short of its 0.15 ns margin) and hold to +0.100
+ns with 140 buffers, legalized with up to 875.3 um of displacement, and
+its reroute of 338 nets ended with no marker, as did its antenna round.
+The final layout's nominal view reads hold +0.066 ns.
+
+``signoff run --record`` on build T7 (8 jobs, 2,046 s; its worktree's
+configuration, at commit 6f2a264):
+
+.. code-block:: text
+
+   OPEN  electrical   31 of 46 items passed, 472 s
+         fail fanout/func/slow_1p08V_125C: 2 pins over; worst wire17303/X 15 (at most 8), wire17304/X 13 (at most 8)
+   FAIL  slack        105 of 106 items passed, 483 s
+         fail pending/*: nothing fails under the pending row athwart_bf:slack:*: remove the row
+   FAIL  clocks       55 of 56 items passed, 1037 s
+         fail pending/*: nothing fails under the pending row athwart_bf:clocks:*: remove the row
+   FAIL  ir           1 of 2 items passed, 1510 s
+         fail drop/VDD: 1.0198 % (at most 1), 12.2 mV at wire17283 (2292.72, 718.707)
+   PASS  lvs          12 of 12 items passed, 1758 s
+   PASS  drc          3 of 3 items passed, 1971 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL athwart_bf (not signed off): 25 passed; failed: ir, slack, clocks; open: electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+Setup (+0.209 ns), hold (+0.073 ns), every slew and capacitance pin and
+the clock-pin slew (143.5 ps at the typical corner, at most 150) pass in
+all five modes at three corners; slack and clocks failed only on their
+pending rows, which T6's misses had left and which are now removed. The
+lock was not compared, as the worktree had no lock beside it. Two misses
+remain:
+
+- Fanout: the tree stage had put two wire buffers, wire17303 and
+  wire17304 (buf_16), on the root net of the gated clock
+  g_pixel[0].g_stage[1].stage_clk, driving 15 and 13 of its 32 leaf
+  buffers, over the limit of 8 that holds on clocks too; repair_design
+  leaves clock nets alone. The last-fix stage now splits such a net
+  behind buf_16 cells of at most 8 loads (commit 7d4c82b); run alone on
+  T7's final layout, it put the two nets behind four cells.
+- IR: VDD drops 1.0198% (12.2 mV) at wire17283, a repeater in the
+  channel between u_part1 and u_part2, whose rows take their supply only
+  through the via stacks of the channel's two TopMetal1 straps, now two
+  cuts wide (T6, with 14 cuts: 0.96% at u_part3). The narrow stacks freed
+  the channel's tracks (T7 routed in 1,836 s against 2,510 s and closed
+  timing) and cost the channel rows their supply. A grid that keeps the
+  tracks and feeds those rows, such as wider stacks in the channels only
+  or a few more cuts, is not built.
+
+The top's final check on T7 fails lockup_latches as T6's does: T7 was
+stitched before commit d301b2c.
+
+.. image:: athwart_bf_routed_13_t7.png
+
+The routed top of build T7.
+
 Not run, and open
 -----------------
 

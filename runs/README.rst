@@ -594,3 +594,13 @@ each run decided.
      - 222 to 1,043 (router)
      -
      - 13
+   * - Build T7 signed off: top with two-cut rail via stacks, two-round ECO and the new last-fix stage, --record
+     - athwart_bf
+     - GDS, sign-off FAIL (IR 1.0198%; open on fanout of two clock wire buffers)
+     - +0.209
+     - 0
+     - +0.073
+     - 15,897 (CUGR wire overflow)
+     - 0
+     - 837,469
+     - 13
