@@ -5,9 +5,11 @@ This pass finished build T6, the top built on the signed-off partition's
 views (run record 12), and signed it off: SIGNOFF FAIL on three open
 classes with one endpoint or a few pins each, everything else passing.
 It read the causes from sign-off's reports and the routed layout, changed
-the top's power grid and the last-fix stage at those causes, and started
-two builds with the changes: build T6b, T6's ECO result through the new
-last-fix stage, and build T7, the top from its power grid. It also began
+the top's power grid and the last-fix stage at those causes, and ran
+builds with the changes: build T6b, T6's ECO result through the new
+last-fix stage (stopped), build T7, the top from its power grid, which
+closed timing and slew and missed IR, and build T7b, T7's ECO result
+through the last-fix stage with a clock fanout repair. It also began
 a ``make signoff`` from a fresh clone, whose partition repeated build A3
 and passed sign-off, and stopped its top to give the cores to T6b and T7.
 Thread counts are given with each build; every build ran in a build
@@ -386,13 +388,13 @@ The routed top of build T7.
 Not run, and open
 -----------------
 
-- No top is signed off. Build T6's three open classes stand in
-  signoff/pending with their figures.
+- No top is signed off. Build T7 closes timing, slew and clock slew but
+  misses IR (1.0198% on VDD in a channel) and, until build T7b's
+  repair, fanout on two clock wire buffers; the IR row stands in
+  signoff/pending.
 - Build T6b was stopped: its reroute after the new last fixes did not
-  converge (222 shorts and more). Build T7 had not finished when this
-  record was written; its last-fix stage makes the same kinds of edit.
-- The narrow via stacks have not been through sign-off's IR check; T6's
-  VDD drop is 0.96% of the 1% allowed.
+  converge on T6's layout (222 shorts and more); on T7's the same stage
+  converged.
 - Build T6's final layout keeps the router's one marker, a short of
   u_tap/net13918 against u_part1's obstruction on Metal3, and the top
   routes in the 4.8 um margin between each partition's obstruction and

@@ -170,8 +170,13 @@ Open, each listed in signoff/pending with its figure and cause:
   last-fix stage timed the fast corner with max RC, split no long net or
   clock leaf, and kept 0.05 ns of setup margin (all changed for the top,
   build T6b). T6b's reroute after those edits on T6's layout did not
-  converge (222 shorts, then more) and was stopped; build T7, with more
-  free tracks in its channels, had not finished when this was written.
+  converge (222 shorts, then more) and was stopped. Build T7, with more
+  free tracks in its channels, closed them all (setup +0.209 ns, hold
+  +0.073 ns, clock-pin slew 143.5 ps) but misses IR: 1.0198% on VDD at a
+  repeater in the u_part1/u_part2 channel, whose rows the narrowed via
+  stacks feed, and fanout on two wire buffers that the tree stage put on
+  a gated clock's root (15 and 13 loads, limit 8), which the last-fix
+  stage now splits (build T7b).
 - The top routes in the 4.8 um margin between each partition's
   obstruction and its outline, and build T6 keeps one router marker
   there (u_tap/net13918 against u_part1's obstruction on Metal3). The
