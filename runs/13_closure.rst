@@ -385,13 +385,53 @@ stitched before commit d301b2c.
 
 The routed top of build T7.
 
+Build T7b: T7's ECO result with the clock fanout repair
+-------------------------------------------------------
+
+Build T7b (8 threads, commit 7d4c82b) ran the last-fix stage with the
+clock fanout repair, the final views and the GDS on build T7's ECO
+result, with ``make build/athwart_bf/6_final.gds -o
+build/athwart_bf/5_3_eco.odb -o build/bf_part/abstract.hash`` (fix stage
+1,074 s). It made T7's splits, put net17301's 15 and net17302's 13 loads
+behind two buf_16 cells each, repaired setup to +0.155 ns and hold to
++0.100 ns (154 buffers) at its own views, and rerouted 378 nets to no
+marker. ``signoff run --record`` on it (12 jobs, from its worktree at
+commit 6ded58c, whose pending rows hold only the IR row for the top):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  electrical   41 of 46 items passed, 554 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst east_cfg_data[14]$_DFF_P_/Q 300.3 fF (at most 300)
+   PASS  slack        105 of 105 items passed, 560 s
+   PASS  clocks       55 of 55 items passed, 1170 s
+   OPEN  ir           1 of 2 items passed, 1424 s
+         fail drop/VDD: 1.0198 % (at most 1), 12.2 mV at wire17283 (2292.72, 718.707)
+   PASS  lvs          12 of 12 items passed, 1906 s
+   PASS  drc          3 of 3 items passed, 2119 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL athwart_bf (not signed off): 28 passed; failed: electrical; open: ir; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.223 ns and hold +0.039 ns in all five modes at three corners,
+clock-pin slew 118.6 ps at the typical corner, DRC, LVS, antennas,
+equivalence, crossings, the bench, gate-level simulation, mutants and the
+levels check (the partition's verdict) pass; 47,966 placed cells, 148.2
+mW. runs/signoff.csv holds T7b's figures.
+
+The fanout pins pass. One capacitance pin, the port register
+east_cfg_data[14]'s output, reads 300.3 fF against 300 at the slow corner
+in all five modes: the stage sizes up drivers over their limit before its
+reroute, and nothing checks them after it, so a rerouted net can end a
+few femtofarads over. IR is as in T7.
+
 Not run, and open
 -----------------
 
-- No top is signed off. Build T7 closes timing, slew and clock slew but
-  misses IR (1.0198% on VDD in a channel) and, until build T7b's
-  repair, fanout on two clock wire buffers; the IR row stands in
-  signoff/pending.
+- No top is signed off. Build T7b, the best top, fails on one
+  capacitance pin (300.3 fF against 300) and misses IR (1.0198% on VDD
+  in a channel); both rows stand in signoff/pending. The next top needs a
+  grid that feeds the channel rows and keeps their tracks, and a check of
+  drivers after the last-fix stage's reroute.
 - Build T6b was stopped: its reroute after the new last fixes did not
   converge on T6's layout (222 shorts and more); on T7's the same stage
   converged.

@@ -604,3 +604,13 @@ each run decided.
      - 0
      - 837,469
      - 13
+   * - Build T7b: T7's ECO result through the last-fix stage with the clock fanout repair, --record
+     - athwart_bf
+     - GDS, sign-off FAIL (one capacitance pin, 300.3 fF; open on IR 1.0198%)
+     - +0.223
+     - 0
+     - +0.039
+     - 15,897 (CUGR wire overflow)
+     - 0
+     - 837,843
+     - 13

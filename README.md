@@ -18,14 +18,13 @@ ns, hold +0.038 ns, all five modes at three corners), from `signoff run
 run record 13 one `make signoff` from a fresh clone of commit 5f68a5b
 built that partition again, byte for byte the same database, and its
 sign-off inside the make run passed (29 checks); that run was stopped in
-the top's ECO, so it made no release. The top built on the signed-off
-partition's views (run record 13, build T6) ends in SIGNOFF FAIL: setup
--0.031 ns on one APB read path, hold -0.039 ns on one scan path, slew
-over the limit on 3 wire-buffer inputs and clock-pin slew of 185 ps on 3
-registers, while DRC, LVS, antennas, IR, equivalence, the bench,
-gate-level simulation and mutants pass. The flow has been changed at
-each of those causes (run record 13) and the top is being rebuilt with
-the changes. Release 1.0 was built by one `make signoff` from a fresh
+the top's ECO, so it made no release. The best top on the signed-off
+partition's views (run record 13, build T7b) ends in SIGNOFF FAIL with 28
+checks passing: setup +0.223 ns and hold +0.039 ns in all five modes at
+three corners, clock-pin slew 118.6 ps, DRC, LVS, antennas, equivalence,
+the bench, gate-level simulation and mutants pass, while one port
+register's output carries 300.3 fF against 300 and the static drop on VDD
+is 1.0198% against 1% in the channel between u_part1 and u_part2. Release 1.0 was built by one `make signoff` from a fresh
 clone of commit b372d32 with an empty build folder (run record 10);
 `signoff run --release` ends in SIGNOFF FAIL on both of its levels. Every
 miss stands in signoff/pending with its figure and cause, and below.
@@ -48,8 +47,8 @@ against the configuration of commit 5f68a5b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf -0.031 ns on 1 endpoint, the APB read path u_apb/reg_addr[3] to u_regs/reg_rdata[13], in func, capture, mbist and tap (record 13, build T6; release 1.0: -0.187 ns on rst_n into u_part0's rst_n pin) | signoff runs, runs 10, 11, 12 and 13 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf -0.039 ns on one scan path (g_pixel[0].g_stage[0].stage_data[2] to part0_cmp_data[43]) in all five modes, met at the slow corner (record 13, build T6; release 1.0: -0.041 ns, and in shift -0.297 ns into u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf +0.223 ns, passes in every mode (record 13, build T7b; build T6: -0.031 ns on the APB read path; release 1.0: -0.187 ns on rst_n into u_part0's rst_n pin) | signoff runs, runs 10, 11, 12 and 13 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf +0.039 ns, passes in every mode, shift included (record 13, build T7b; build T6: -0.039 ns on one scan path; release 1.0: -0.041 ns, and in shift -0.297 ns into u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
 | Recovery and removal | met | both levels met (record 13, build T6 and build A3) | signoff runs, runs 10, 12 and 13 |
 | Shift | 25 MHz (40 ns) | setup met at both levels (top +0.384 ns, record 13, build T6); hold as above | signoff runs, runs 10 and 13 |
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
@@ -57,7 +56,7 @@ against the configuration of commit 5f68a5b.
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
 | Flat timing across both levels | met in every mode | setup met in every mode (+0.276 ns at the slow corner), hold -0.032 ns at the fast corner on one endpoint, the top's own hold miss, with the flow's nominal parasitics (record 13, builds A3 and T6, by hand); release 1.0: setup -0.352 ns at the partitions' own worst path, shift hold -0.238 ns into u_tap/tap_tdo | `scripts/flat_timing.sh`, runs 10 and 13 |
 | Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, clk 0.468 ns, pclk 0.193 ns, tck 0.183 ns at the slow corner (record 13, build T6; release 1.0: 0.383 ns) | signoff runs, runs 10 and 13 |
-| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 185.12 ps on 3 of 5,946 pins of a gated pixel-stage leaf (record 13, build T6; release 1.0: 210.55 ps on 15, worst u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
+| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 118.6 ps, passes (record 13, build T7b; build T6: 185.12 ps on 3 pins of a gated pixel-stage leaf; release 1.0: 210.55 ps on 15) | signoff runs, runs 10 and 13 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
 | Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; on build T6's and A3's final netlists all 20 chains flush by their chain definitions, with 17 lockup latches at the top (record 13, by hand); release 1.0's chain 0 lost one position at u_tap/tap_tdo | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, runs 10 and 13 |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL, on release 1.0's final netlists and on build T6's and A3's (record 13, by hand), with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, runs 10 and 13 |
@@ -70,12 +69,12 @@ against the configuration of commit 5f68a5b.
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 10 |
 | Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge; the top's clock, reset, APB read and TAP pins now in the strip beside the channel between u_part1 and u_part2 | floorplan check, run 10 |
 | Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 10 |
-| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 0.958% (record 13, build T6: VDD 0.96%, VSS 0.797%), both levels 1.032% of 1.6% (release 1.0) | signoff runs and `scripts/check_final.tcl`, runs 10, 12 and 13 |
+| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 1.0198% on VDD, over the 1%, at a repeater in the u_part1/u_part2 channel (record 13, builds T7 and T7b, with two-cut rail via stacks; build T6: 0.96%; release 1.0: 0.958%), both levels 1.038% of 1.6% (builds A3 and T6) | signoff runs and `scripts/check_final.tcl`, runs 10, 12 and 13 |
 | Hold buffers | under 10% of cell area | bf_part 2.57%, athwart_bf 5.79% | `scripts/check_final.tcl`, run 10 |
-| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, build T6: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean, with one router marker left against u_part1's obstruction | signoff runs, runs 10, 12 and 13 |
+| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b none | signoff runs, runs 10, 12 and 13 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 47,772 (record 13, build T6: 48,023); about 254,000 in all with four partitions | signoff runs, runs 10, 12 and 13 |
+| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 47,772 (record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12 and 13 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
 about three times larger. LANES = 1, the smallest setting, came nearest;
@@ -157,26 +156,18 @@ Open, each listed in signoff/pending with its figure and cause:
   hold by -0.026 ns; the causes were the ECO's repairs without wires
   (record 11), the reset synchronizer's buf_1 tree (record 11) and the
   last-fix stage's own buffer and driver sizing (record 12).
-- The top on the signed-off partition's views (run record 13, build T6)
-  fails on four items: setup -0.031 ns on the APB read path
-  u_apb/reg_addr[3] to u_regs/reg_rdata[13]; hold -0.039 ns at the fast
-  corner on one scan path into part0_cmp_data[43]; slew up to 3.649 ns
-  (limit 2.507) on 3 wire-buffer inputs of strip-to-band nets that the
-  router took 5.8 to 7.6 mm around the full channel between u_part1 and
-  u_part2; clock-pin slew 185.12 ps on 3 registers of a gated
-  pixel-stage leaf that reaches 535 um. The causes and the changes: the
-  channel's two power straps dropped via stacks that closed about 24 of
-  its 62 upright tracks a layer (now two cuts wide, build T7); the
-  last-fix stage timed the fast corner with max RC, split no long net or
-  clock leaf, and kept 0.05 ns of setup margin (all changed for the top,
-  build T6b). T6b's reroute after those edits on T6's layout did not
-  converge (222 shorts, then more) and was stopped. Build T7, with more
-  free tracks in its channels, closed them all (setup +0.209 ns, hold
-  +0.073 ns, clock-pin slew 143.5 ps) but misses IR: 1.0198% on VDD at a
-  repeater in the u_part1/u_part2 channel, whose rows the narrowed via
-  stacks feed, and fanout on two wire buffers that the tree stage put on
-  a gated clock's root (15 and 13 loads, limit 8), which the last-fix
-  stage now splits (build T7b).
+- The top on the signed-off partition's views: build T7b (run record 13)
+  fails on one capacitance pin, east_cfg_data[14]'s output at 300.3 fF
+  against 300, because the last-fix stage sizes drivers before its
+  reroute and nothing checks them after it; and its VDD drop is 1.0198%
+  against 1% at a repeater in the u_part1/u_part2 channel. The channel
+  rows take their supply only through the via stacks of two TopMetal1
+  straps, which build T7 narrowed from 14 cuts to 2 to free upright
+  tracks: T6, with wide stacks, passed IR (0.96%) but its strip-to-band
+  nets detoured up to 7.6 mm round the full channel, and it missed setup
+  (-0.031 ns), hold (-0.039 ns), slew (3 pins) and clock-pin slew (3
+  pins). T7 and T7b close all four. T6b, T6's ECO result through the new
+  last-fix stage, did not converge in its reroute and was stopped.
 - The top routes in the 4.8 um margin between each partition's
   obstruction and its outline, and build T6 keeps one router marker
   there (u_tap/net13918 against u_part1's obstruction on Metal3). The
