@@ -167,7 +167,9 @@ Open, each listed in signoff/pending with its figure and cause:
   nets detoured up to 7.6 mm round the full channel, and it missed setup
   (-0.031 ns), hold (-0.039 ns), slew (3 pins) and clock-pin slew (3
   pins). T7 and T7b close all four. T6b, T6's ECO result through the new
-  last-fix stage, did not converge in its reroute and was stopped.
+  last-fix stage, did not converge in its reroute and was stopped. The
+  project's checks, flat timing and the hand-off views were run on T6,
+  not on T7b.
 - The top routes in the 4.8 um margin between each partition's
   obstruction and its outline, and build T6 keeps one router marker
   there (u_tap/net13918 against u_part1's obstruction on Metal3). The
@@ -176,10 +178,11 @@ Open, each listed in signoff/pending with its figure and cause:
   there.
 - Scan chain 0 of the top loses one position at u_tap/tap_tdo in release
   1.0: the chain stitching put a lockup latch before that falling-edge
-  register as before a rising-edge one. The stitching now places a latch
-  only between registers of the same edge, and on build T6's final
-  netlist all 16 chains flush by their chain definitions (run record 13,
-  by hand, not yet in a `make signoff`).
+  register as before a rising-edge one. Run record 11's stitching left
+  latches out between registers of different edges, and on build T6's
+  final netlist all 16 chains flush by their chain definitions (run
+  record 13, by hand, not yet in a `make signoff`); the stitching has
+  since changed again (the lockup item below).
 - Flat timing on build A3's and build T6's final netlists (run record 13,
   by hand) passes setup in every mode and fails hold on one endpoint,
   -0.032 ns at the fast corner, the top's own hold miss; release 1.0 also
