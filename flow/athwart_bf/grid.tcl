@@ -23,7 +23,18 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {4.8 4.8} -spacing
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.4 -offset 12.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -pitch 50.4 -offset 25.2 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+# The via stacks from the cell rails to TopMetal1 are four cuts wide
+# (1.5 um). Stacks as wide as the strap (14 cuts, 5.6 um) closed about 24
+# of the 62 upright tracks on Metal2 and Metal4 in each 29.76 um channel
+# between partitions, and strip-to-band nets detoured up to 7.6 mm (build
+# T6); two cuts (0.7 um) put 40 ohms of vias under each channel row, and a
+# row of wire buffers in the u_part1/u_part2 channel sat 1.2 mV below its
+# neighbours, 1.0198% in all (build T7). With the grid rebuilt on build
+# T7b's final layout and its drop solved with the same sources and cell
+# powers, two cuts read 1.02%, three 0.98%, four 0.98% (that row 0.964%,
+# the worst point then u_part3 at 0.975%), six 0.97% and fourteen 0.96%
+# (run record 14).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partitions: their TopMetal1 supply pins meet the TopMetal2 straps

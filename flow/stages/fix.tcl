@@ -371,6 +371,61 @@ legalize_edited
 reroute_edited $stem
 filler_placement $filler_cells
 protect_rerouted $stem 3
+
+# Check the drivers again on the rerouted layout, extracted at max RC, and
+# size up each driver of a net over its capacitance or slew limit; then
+# legalize and reroute those cells, for up to two rounds. Repair above
+# works on the layout before its reroute, and build T7b left one top
+# register output, east_cfg_data[14], at 300.3 fF against 300 in
+# sign-off (run record 13). Top only, so that the partition repeats.
+proc over_limit_drivers {report} {
+  report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
+  set channel [open $report]
+  set drivers {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers [[$term getInst] getName] [$term getInst]
+      }
+    }
+  }
+  close $channel
+  return $drivers
+}
+for {set round 1} {$top_steps && $round <= 2} {incr round} {
+  write_db ${stem}_check$round.odb
+  exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=1.12 STAGE_INPUT=${stem}_check$round.odb \
+    STAGE_OUTPUT=${stem}_check$round.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow ${stem}_check$round.spef
+  set drivers [over_limit_drivers ${stem}_check${round}_violators.rpt]
+  puts "check round $round: [dict size $drivers] drivers over a limit after the reroute"
+  if {![dict size $drivers]} {
+    break
+  }
+  note_layout
+  remove_fillers
+  global_route -start_incremental
+  dict for {name inst} $drivers {
+    set stronger [stronger_master [$inst getMaster]]
+    if {$stronger eq ""} {
+      puts "no stronger cell for $name ([[$inst getMaster] getName])"
+      continue
+    }
+    puts "$name: [[$inst getMaster] getName] to [$stronger getName]"
+    $inst swapMaster $stronger
+  }
+  legalize_edited
+  reroute_edited ${stem}_check$round
+  filler_placement $filler_cells
+  repair_routed_antennas ${stem}_check$round 1
+}
 estimate_parasitics -global_routing
 report_stage "after last fixes"
 save_stage
