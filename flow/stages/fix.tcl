@@ -373,30 +373,43 @@ filler_placement $filler_cells
 protect_rerouted $stem 3
 
 # Check the drivers again on the rerouted layout, extracted at max RC, and
-# size up each driver of a net over its capacitance or slew limit; then
-# legalize and reroute those cells, for up to two rounds. Repair above
-# works on the layout before its reroute, and build T7b left one top
+# size up each driver of a net within 2% of its capacitance or slew limit;
+# then legalize and reroute those cells, for up to two rounds. Repair
+# above works on the layout before its reroute, and build T7b left one top
 # register output, east_cfg_data[14], at 300.3 fF against 300 in
-# sign-off (run record 13). Top only, so that the partition repeats.
-proc over_limit_drivers {report} {
-  report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
+# sign-off (run record 13). The report lists the 2,000 pins nearest their
+# limits, not the violators: a violators report leaves out a miss as small
+# as that one, which OpenSTA compares as equal to the limit (run record
+# 14). Top only, so that the partition repeats.
+proc over_limit_drivers {report margin} {
+  report_check_types -max_capacitance -max_slew -max_count 2000 -no_line_splits -digits 4 > $report
   set channel [open $report]
   set drivers {}
+  set near 0
   foreach line [split [read $channel] \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)$} $line -> name limit slack]} {
       continue
     }
+    if {$slack >= $margin * $limit} {
+      continue
+    }
+    incr near
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      continue
+    if {[llength $pin]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[set port [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
+      set net [$port getNet]
+    } else {
+      error "over_limit_drivers: no pin or port $name in the design"
     }
-    foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         dict set drivers [[$term getInst] getName] [$term getInst]
       }
     }
   }
   close $channel
+  puts "$near pins within [expr {$margin * 100}]% of a capacitance or slew limit"
   return $drivers
 }
 for {set round 1} {$top_steps && $round <= 2} {incr round} {
@@ -404,8 +417,8 @@ for {set round 1} {$top_steps && $round <= 2} {incr round} {
   exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=1.12 STAGE_INPUT=${stem}_check$round.odb \
     STAGE_OUTPUT=${stem}_check$round.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
   read_spef -corner slow ${stem}_check$round.spef
-  set drivers [over_limit_drivers ${stem}_check${round}_violators.rpt]
-  puts "check round $round: [dict size $drivers] drivers over a limit after the reroute"
+  set drivers [over_limit_drivers ${stem}_check${round}_limits.rpt 0.02]
+  puts "check round $round: [dict size $drivers] drivers near a limit after the reroute"
   if {![dict size $drivers]} {
     break
   }
