@@ -9,6 +9,10 @@ source flow/$level/settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} {
   source $::env(CHECK_SETTINGS)
 }
+# The top's stitching puts a latch open while its clock is low
+# (lockup_cell) before a rising-edge register and one open while it is
+# high before a falling-edge register
+set lockup_cells [expr {[info exists lockup_cell] ? [list $lockup_cell sg13g2_dlhrq_1] : {}}]
 puts "checking $::env(CHECK_DATABASE) against flow/$level/settings.tcl"
 read_db $::env(CHECK_DATABASE)
 
@@ -62,7 +66,7 @@ proc chain_loads {net} {
       set pin [[$term getMTerm] getName]
       if {[string match $::scan_flop_family $master] && $pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[info exists ::lockup_cell] && $master eq $::lockup_cell && $pin eq "D"} {
+      } elseif {$master in $::lockup_cells && $pin eq "D"} {
         lappend found [list lockup $inst]
       } elseif {[$inst isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $term]
@@ -468,7 +472,7 @@ foreach inst $cells {
     if {$plain <= 5} {
       fail "[$inst getName] is a $master, not a scan flip-flop of $scan_flop_family"
     }
-  } elseif {[info exists lockup_cell] && $master eq $lockup_cell} {
+  } elseif {$master in $lockup_cells} {
     incr lockups
   }
 }

@@ -9,6 +9,10 @@ source flow/$level/settings.tcl
 if {![info exists lockup_cell]} {
   set lockup_cell sg13g2_dllrq_1
 }
+# The top's stitching puts a latch open while its clock is low before a
+# rising-edge register and one open while it is high before a
+# falling-edge register
+set lockup_cells [list $lockup_cell sg13g2_dlhrq_1]
 puts "checking the scan paths of $database at level $level"
 if {![file exists $database]} {
   puts "FAIL $level: $database is missing"
@@ -267,7 +271,7 @@ if {![info exists partition]} {
         set chain_end [describe $object]
         set chain_end_net [$object getNet]
         set chain_end_master [master_of [$object getInst]]
-        if {$chain_end_master ne $lockup_cell && ![string match $scan_flop_family $chain_end_master]} {
+        if {$chain_end_master ni $lockup_cells && ![string match $scan_flop_family $chain_end_master]} {
           fail $item "driven by $chain_end through $path, which is neither a lockup latch nor a scan flip-flop"
           continue
         }
@@ -334,7 +338,7 @@ if {![info exists partition]} {
         if {$inst ni $flops} {
           lappend flops $inst
         }
-      } elseif {[master_of $inst] eq $lockup_cell && $pin eq "D"} {
+      } elseif {[master_of $inst] in $lockup_cells && $pin eq "D"} {
         lappend good "[describe $object] through $path"
       } elseif {[$inst isBlock] && [master_of $inst] eq $partition && [string match scan_in* $pin]} {
         lappend good "[describe $object] through $path"
@@ -380,7 +384,7 @@ if {![info exists partition]} {
     set inst [$object getInst]
     set pin [[$object getMTerm] getName]
     if {!(([string match $scan_flop_family [master_of $inst]] && $pin eq "Q")
-          || ([master_of $inst] eq $lockup_cell && $pin eq "Q")
+          || ([master_of $inst] in $lockup_cells && $pin eq "Q")
           || ([$inst isBlock] && [master_of $inst] eq $partition && [string match scan_out* $pin]))} {
       fail $port "driven by [describe $object] through $path, which is not a chain end"
       continue
