@@ -614,3 +614,33 @@ each run decided.
      - 0
      - 837,843
      - 13
+   * - Build T8 at global route: four-cut rail via stacks, the stitching with a latch at every crossing
+     - athwart_bf
+     - global route
+     - -0.115
+     - -0.246
+     - -0.266
+     - 16,221 (CUGR wire overflow)
+     - -
+     - -
+     - 14
+   * - Build T8 signed off, --record, with build T7b's pending rows in place
+     - athwart_bf
+     - GDS, sign-off FAIL (only the IR and electrical pending rows, under which nothing fails)
+     - 0.000 (a borrowing lockup latch; +0.075 edge-triggered)
+     - 0
+     - +0.062
+     - 16,221 (CUGR wire overflow)
+     - 0
+     - 838,226
+     - 14
+   * - Build T8 signed off again, --record, those rows removed
+     - athwart_bf
+     - GDS, SIGNOFF PASS (30 checks)
+     - 0.000 (a borrowing lockup latch; +0.075 edge-triggered)
+     - 0
+     - +0.062
+     - 16,221 (CUGR wire overflow)
+     - 0
+     - 838,226
+     - 14

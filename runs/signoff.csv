@@ -4,21 +4,21 @@ athwart_bf,bench_compress_cycles,65578
 athwart_bf,bench_compress_lanes,1
 athwart_bf,bench_cycles,151528
 athwart_bf,bench_mbist_cycles,5590
-athwart_bf,cell_area_um2,837843
+athwart_bf,cell_area_um2,838226
 athwart_bf,compress_lane_cycles,65578
 athwart_bf,core_area_um2,1.13108e+07
 athwart_bf,die_area_um2,1.15845e+07
-athwart_bf,excepted_endpoints,7252
+athwart_bf,excepted_endpoints,7272
 athwart_bf,exceptions,27
-athwart_bf,hold_slack_ns,0.039386
+athwart_bf,hold_slack_ns,0.062246
 athwart_bf,max_delays_ns,62.55
 athwart_bf,multicycles,7
 athwart_bf,period_ns,8.51
-athwart_bf,power_mw,148.216
-athwart_bf,setup_slack_ns,0.223052
+athwart_bf,power_mw,147.974
+athwart_bf,setup_slack_ns,0
 athwart_bf,synth_cells,34399
-athwart_bf,timed_endpoints,71119
-athwart_bf,wire_length_um,3.99266e+06
+athwart_bf,timed_endpoints,71138
+athwart_bf,wire_length_um,4.00576e+06
 bf_part,bench_beam_pixels_per_kcycle,1000
 bf_part,bench_compress_cycles,65578
 bf_part,bench_compress_lanes,1

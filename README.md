@@ -9,25 +9,27 @@ their magnitudes. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as the top
 level `athwart_bf` with one hardened partition `bf_part` placed four times,
 with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
-![Routed top of release 1.0 (run record 10): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (make signoff at commit b372d32)](runs/athwart_bf_routed_10.png)
+![Routed top of build T8 (run record 14): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (the flow of commit dcba798)](runs/athwart_bf_routed_14.png)
 
-The partition is signed off and the top is not. Run record 12's build A3
-of `bf_part` ends in SIGNOFF PASS with 29 checks passing (setup +0.194
-ns, hold +0.038 ns, all five modes at three corners), from `signoff run
---record`, and `signoff run --release` on it passes too (30 checks). In
-run record 13 one `make signoff` from a fresh clone of commit 5f68a5b
-built that partition again, byte for byte the same database, and its
-sign-off inside the make run passed (29 checks); that run was stopped in
-the top's ECO, so it made no release. The best top on the signed-off
-partition's views (run record 13, build T7b) ends in SIGNOFF FAIL with 28
-checks passing: setup +0.223 ns and hold +0.039 ns in all five modes at
-three corners, clock-pin slew 118.6 ps, DRC, LVS, antennas, equivalence,
-the bench, gate-level simulation and mutants pass, while one port
-register's output carries 300.3 fF against 300 and the static drop on VDD
-is 1.0198% against 1% in the channel between u_part1 and u_part2. Release 1.0 was built by one `make signoff` from a fresh
-clone of commit b372d32 with an empty build folder (run record 10);
-`signoff run --release` ends in SIGNOFF FAIL on both of its levels. Every
-miss stands in signoff/pending with its figure and cause, and below.
+Both levels are signed off, each on a layout of its own build; no
+release holds them yet. Run record 12's build A3 of `bf_part` ends in
+SIGNOFF PASS with 29 checks passing (setup +0.194 ns, hold +0.038 ns, all
+five modes at three corners), from `signoff run --record`, and `signoff
+run --release` on it passes too (30 checks); one `make signoff` from a
+fresh clone built that partition again byte for byte in run records 13
+and 14. Run record 14's build T8 of `athwart_bf`, built on A3's views by
+the flow of commit dcba798, ends in SIGNOFF PASS with 30 checks passing
+from `signoff run --record`: setup met in all five modes at three corners
+(the worst edge-triggered endpoint +0.075 ns; one lockup latch borrows and
+reads 0.000 ns), hold +0.062 ns, clock-pin slew 96.2 ps, static drop
+0.974% on VDD, no capacitance, slew or fanout pin over its limit, and DRC,
+LVS, antennas, equivalence, the bench, gate-level simulation and mutants
+pass. A `make signoff` from a fresh clone of the same flow (release
+candidate 3, run record 14) was still running when this was written.
+Release 1.0 was built by one `make signoff` from a fresh clone of commit
+b372d32 with an empty build folder (run record 10); `signoff run
+--release` ends in SIGNOFF FAIL on both of its levels. Every open item
+stands in signoff/pending with its figure and cause, and below.
 
 ## Targets and results
 
@@ -39,7 +41,10 @@ run --record` at commit b588779 and both levels with `signoff run
 --release` at commit 218985e (the same layouts; only the pending rows and
 recorded figures differ). Figures of the project's own scripts name the
 script. "Record 08" or "record 09" gives the figure that this pass
-started from. "Record 13, build T6" is the top built on build A3's
+started from. "Record 14, build T8" is the signed-off top, built on
+build A3's views by the flow of commit dcba798 (its floorplan to scan
+stages from build T7, whose inputs are the same) and signed off with
+`signoff run --record` at commit 008ab35. "Record 13, build T6" is the top built on build A3's
 views, its layout made by the flow of commit 0ecd7c5 in two sittings
 (to detailed routing, then the ECO to GDS), whose stage scripts commit
 5f68a5b keeps unchanged, and signed off with `signoff run --record`
@@ -47,19 +52,19 @@ against the configuration of commit 5f68a5b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf +0.223 ns, passes in every mode (record 13, build T7b; build T6: -0.031 ns on the APB read path; release 1.0: -0.187 ns on rst_n into u_part0's rst_n pin) | signoff runs, runs 10, 11, 12 and 13 |
-| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf +0.039 ns, passes in every mode, shift included (record 13, build T7b; build T6: -0.039 ns on one scan path; release 1.0: -0.041 ns, and in shift -0.297 ns into u_tap/tap_tdo) | signoff runs, runs 10 and 13 |
-| Recovery and removal | met | both levels met (record 13, build T6 and build A3) | signoff runs, runs 10, 12 and 13 |
-| Shift | 25 MHz (40 ns) | setup met at both levels (top +0.384 ns, record 13, build T6); hold as above | signoff runs, runs 10 and 13 |
+| Core clock, setup at the slow corner (max RC, 5% OCV, 250 ps uncertainty) | 8.51 ns in func, capture, mbist and tap | bf_part +0.194 ns, passes in every mode (record 12, build A3; release 1.0: -0.822 ns on 45 endpoints at the compressor's Booth inputs; record 11, build P3: -0.065 ns behind the reset synchronizer's buf_1 tree; record 12, build A: -0.111 ns behind a buf_1 that the last-fix stage added); athwart_bf passes in every mode: the worst edge-triggered endpoint +0.075 ns (axis_tready into a line-buffer clock gate), and the lockup latch scan_lockup_0_1 at 0.000 ns while it borrows 0.669 ns (record 14, build T8; record 13, build T7b: +0.223 ns; build T6: -0.031 ns on the APB read path; release 1.0: -0.187 ns on rst_n into u_part0's rst_n pin) | signoff runs, runs 10 to 14 |
+| Hold at the fast corner (50 ps uncertainty), every mode | met | bf_part +0.038 ns, passes (record 12, build A3; release 1.0: -0.026 ns on one scan path; record 12, build A: -0.080 ns at an SRAM address behind a driver that the last-fix stage sized up); athwart_bf +0.062 ns, passes in every mode, shift +0.076 ns (record 14, build T8; record 13, build T7b: +0.039 ns; build T6: -0.039 ns on one scan path; release 1.0: -0.041 ns, and in shift -0.297 ns into u_tap/tap_tdo) | signoff runs, runs 10, 13 and 14 |
+| Recovery and removal | met | both levels met (record 14, build T8; record 12, build A3) | signoff runs, runs 10, 12, 13 and 14 |
+| Shift | 25 MHz (40 ns) | setup met at both levels (top: met, its worst endpoint the borrowing lockup latch, record 14, build T8; record 13, build T6: +0.384 ns); hold as above | signoff runs, runs 10, 13 and 14 |
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
-| Flat timing across both levels | met in every mode | setup met in every mode (+0.276 ns at the slow corner), hold -0.032 ns at the fast corner on one endpoint, the top's own hold miss, with the flow's nominal parasitics (record 13, builds A3 and T6, by hand); release 1.0: setup -0.352 ns at the partitions' own worst path, shift hold -0.238 ns into u_tap/tap_tdo | `scripts/flat_timing.sh`, runs 10 and 13 |
-| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, clk 0.468 ns, pclk 0.193 ns, tck 0.183 ns at the slow corner (record 13, build T6; release 1.0: 0.383 ns) | signoff runs, runs 10 and 13 |
-| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 118.6 ps, passes (record 13, build T7b; build T6: 185.12 ps on 3 pins of a gated pixel-stage leaf; release 1.0: 210.55 ps on 15) | signoff runs, runs 10 and 13 |
-| Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.176 ns, passes (record 08: 1.122 ns) | `scripts/check_final.tcl`, run 10 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; on build T6's and A3's final netlists all 20 chains flush by their chain definitions, with 17 lockup latches at the top (record 13, by hand); release 1.0's chain 0 lost one position at u_tap/tap_tdo | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, runs 10 and 13 |
-| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL, on release 1.0's final netlists and on build T6's and A3's (record 13, by hand), with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, runs 10 and 13 |
+| Flat timing across both levels | met in every mode | met in all five modes at both corners: setup at the borrowing lockup latch (0.000 ns), hold +0.080 ns at the fast corner, with the flow's nominal parasitics (record 14, builds A3 and T8, by hand; 1,258 drivers without parasitics, not examined); record 13, builds A3 and T6: hold -0.032 ns; release 1.0: setup -0.352 ns at the partitions' own worst path, shift hold -0.238 ns into u_tap/tap_tdo | `scripts/flat_timing.sh`, runs 10, 13 and 14 |
+| Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, clk 0.223 ns, pclk 0.172 ns, tck 0.109 ns at the slow corner in func (record 14, build T8; record 13, build T6: clk 0.468 ns; release 1.0: 0.383 ns) | signoff runs, runs 10, 13 and 14 |
+| Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 96.2 ps, passes (record 14, build T8; record 13, build T7b: 118.6 ps; build T6: 185.12 ps on 3 pins of a gated pixel-stage leaf; release 1.0: 210.55 ps on 15) | signoff runs, runs 10, 13 and 14 |
+| Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.0653 ns, passes (record 14, build T8; release 1.0: 0.176 ns; record 08: 1.122 ns) | `scripts/check_final.tcl`, runs 10 and 14 |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; on build T8's final netlists the 16 top chains flush by their chain definitions with 18 lockup latches, one at every crossing of clock trees (record 14, by hand; build A3's 4 flush as in record 13); record 13, build T6: 17 latches, the pclk-to-tck crossing without one; release 1.0's chain 0 lost one position at u_tap/tap_tdo | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, `scripts/check_final.tcl`, runs 10, 13 and 14 |
+| MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL, on release 1.0's final netlists and on build T6's and A3's (record 13) and on build T8's and A3's (record 14), by hand, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, runs 10, 13 and 14 |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on release 1.0's final partition netlist | `scripts/netsim/latency.tcl`, run 10 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
@@ -69,12 +74,12 @@ against the configuration of commit 5f68a5b.
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 10 |
 | Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge; the top's clock, reset, APB read and TAP pins now in the strip beside the channel between u_part1 and u_part2 | floorplan check, run 10 |
 | Fuse keep-out | north-east corner, a fifth by a quarter, 60 um above the partitions | obstructed on Metal1 to TopMetal1, no cell inside | floorplan check, run 10 |
-| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 1.0198% on VDD, over the 1%, at a repeater in the u_part1/u_part2 channel (record 13, builds T7 and T7b, with two-cut rail via stacks; build T6: 0.96%; release 1.0: 0.958%), both levels 1.038% of 1.6% (builds A3 and T6) | signoff runs and `scripts/check_final.tcl`, runs 10, 12 and 13 |
-| Hold buffers | under 10% of cell area | bf_part 2.57%, athwart_bf 5.79% | `scripts/check_final.tcl`, run 10 |
-| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b none | signoff runs, runs 10, 12 and 13 |
+| Static IR drop at the workload's power | 0.6% in the partition, 1.0% at the top | bf_part 0.075% (record 12, build A3: 0.0785%), athwart_bf 0.974% on VDD at u_part3 and 0.797% on VSS, with four-cut rail via stacks (record 14, build T8; record 13, builds T7 and T7b, two-cut stacks: 1.0198% at a repeater in the u_part1/u_part2 channel; build T6, fourteen cuts: 0.96%; release 1.0: 0.958%), both levels 1.053% of 1.6% (builds A3 and T8; A3 and T6: 1.038%) | signoff runs and `scripts/check_final.tcl`, runs 10, 12, 13 and 14 |
+| Hold buffers | under 10% of cell area | bf_part 2.58% (record 13, build A3), athwart_bf 5.98% (record 14, build T8) | `scripts/check_final.tcl`, runs 10, 13 and 14 |
+| DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b, and record 14, build T8: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b and T8 none | signoff runs, runs 10, 12, 13 and 14 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 47,772 (record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12 and 13 |
+| Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 48,065 (record 14, build T8; record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12, 13 and 14 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
 about three times larger. LANES = 1, the smallest setting, came nearest;
@@ -88,7 +93,7 @@ estimate is off, and nothing was padded or cut to approach it.
 |---|---|
 | `make ci` | The test command: model tests, test cases against their generator, `signoff run --only lock,design,bench,coverage` on both levels, mutants, the partition's flow through placement with its checks, the chain definitions and the scan shift on the placed partition, the four-state and latency simulations with their self-tests, the scan-path proof on the placed partition, `signoff run --early` on the top, and the floorplan check with its self-tests. CI runs it through `.ci/run`. |
 | `make signoff` | Both levels from the RTL to GDS, the partition's views between them, `signoff run` on the partition beside the top's layout, then `signoff run` on the top beside the hand-off views (`make handoff`), then the project's own checks (`make project-checks`) with their self-tests. Every step runs; a failed sign-off leaves a mark in build/ and the target fails at the end. About five hours on 15 cores (release 1.0). |
-| `make layout` | The partition to GDS with 8 threads, its abstract LEF (with each pin's antenna areas) and Liberty for each corner from the routed database, then the top to GDS with 8 threads (the count of builds A3 and T6). |
+| `make layout` | The partition to GDS with 8 threads, its abstract LEF (with each pin's antenna areas) and Liberty for each corner from the routed database, then the top to GDS with 8 threads (the count of builds A3, T6 and T8). |
 | `make handoff` | The views for test engineering and chip integration in build/handoff/: the partition's views, the top's GDS, netlists, abstract LEF, Liberty and SPEF for three corners and one SDC per mode, each checked where it is made, and the chain definitions of both levels. |
 | `make project-checks` | The checks that `signoff` does not make: `final-checks` (layout targets), `scan-paths` (the proof behind the false path into the partitions' scan inputs and the chain ports' bound), `flat-timing` (both levels as one netlist, every mode, slow and fast), `netsim` (scan flush of every chain by its chain definition, four-state reset, MBIST on the final netlists, partition latency) and `project-selftests`. |
 | `make model-test` | The reference model's own tests. |
@@ -146,77 +151,64 @@ mouths hold no cell), the partitions' registers against the top's mean
 APB ports (the clock balance of pclk and tck), and the compressor's
 first-beat select as the partition's worst path.
 
-Open, each listed in signoff/pending with its figure and cause:
+Closed in run record 14, on build T8: the top's static drop (four-cut
+rail via stacks; two-cut stacks had put about 40 ohms under each channel
+row), its last capacitance pin (a driver check after the last-fix
+reroute), and the lockup latch at the pclk-to-tck crossing on a laid-out
+top (the final check's lockup item passes with 18 crossings).
 
-- The partition is signed off (run record 12, build A3; no pending row,
-  since its run passes), and one `make signoff` from a fresh clone of
-  commit 5f68a5b built the same database and passed its sign-off (run
-  record 13); that run was stopped in the top's ECO, so there is no
-  release with it. Release 1.0's partition missed setup by -0.822 ns and
-  hold by -0.026 ns; the causes were the ECO's repairs without wires
-  (record 11), the reset synchronizer's buf_1 tree (record 11) and the
-  last-fix stage's own buffer and driver sizing (record 12).
-- The top on the signed-off partition's views: build T7b (run record 13)
-  fails on one capacitance pin, east_cfg_data[14]'s output at 300.3 fF
-  against 300, because the last-fix stage sizes drivers before its
-  reroute and nothing checks them after it; and its VDD drop is 1.0198%
-  against 1% at a repeater in the u_part1/u_part2 channel. The channel
-  rows take their supply only through the via stacks of two TopMetal1
-  straps, which build T7 narrowed from 14 cuts to 2 to free upright
-  tracks: T6, with wide stacks, passed IR (0.96%) but its strip-to-band
-  nets detoured up to 7.6 mm round the full channel, and it missed setup
-  (-0.031 ns), hold (-0.039 ns), slew (3 pins) and clock-pin slew (3
-  pins). T7 and T7b close all four. T6b, T6's ECO result through the new
-  last-fix stage, did not converge in its reroute and was stopped. The
-  project's checks, flat timing and the hand-off views were run on T6,
-  not on T7b.
+Open, each listed in signoff/pending with its figure and cause where it
+has one:
+
+- No release holds the signed-off layouts. Build A3 (the partition) and
+  build T8 (the top) were signed off from their own build folders, T8
+  with its floorplan to scan stages taken from build T7, whose inputs are
+  the same. One `make signoff` from a fresh clone of the same flow
+  (release candidate 3, run record 14) rebuilt the partition byte for
+  byte and passed its sign-off (29 checks), and its top repeated build
+  T8's databases through the first ECO round, where they were compared;
+  it was still running when this was written, so its result is not here
+  and there is no `signoff run --release` on it.
+- The project's checks on build T8, flat timing and the hand-off views
+  were run by their scripts and make targets (run record 14), not inside
+  one `make signoff`: the scan flush of all 16 top chains by their chain
+  definitions, MBIST on the final netlists, the final, floorplan and
+  scan-path checks, flat timing in every mode (met), and the hand-off
+  SPEF, SDC, LEF and Liberty with their self-tests, clk's clock tree path
+  written as 5.832 ns. The rows for the scan flush, flat timing, the
+  hand-off SDC self-test and the Liberty clock tree path stay in
+  signoff/pending until a `make signoff` passes them.
+- The top's worst setup in sign-off and in flat timing is the lockup
+  latch scan_lockup_0_1 at 0.000 ns: open while pclk is high, it passes
+  the data of u_apb/u_acknowledge_sync through in the same phase and
+  borrows 0.669 ns of the 10.05 ns it may. That figure says nothing of
+  the margin elsewhere; the worst edge-triggered endpoint reads +0.075 ns.
+- The last-fix stage's two checks before its reroute read OpenSTA's
+  violators reports, which leave out a miss as small as 0.3 fF (run
+  record 14). At the top the check after the reroute reads the pins
+  nearest their limits instead; in the partition it does not run, so
+  that build A3 repeats, and the partition's sign-off passes electrical.
 - The top routes in the 4.8 um margin between each partition's
-  obstruction and its outline, and build T6 keeps one router marker
-  there (u_tap/net13918 against u_part1's obstruction on Metal3). The
-  partition has no shape in that margin, but sign-off's DRC checks the
-  partition as a black box and no project check reads the merged layout
-  there.
-- Scan chain 0 of the top loses one position at u_tap/tap_tdo in release
-  1.0: the chain stitching put a lockup latch before that falling-edge
-  register as before a rising-edge one. Run record 11's stitching left
-  latches out between registers of different edges, and on build T6's
-  final netlist all 16 chains flush by their chain definitions (run
-  record 13, by hand, not yet in a `make signoff`); the stitching has
-  since changed again (the lockup item below).
-- Flat timing on build A3's and build T6's final netlists (run record 13,
-  by hand) passes setup in every mode and fails hold on one endpoint,
-  -0.032 ns at the fast corner, the top's own hold miss; release 1.0 also
-  failed setup at the partitions' own misses.
-- The self-test of the top's hand-off SDC check failed in release 1.0:
-  the check compared worst slack and failing endpoints only. It now
-  compares every endpoint within 0.3 ns of setup and 0.1 ns of hold
-  slack, and its self-test passes both cases on release 1.0's views (run
-  record 11, run by hand).
-- The hand-off views of build A3 and build T6 were built and checked by
-  `make handoff-partition handoff-top handoff-chains` (run record 13):
-  SPEF, SDC of the five modes, abstract LEF and Liberty of three corners
-  pass their checks and self-tests, with clk's clock tree path written as
-  the session times it (5.834 ns). They carry T6's open sign-off items.
-- The top's hand-off Liberty of release 1.0 gives clk a latest
-  rising-edge clock tree path of 2.58 ns at the slow corner, where the
-  top's registers reach 5.73 ns without derates: write_timing_model
-  counted only the partitions' clock pins into it. The hand-off step now
-  writes each clock tree path as its own session times it, and the
-  Liberty check compares them; run by hand on release 1.0's top (run
-  record 12), not yet in a `make signoff`.
-- The top's final check fails on build T6 (run record 13, by hand): the
-  chain from scan_in[0] crosses from the pclk tree to the tck tree before
-  u_tap/tap_tdo, a falling-edge register, with no lockup latch, where the
-  requirements ask for one at every crossing. Run record 11's stitching
-  left it out because release 1.0's latch there opened at the edge at
-  which that register samples. The stitching now puts a latch that
-  closes at that edge (sg13g2_dlhrq_1 on the launching tree) there, which
-  passes the check and the scan flush on a placed top (run record 13);
-  no top has been laid out with it. The other final, floorplan and
-  scan-path checks pass at both levels.
+  obstruction and its outline; build T6 kept one router marker there
+  (u_tap/net13918 against u_part1's obstruction on Metal3), T7b and T8
+  none. The partition has no shape in that margin, but sign-off's DRC
+  checks the partition as a black box and no project check reads the
+  merged layout there.
+- Release 1.0's faults stay in its layout: scan chain 0 of its top loses
+  one position at u_tap/tap_tdo, its flat timing fails, the self-test of
+  its hand-off SDC check failed, and its hand-off Liberty gives clk a
+  latest rising clock tree path of 2.58 ns where the top's registers
+  reach 5.73 ns. The stitching, the checks and the hand-off step have
+  since changed, and on build T8 each passes (above).
 - The design is about three times the planned 84,000 cells.
 
 ## Release
+
+Release candidate 3 is one `make signoff` from a fresh clone of the flow
+that built build T8 (run record 14). Its partition repeated build A3 byte
+for byte and passed sign-off, and its top repeated build T8's databases
+through the first ECO round; it had not finished when this was written,
+so it has no `signoff run --release` and is not a release.
 
 Release 1.0 is the layout that one `make signoff` built from a fresh
 clone of commit b372d32 with an empty build folder (run record 10). No
