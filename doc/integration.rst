@@ -8,12 +8,14 @@ macro. These notes give what you need to place, connect, time and test it.
 What the block does is in the Athwart-BF specification, and its ports and
 registers in the Athwart-BF interface.
 
-The block is not signed off. The views and every figure below come from
-the layouts of release 1.0 (run record 10), whose open items (setup misses
-at both levels, a hold miss in shift into the TAP's TDO register, slew on
-TAP wire buffers and SRAM inputs, one antenna net at the top, chain 0's
-lost position at the TAP and the flat timing across both levels) stand in
-the Athwart-BF README, section "Targets and results".
+Both levels are signed off on layouts of their own builds: the
+partition's build A3 (run record 12) and the top's build T8 (run record
+14), each SIGNOFF PASS; no release holds them yet. Figures that name run
+record 14 come from build T8 with build A3, whose hand-off views were
+built by ``make handoff-partition handoff-top`` and passed their checks
+(run record 14). Figures that name release 1.0 (run record 10) come from
+that release's layouts, whose open items stand in the Athwart-BF README;
+build T8 keeps its floorplan, pins, supply taps and partition placement.
 
 Hand-off views
 --------------
@@ -192,7 +194,7 @@ power. It is shared as 1.0% for the top's grid and 0.6% inside a partition,
 since the drops of the two levels add. The drop from the chip's pads to the
 taps is outside this budget.
 
-.. list-table:: Static IR drop at the workload's power (release 1.0, run record 10, estimates)
+.. list-table:: Static IR drop at the workload's power (builds T8 and A3, run records 14 and 12, estimates)
    :header-rows: 1
 
    * - Level
@@ -201,23 +203,25 @@ taps is outside this budget.
      - VSS
    * - athwart_bf grid
      - 1.0%
-     - 0.958% (11.5 mV)
-     - 0.795% (9.5 mV)
+     - 0.974% (11.7 mV)
+     - 0.797% (9.6 mV)
    * - bf_part grid
      - 0.6%
-     - 0.075% (0.9 mV)
-     - 0.063% (0.8 mV)
+     - 0.0785% (0.9 mV)
+     - 0.066% (0.8 mV)
    * - Both levels
      - 1.6%
-     - 1.032%
-     - 0.857%
+     - 1.053%
+     - 0.863%
 
-The figures are the worst drop per rail in the sign-off runs of release
-1.0 at each level, and the last row adds them. The top's worst point on
-both rails lies over u_part3, near (4,000, 941) um. The workload draws
-147.6 mW at the typical corner, 102.8 mW of it in macros: 99.3 mW in the
-four partitions, each counted with the 24.83 mW of the partition's own
-sign-off run, and 3.5 mW in the top's three SRAMs.
+The figures are the worst drop per rail in the sign-off runs of build T8
+and build A3, and the last row adds them. The top's worst point on both
+rails lies over u_part3, near (4,000, 941) um. The workload draws 147.97
+mW at the typical corner, 102.93 mW of it in macros: the four partitions,
+each counted with the 24.85 mW of the partition's own sign-off run, and
+the top's three SRAMs. The top's cell rails reach its TopMetal1 straps
+through via stacks four cuts wide; with two cuts, build T7's channel rows
+read 1.0198% (run record 14).
 
 Routing layers
 --------------
@@ -228,7 +232,7 @@ Metal5, and their grid Metal5 and TopMetal1. TopMetal2 carries power alone.
 The table gives the centre-line length of every routed net of the top but
 VDD and VSS, clock and scan nets included.
 
-.. list-table:: The top's signal wiring, measured on release 1.0's routed top (run record 10)
+.. list-table:: The top's signal wiring, measured on build T8's routed top (run record 14)
    :header-rows: 1
 
    * - Layer
@@ -236,19 +240,19 @@ VDD and VSS, clock and scan nets included.
    * - Metal1
      - 0
    * - Metal2
-     - 496.9
+     - 501.9
    * - Metal3
-     - 1,177.4
+     - 1,193.6
    * - Metal4
-     - 1,035.3
+     - 1,037.5
    * - Metal5
-     - 1,314.2
+     - 1,264.5
    * - TopMetal1
-     - 8.1
+     - 8.3
    * - TopMetal2
      - 0 (supply straps only)
    * - Total
-     - 4,032.0
+     - 4,005.8
 
 Clocks
 ------
@@ -259,7 +263,7 @@ one. In scan shift the tester drives all three from one 25 MHz source, in
 phase. The SDC sets 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
 derates in every mode, and propagates the clocks through the block's trees.
 
-.. list-table:: Clocks and their insertion delay in release 1.0's Liberty views (run record 10)
+.. list-table:: Clocks and their insertion delay in build T8's Liberty views (run record 14)
    :header-rows: 1
 
    * - Clock
@@ -269,31 +273,32 @@ derates in every mode, and propagates the clocks through the block's trees.
      - Fast (ns)
    * - clk
      - 8.51 ns, 40 ns in shift
-     - 2.41 to 5.90
-     - 1.73 to 3.96
-     - 1.30 to 2.81
+     - 2.44 to 6.02
+     - 1.57 to 3.96
+     - 1.08 to 2.75
    * - pclk
      - 20 ns, 40 ns in shift
-     - 6.82 to 7.19
-     - 4.27 to 4.47
-     - 2.90 to 2.99
+     - 5.75 to 6.22
+     - 3.62 to 3.90
+     - 2.48 to 2.62
    * - tck
      - 50 ns, 40 ns in shift
-     - 6.93 to 7.38
-     - 4.32 to 4.57
-     - 2.87 to 3.03
+     - 6.08 to 6.26
+     - 3.78 to 3.87
+     - 2.50 to 2.58
 
 Each range runs from the shortest to the longest path of the clock's tree,
 from its port to a register or a partition's clock pin, over both edges,
 as the minimum and maximum clock tree path arcs of the Liberty views give
 it. The shortest clk paths end at the partitions' clock pins, behind which
-the partition's own tree adds 2.09 to 3.27 ns at the slow corner (1.34 to
-2.11 ns typical, 0.94 to 1.44 ns fast, from the partition's Liberty views).
+the partition's own tree adds 2.11 to 3.29 ns at the slow corner (1.36 to
+2.12 ns typical, 0.95 to 1.44 ns fast, from build A3's Liberty views).
 The tree stage delays each partition's clock pin by a chain of root
 buffers until the partition's registers meet the top registers' mean
 arrival.
 
-Note that for clk the latest rising-edge arc of release 1.0's views
+In build T8's views clk's latest rising-edge arc is 5.83 ns at the slow
+corner, as the hand-off session times it. Note that for clk the latest rising-edge arc of release 1.0's views
 (2.58 ns slow, 1.81 ns typical, 1.35 ns fast) is wrong: write_timing_model
 counted only the partitions' clock pins into it, while the registers and
 SRAMs of the top reach 5.73 ns at the slow corner without derates. The
@@ -311,8 +316,9 @@ cells and root buffers, until their registers' mean arrival meets clk's
 mean arrival at the clk-domain registers that take their data, because
 scan shift drives the three clocks in phase and times them as one. The
 table includes these chains, so pclk's and tck's insertion delay is
-longer than clk's longest path at every corner, and the chip's clock tree
-must allow for it at the APB and TAP ports as it does for clk.
+about as long as clk's longest path (longer at the slow corner, within
+0.2 ns of it at the others), and the chip's clock tree must allow for it
+at the APB and TAP ports as it does for clk.
 
 Resets
 ------
@@ -445,11 +451,13 @@ two clock trees: sg13g2_dllrq_1 (open while its clock is low) before a
 rising-edge register, sg13g2_dlhrq_1 (open while high) before a
 falling-edge one, the tck registers u_tap/tap_tdo and tap_tdo_en. Builds
 up to run record 13's T7 were stitched without the latch before
-u_tap/tap_tdo, which the final check fails. The chain
+u_tap/tap_tdo, which the final check fails; build T8 has it, and its 16
+chains flush by their definitions on its final netlists (run record 14).
+The chain
 definitions are in build/handoff/chains/, in the format that the Athwart-BF
 interface gives in its section "Scan chain file".
 
-.. list-table:: Scan chains of release 1.0 (run record 10)
+.. list-table:: Scan chains of release 1.0 (run record 10) and build T8 (run record 14), the same lengths and latches
    :header-rows: 1
 
    * - Level
@@ -488,7 +496,8 @@ back, in its section "MBIST through the TAP". Load MBIST_CTRL (instruction
 0x8) with START, then read MBIST_STATUS (0x9) until DONE. The whole
 sequence, from the start of the load to the end of the read that first
 shows DONE, took 5,590 core cycles on release 1.0's final netlists of both
-levels (run record 10). The TAP's 87 registers are scan cells on tck, all
+levels (run record 10), and the same on build T8's with build A3's (run
+record 14). The TAP's 87 registers are scan cells on tck, all
 in chain 0 of release 1.0's definitions, so reset the TAP with trst_n
 after a scan test and before a run. A run overwrites the replica table, so
 software must reload it and set CTRL.REPLICA_READY before the next shot.
@@ -535,7 +544,7 @@ These figures rest on abstract or typical-only models and are estimates:
   both netlists alone.
 - Power and IR drop are at the typical corner alone, with the SRAMs'
   typical Liberty power and each partition counted with the power of its
-  own sign-off run (24.83 mW in release 1.0).
+  own sign-off run (24.83 mW in release 1.0, 24.85 mW in build A3).
 - The slow and fast SPEF scale the nominal extraction's capacitance and
   keep its resistance, because the platform's rules are nominal only.
 - The partition's SPEF in build/handoff/bf_part/ is nominal only.
@@ -550,7 +559,13 @@ if one fails. Each has a self-test that feeds it broken copies of its view
 and must see every one fail. The results are those of release 1.0's views
 (run record 10). Release 1.0's hand-off stopped at the self-test of the
 SDC check (below), and the abstract, Liberty and pin views were then made
-by their own make targets, each with its check and self-test.
+by their own make targets, each with its check and self-test. On build
+T8's views with build A3's (run record 14, ``make handoff-partition
+handoff-top``) every check and self-test passes: SPEF of three corners
+(self-test 2 of 2), the SDC of all five modes timing as the modes' own
+files (2 of 2), the LEF with 262 ports on their edges (9 of 9), and the
+Liberty of three corners, 848 values within 20 ps, the largest
+difference 1.9 ps, clock tree paths included (8 of 8).
 
 .. list-table::
    :header-rows: 1
