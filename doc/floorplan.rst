@@ -187,6 +187,14 @@ the five taps: with 4.8 um straps the whole grid sat about 24 mV below the
 taps. At 16 um the straps cover 63% of TopMetal2, under the layer's 70%
 density limit, and stand 9.2 um apart.
 
+The cell rails reach the TopMetal1 straps through via stacks on Metal2 to
+Metal5 that are four cuts wide (1.5 um). Stacks as wide as the strap
+(5.6 um) closed about 24 of the 62 upright tracks on Metal2 and Metal4 of
+each channel between partitions (run record 13, build T6), and stacks of
+two cuts put about 40 ohms under each channel row, which read 1.0198%
+drop on VDD (run record 13, build T7). With four cuts the top reads
+0.974% on VDD, its worst point over u_part3 (run record 14, build T8).
+
 Clocking
 --------
 

@@ -7,8 +7,8 @@ u_part1 and u_part2, and one capacitance pin at 300.3 fF against 300.
 This pass read both causes, changed the top's power grid and the
 last-fix stage at them (commits de4475f and dcba798), built the top again
 from its power grid with the stitching of commit d301b2c (build T8), and
-began one ``make signoff`` from a fresh clone of the same flow (release
-candidate 3). Thread counts are given with each build; every build ran
+ran one ``make signoff`` from a fresh clone of the same flow, which
+became release 1.1. Thread counts are given with each build; every build ran
 in a build folder of its own.
 
 The IR miss: via resistance under the channel rows
@@ -86,7 +86,7 @@ flow as de4475f before it) ran the top from its power grid on build A3's
 partition views, in its own worktree and build folder, with ``make
 build/athwart_bf/6_final.gds -o build/bf_part/abstract.hash``; the
 floorplan to scan stages came from build T7, whose inputs are unchanged.
-It shared the cores with the release candidate below from its ECO
+It shared the cores with release 1.1's make run (below) from its ECO
 stage on, so its stage times are not comparable with build T7's.
 
 .. list-table::
@@ -195,7 +195,7 @@ The project's checks and hand-off views on build T8
 
 Run by hand on build T8's final top with build A3's final partition
 (the partition's databases copied from build A3; the partition's
-stitched database from the release candidate below, which repeats A3):
+stitched database from release 1.1's make run below, which repeats A3):
 
 - Chain files written from the final netlists (``make handoff-chains``):
   16 top chains of 1,473 to 1,475 shift cycles, 23,589 flip-flops and 18
@@ -237,39 +237,56 @@ stitched database from the release candidate below, which repeats A3):
   8).
 
 These ran by their scripts and make targets outside one ``make
-signoff``; the release candidate below runs them all inside one.
+signoff``; release 1.1's make run (below) ran them all inside one, and
+they passed there.
 
-Release candidate 3: make signoff from a fresh clone
-----------------------------------------------------
+Release 1.1: make signoff from a fresh clone
+--------------------------------------------
 
 One ``make signoff`` began at 12:04 from a fresh clone of commit de4475f
 with an empty build folder (8 threads a level, the Makefile's counts). Its
 clone was moved on to commit dcba798 before either level's last-fix stage
-ran, to 89dc04b before its project checks and to 008ab35 before the top's
+ran, to 89dc04b before its project checks and to 6fba5e1 before the top's
 sign-off; the later commits change no stage's input but the last-fix
-stage's, whose partition steps are unchanged. It shared the cores with
-build T8 and ran at a lower priority from 16:30.
+stage's, whose partition steps are unchanged. It shared the cores with build T8 and
+ran at a lower priority from 16:30 to 17:38.
 
 - The partition: every database the same as build A3's, 6_final.odb
-  byte for byte; its sign-off inside the make run: SIGNOFF PASS, 29
-  checks.
-- The top: its databases from the power grid to the first ECO round's
-  result are byte for byte build T8's (2_5_grid, 3_2_chains,
-  5_1_groute, 5_2_route, 5_3_eco_eco1; its 4_1_cts.odb differs in bytes,
-  and the next stage's result is the same).
+  byte for byte. Its sign-off inside the make run: SIGNOFF PASS, 30
+  checks, the record check's 20 figures matching.
+- The top: 5_4_fix.odb and 6_final.odb byte for byte build T8's; the GDS
+  differs from T8's only in the time stamps of its library and 296
+  structure headers (every other record equal). Its sign-off inside the
+  make run: SIGNOFF PASS, 31 checks, the record check's 22 figures
+  matching build T8's.
+- The hand-off views, built inside the make run: chain files of both
+  levels, SPEF (self-test 2 of 2), the SDC of all five modes (2 of 2),
+  LEF (9 of 9) and Liberty of three corners (8 of 8), each passing its
+  check.
+- The project's checks inside the make run (``make project-checks``):
+  final and floorplan checks at both levels, scan paths (8 and 69
+  items), FLAT TIMING PASSED, the scan flush of every chain of both
+  levels on the stitched and the final netlists by the chain files,
+  four-state reset, MBIST on the final netlists, the partition latency,
+  and the self-tests. ``make signoff`` ended without an error: its log
+  holds no make error line and no sign-off left a failure mark (its exit
+  status itself was not captured).
 
-It was in the top's last-fix stage when this record was written, so it
-has no result here, and there is no ``signoff run --release`` on it.
+``signoff run --release`` then ran on both levels from the clone at
+commit 6fba5e1, each with an --out folder of its own (4 and 6 jobs):
+
+.. code-block:: text
+
+   SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS athwart_bf: 31 passed; not applicable: frozen, rebuilt, faults
 
 Not run, and open
 -----------------
 
-- No release holds the signed-off layouts: build A3 and build T8 were
-  each signed off from their own build folders, and the release
-  candidate above had not finished.
-- The project's checks, flat timing and the hand-off views on build T8
-  ran by their scripts and make targets, not inside one ``make
-  signoff``; their pending rows stay until one passes them.
+- Release 1.1's clone was moved on four times during its make run
+  (above), each time before the steps that read the change; its final
+  databases equal build A3's and build T8's, which ran on the inputs of
+  commit 6fba5e1, but the run did not start at that commit.
 - Sign-off and flat timing give the top's worst setup as 0.000 ns at
   the borrowing lockup latch scan_lockup_0_1, which hides the margin of
   every other path in that figure; the worst edge-triggered endpoint

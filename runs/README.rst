@@ -644,3 +644,23 @@ each run decided.
      - 0
      - 838,226
      - 14
+   * - Release 1.1: make signoff from a fresh clone, then --release
+     - bf_part
+     - GDS, SIGNOFF PASS in make signoff (30 checks) and --release (30); build A3 byte for byte
+     - +0.194
+     - 0
+     - +0.038
+     - -
+     - 0
+     - -
+     - 14
+   * - Release 1.1: make signoff from a fresh clone, then --release
+     - athwart_bf
+     - GDS, SIGNOFF PASS in make signoff (31 checks) and --release (31); build T8 byte for byte
+     - 0.000 (a borrowing lockup latch; +0.075 edge-triggered)
+     - 0
+     - +0.062
+     - 16,221 (CUGR wire overflow)
+     - 0
+     - 838,226
+     - 14

@@ -11,30 +11,26 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 ![Routed top of build T8 (run record 14): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (the flow of commit dcba798)](runs/athwart_bf_routed_14.png)
 
-Both levels are signed off, each on a layout of its own build; no
-release holds them yet. Run record 12's build A3 of `bf_part` ends in
-SIGNOFF PASS with 29 checks passing (setup +0.194 ns, hold +0.038 ns, all
-five modes at three corners), from `signoff run --record`, and `signoff
-run --release` on it passes too (30 checks); one `make signoff` from a
-fresh clone built that partition again byte for byte in run records 13
-and 14. Run record 14's build T8 of `athwart_bf`, built on A3's views by
-the flow of commit dcba798, ends in SIGNOFF PASS with 30 checks passing
-from `signoff run --record`: setup met in all five modes at three corners
-(the worst edge-triggered endpoint +0.075 ns; one lockup latch borrows and
-reads 0.000 ns), hold +0.062 ns, clock-pin slew 96.2 ps, static drop
-0.974% on VDD, no capacitance, slew or fanout pin over its limit, and DRC,
-LVS, antennas, equivalence, the bench, gate-level simulation and mutants
-pass. A `make signoff` from a fresh clone of the same flow (release
-candidate 3, run record 14) was still running when this was written.
-Release 1.0 was built by one `make signoff` from a fresh clone of commit
-b372d32 with an empty build folder (run record 10); `signoff run
---release` ends in SIGNOFF FAIL on both of its levels. Every open item
-stands in signoff/pending with its figure and cause, and below.
+Both levels are signed off, and release 1.1 holds them (run record 14):
+one `make signoff` from a fresh clone with an empty build folder built
+both levels, signed each off with SIGNOFF PASS (bf_part 30 checks,
+athwart_bf 31), built the hand-off views and passed the project's own
+checks, and `signoff run --release` then passed on both levels (bf_part
+30 checks, athwart_bf 31). Its partition is byte for byte run record
+12's build A3 and its top byte for byte run record 14's build T8. The top
+meets setup in all five modes at three corners (the worst edge-triggered
+endpoint +0.075 ns; one lockup latch borrows and reads 0.000 ns), hold
++0.062 ns, clock-pin slew 96.2 ps and a static drop of 0.974% on VDD,
+with no capacitance, slew or fanout pin over its limit; DRC, LVS,
+antennas, equivalence, the bench, gate-level simulation and mutants pass.
+Release 1.0 (run record 10) ended in SIGNOFF FAIL on both levels. What
+stays open is below.
 
 ## Targets and results
 
 Every figure comes from release 1.0 (run record 10) unless it names
-another run; "record 12, build A3" is the signed-off partition, its layout as
+another run. "Record 14, build T8" is byte for byte release 1.1's top,
+and "record 12, build A3" its partition; "record 12, build A3" is the signed-off partition, its layout as
 described above: both layouts built by one `make signoff` from a fresh clone
 of commit b372d32, signed off there, the partition again with `signoff
 run --record` at commit b588779 and both levels with `signoff run
@@ -59,11 +55,11 @@ against the configuration of commit 5f68a5b.
 | Sample inputs, AXI4-Stream | 3.4 ns input delay, 4.3 ns each way | timed in every mode; no miss on these ports | signoff runs, run 10 |
 | APB, TAP and scan pins | 45% of their periods (APB 20 ns, TCK 50 ns, scan shift 40 ns) | APB and TAP met; scan_in and scan_out at 18 ns in every mode, over four core cycles in the at-speed modes | signoff runs, run 10 |
 | Modes | func, shift, capture, mbist, tap | all five timed at three corners at both levels | signoff runs, run 10 |
-| Flat timing across both levels | met in every mode | met in all five modes at both corners: setup at the borrowing lockup latch (0.000 ns), hold +0.080 ns at the fast corner, with the flow's nominal parasitics (record 14, builds A3 and T8, by hand; 1,258 drivers without parasitics, not examined); record 13, builds A3 and T6: hold -0.032 ns; release 1.0: setup -0.352 ns at the partitions' own worst path, shift hold -0.238 ns into u_tap/tap_tdo | `scripts/flat_timing.sh`, runs 10, 13 and 14 |
+| Flat timing across both levels | met in every mode | met in all five modes at both corners: setup at the borrowing lockup latch (0.000 ns), hold +0.080 ns at the fast corner, with the flow's nominal parasitics (record 14, builds A3 and T8, by hand and in release 1.1's make signoff; 1,258 drivers without parasitics, not examined); record 13, builds A3 and T6: hold -0.032 ns; release 1.0: setup -0.352 ns at the partitions' own worst path, shift hold -0.238 ns into u_tap/tap_tdo | `scripts/flat_timing.sh`, runs 10, 13 and 14 |
 | Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | bf_part every one within (record 12, build A3; release 1.0: 0.618 ns at 1 of 256); athwart_bf every one within, clk 0.223 ns, pclk 0.172 ns, tck 0.109 ns at the slow corner in func (record 14, build T8; record 13, build T6: clk 0.468 ns; release 1.0: 0.383 ns) | signoff runs, runs 10, 13 and 14 |
 | Clock-pin slew at the typical corner | 150 ps | bf_part 68 ps; athwart_bf 96.2 ps, passes (record 14, build T8; record 13, build T7b: 118.6 ps; build T6: 185.12 ps on 3 pins of a gated pixel-stage leaf; release 1.0: 210.55 ps on 15) | signoff runs, runs 10, 13 and 14 |
 | Partitions' registers within 0.5 ns of the top registers' mean | 0.5 ns | 0.0653 ns, passes (record 14, build T8; release 1.0: 0.176 ns; record 08: 1.122 ns) | `scripts/check_final.tcl`, runs 10 and 14 |
-| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; on build T8's final netlists the 16 top chains flush by their chain definitions with 18 lockup latches, one at every crossing of clock trees (record 14, by hand; build A3's 4 flush as in record 13); record 13, build T6: 17 latches, the pclk-to-tck crossing without one; release 1.0's chain 0 lost one position at u_tap/tap_tdo | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, `scripts/check_final.tcl`, runs 10, 13 and 14 |
+| Scan | 16 chains within 3%, lockup latch at every tree crossing | 16 chains of 1,473 to 1,475 shift cycles (0.1%) and 18 lockup latches at the top, the partition's 4 chains of 1,103 to 1,104; on build T8's final netlists the 16 top chains flush by their chain definitions with 18 lockup latches, one at every crossing of clock trees, and all 20 in release 1.1's make signoff (record 14); record 13, build T6: 17 latches, the pclk-to-tck crossing without one; release 1.0's chain 0 lost one position at u_tap/tap_tdo | `scripts/netsim/scan_shift.tcl`, `scripts/chains/write_chains.tcl`, `scripts/check_final.tcl`, runs 10, 13 and 14 |
 | MBIST through the TAP | within 20,000 core cycles on the final netlists | 5,590 on the RTL, on release 1.0's final netlists and on build T6's and A3's (record 13) and on build T8's and A3's (record 14), by hand, with the TRST case and an SRAM fault | bench `test=mbist`, `scripts/netsim/mbist_netlist.tcl`, runs 10, 13 and 14 |
 | Partition latency, pixel issue to partial sums | at most 8 cycles | 8 on the RTL and on release 1.0's final partition netlist | `scripts/netsim/latency.tcl`, run 10 |
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -92,7 +88,7 @@ estimate is off, and nothing was padded or cut to approach it.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, test cases against their generator, `signoff run --only lock,design,bench,coverage` on both levels, mutants, the partition's flow through placement with its checks, the chain definitions and the scan shift on the placed partition, the four-state and latency simulations with their self-tests, the scan-path proof on the placed partition, `signoff run --early` on the top, and the floorplan check with its self-tests. CI runs it through `.ci/run`. |
-| `make signoff` | Both levels from the RTL to GDS, the partition's views between them, `signoff run` on the partition beside the top's layout, then `signoff run` on the top beside the hand-off views (`make handoff`), then the project's own checks (`make project-checks`) with their self-tests. Every step runs; a failed sign-off leaves a mark in build/ and the target fails at the end. About five hours on 15 cores (release 1.0). |
+| `make signoff` | Both levels from the RTL to GDS, the partition's views between them, `signoff run` on the partition beside the top's layout, then `signoff run` on the top beside the hand-off views (`make handoff`), then the project's own checks (`make project-checks`) with their self-tests. Every step runs; a failed sign-off leaves a mark in build/ and the target fails at the end. About five hours on 15 cores (release 1.0); release 1.1 took six and a half, sharing the cores with another build. |
 | `make layout` | The partition to GDS with 8 threads, its abstract LEF (with each pin's antenna areas) and Liberty for each corner from the routed database, then the top to GDS with 8 threads (the count of builds A3, T6 and T8). |
 | `make handoff` | The views for test engineering and chip integration in build/handoff/: the partition's views, the top's GDS, netlists, abstract LEF, Liberty and SPEF for three corners and one SDC per mode, each checked where it is made, and the chain definitions of both levels. |
 | `make project-checks` | The checks that `signoff` does not make: `final-checks` (layout targets), `scan-paths` (the proof behind the false path into the partitions' scan inputs and the chain ports' bound), `flat-timing` (both levels as one netlist, every mode, slow and fast), `netsim` (scan flush of every chain by its chain definition, four-state reset, MBIST on the final netlists, partition latency) and `project-selftests`. |
@@ -155,29 +151,19 @@ Closed in run record 14, on build T8: the top's static drop (four-cut
 rail via stacks; two-cut stacks had put about 40 ohms under each channel
 row), its last capacitance pin (a driver check after the last-fix
 reroute), and the lockup latch at the pclk-to-tck crossing on a laid-out
-top (the final check's lockup item passes with 18 crossings).
+top (the final check's lockup item passes with 18 crossings). Closed
+by release 1.1's `make signoff` (run record 14): flat timing, the scan
+flush of all 20 chains by chain files written from the final netlists,
+the hand-off SDC check's self-test and the Liberty's clock tree paths,
+each passing inside one make run; their pending rows are removed, and
+signoff/pending is empty.
 
-Open, each listed in signoff/pending with its figure and cause where it
-has one:
+Open, none of them a sign-off item:
 
-- No release holds the signed-off layouts. Build A3 (the partition) and
-  build T8 (the top) were signed off from their own build folders, T8
-  with its floorplan to scan stages taken from build T7, whose inputs are
-  the same. One `make signoff` from a fresh clone of the same flow
-  (release candidate 3, run record 14) rebuilt the partition byte for
-  byte and passed its sign-off (29 checks), and its top repeated build
-  T8's databases through the first ECO round, where they were compared;
-  it was still running when this was written, so its result is not here
-  and there is no `signoff run --release` on it.
-- The project's checks on build T8, flat timing and the hand-off views
-  were run by their scripts and make targets (run record 14), not inside
-  one `make signoff`: the scan flush of all 16 top chains by their chain
-  definitions, MBIST on the final netlists, the final, floorplan and
-  scan-path checks, flat timing in every mode (met), and the hand-off
-  SPEF, SDC, LEF and Liberty with their self-tests, clk's clock tree path
-  written as 5.832 ns. The rows for the scan flush, flat timing, the
-  hand-off SDC self-test and the Liberty clock tree path stay in
-  signoff/pending until a `make signoff` passes them.
+- Release 1.1's fresh clone was moved on four times during its make
+  run, each time before the steps that read the change (run record 14):
+  its final databases equal build A3's and build T8's, which ran on the
+  inputs of commit 6fba5e1, but the run did not start at that commit.
 - The top's worst setup in sign-off and in flat timing is the lockup
   latch scan_lockup_0_1 at 0.000 ns: open while pclk is high, it passes
   the data of u_apb/u_acknowledge_sync through in the same phase and
@@ -204,20 +190,28 @@ has one:
 
 ## Release
 
-Release candidate 3 is one `make signoff` from a fresh clone of the flow
-that built build T8 (run record 14). Its partition repeated build A3 byte
-for byte and passed sign-off, and its top repeated build T8's databases
-through the first ECO round; it had not finished when this was written,
-so it has no `signoff run --release` and is not a release.
+Release 1.1 is the layout that one `make signoff` built from a fresh
+clone with an empty build folder (run record 14), started at commit
+de4475f and moved on to 6fba5e1 before the steps that read the later
+commits. The design is signed off:
+
+- bf_part: `make signoff`'s run SIGNOFF PASS (30 checks); `signoff run
+  --release` SIGNOFF PASS (30 checks).
+- athwart_bf: `make signoff`'s run SIGNOFF PASS (31 checks, the record
+  check matching build T8's figures); `signoff run --release` SIGNOFF
+  PASS (31 checks).
+- The hand-off views were built and checked inside the make run, and
+  the project's checks passed there. `make signoff` ended without an
+  error: its log holds no make error line and no sign-off left a failure
+  mark (its exit status itself was not captured).
 
 Release 1.0 is the layout that one `make signoff` built from a fresh
-clone of commit b372d32 with an empty build folder (run record 10). No
-later release exists: the `make signoff` of run record 13, from a fresh
-clone of commit 5f68a5b, built and signed off the partition (SIGNOFF
-PASS) and was stopped in the top's ECO. Its
-`signoff run --release` runs read commit 218985e, which differs from
-b372d32 only in signoff/pending and runs/signoff.csv. The design is not
-signed off:
+clone of commit b372d32 with an empty build folder (run record 10). The
+`make signoff` of run record 13, from a fresh clone of commit 5f68a5b,
+built and signed off the partition (SIGNOFF PASS) and was stopped in the
+top's ECO, so it made no release. Release 1.0's `signoff run --release`
+runs read commit 218985e, which differs from b372d32 only in
+signoff/pending and runs/signoff.csv. Release 1.0 is not signed off:
 
 - bf_part: `make signoff`'s run SIGNOFF FAIL (26 checks passing; slack
   and record failed); `signoff run --record` SIGNOFF OPEN (26 passing);
@@ -230,8 +224,7 @@ signed off:
   same layout, SIGNOFF FAIL (25 passing; antenna failed, whose pending row
   came later), and runs/signoff.csv holds its figures.
 
-Each open item above stands with its best figure and cause. `make
-signoff` itself failed: flat timing, the scan shift of chain 0 and the
+Release 1.0's `make signoff` itself failed: flat timing, the scan shift of chain 0 and the
 hand-off SDC's self-test failed, and the top's abstract, Liberty and pin
 views were then built by their make targets. The hand-off folder of the
 release holds the views of both levels. Later commits change the flow
