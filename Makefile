@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 
 .PHONY: all ci model-test cases cases-check bench mutants checks-selftest clean \
   layout handoff signoff project-checks final-checks scan-paths flat-timing netsim \
-  project-selftests ci-sims
+  project-selftests ci-sims power-breakdown power-breakdown-selftest
 
 all: ci
 
@@ -43,7 +43,7 @@ checks-selftest: build/bf_part/3_4_place.odb
 
 # CI routes nothing, so the top's early check reads the partition's views
 # from its placed database
-ci: model-test cases-check bench mutants
+ci: model-test cases-check power-breakdown-selftest bench mutants
 	$(MAKE) --no-print-directory bf_part-ci check-floorplan-selftest checks-selftest FLOW_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory ci-sims FLOW_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory athwart_bf-early-synth FLOW_THREADS=$(THREADS) ABSTRACT_SOURCE=3_4_place
@@ -89,7 +89,8 @@ handoff-partition:
 -include flow/handoff.mk
 -include scripts/chains/chains.mk
 
-# Sign-off of both levels, then the project's own checks. Every step runs,
+# Sign-off of both levels, then the project's own checks and the power
+# breakdown of both levels. Every step runs,
 # and the target fails if any of them failed. The partition's sign-off
 # runs beside the top's layout, and the top's beside the hand-off views;
 # the top's waits for the partition's verdict, which its levels check
@@ -106,6 +107,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 3 -k signoff-part signoff-top handoff-views || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	for mark in build/signoff_failed_*; do \
 	  if [ -e "$$mark" ]; then echo "signoff: $$mark"; status=1; fi; \
 	done; \
@@ -153,8 +155,18 @@ netsim:
 	tclsh scripts/netsim/latency.tcl
 	tclsh scripts/netsim/latency.tcl build/bf_part/6_final.v
 
+# Power of each level by role and by unit, from its sign-off's power
+# table, written to build/power/
+power-breakdown:
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py bf_part --output build/power/bf_part.rst
+	$(PYTHON) scripts/power_breakdown.py athwart_bf --output build/power/athwart_bf.rst
+
+power-breakdown-selftest:
+	$(PYTHON) scripts/power_breakdown.py --selftest
+
 # Each project check must fail on a broken copy of its input
-project-selftests:
+project-selftests: power-breakdown-selftest
 	$(FINAL) tclsh scripts/check_final_selftest.tcl
 	$(FINAL) tclsh scripts/check_scan_paths_selftest.tcl
 	tclsh scripts/abstract_antenna_selftest.tcl build/bf_part/6_final.odb build/bf_part/selftest/abstract_antenna
