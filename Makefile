@@ -90,9 +90,9 @@ handoff-partition:
 -include scripts/chains/chains.mk
 
 # Sign-off of both levels, then the project's own checks and the power
-# breakdown of both levels. Every step runs,
-# and the target fails if any of them failed. The partition's sign-off
-# runs beside the top's layout, and the top's beside the hand-off views;
+# breakdown of both levels. Every step runs, and the target fails if any
+# of them failed. The partition's sign-off runs beside the top's layout,
+# and the top's beside the hand-off views;
 # the top's waits for the partition's verdict, which its levels check
 # reads, whatever that verdict is: a sign-off that fails leaves a mark in
 # build/ and lets the next step run. The job counts keep the cores within

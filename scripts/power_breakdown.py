@@ -24,9 +24,11 @@ def progress(text):
     print(f"power: {text}", file=sys.stderr, flush=True)
 
 
-# Cell names that the flow and OpenROAD give, matched on the leaf name
-# (after the last '/'), since repair puts its buffers inside the hierarchy
-# of the net that it repairs
+# Cell names that the flow and OpenROAD give. Repair puts its buffers
+# inside the hierarchy of the net that it repairs, so those match on the
+# leaf name (after the last '/'). The tree builder puts the clock net's
+# name after its own prefix (clkbuf_1_0__f_u_focus/pipe_clk), so its
+# names match on the whole name first.
 CLOCK_NAME_ROLES = [
     ("tree_buffers", re.compile(r"^clkbuf_")),
     ("tree_inverters", re.compile(r"^clkinv_")),
@@ -501,10 +503,10 @@ def leaf_name(name):
 
 
 def clock_name_role(name):
-    leaf = leaf_name(name)
-    for role, pattern in CLOCK_NAME_ROLES:
-        if pattern.match(leaf):
-            return role
+    for candidate in (name, leaf_name(name)):
+        for role, pattern in CLOCK_NAME_ROLES:
+            if pattern.match(candidate):
+                return role
     return None
 
 
@@ -526,13 +528,15 @@ def trace_clocks(netlist, cells, clock_ports, partitions):
     for port in clock_ports:
         if port not in netlist.ports or netlist.ports[port] != "input":
             raise PowerError(f"clock {port} is not an input port of {netlist.module}")
-        queue.append((netlist.find(port), False))
+        queue.append((netlist.find(port), None))
     seen = set()
+    gates = {}
     while queue:
-        net, gated = queue.pop()
-        if (net, gated) in seen:
+        net, gate = queue.pop()
+        if (net, gate) in seen:
             continue
-        seen.add((net, gated))
+        seen.add((net, gate))
+        gated = gate is not None
         for name, pin in loads.get(net, []):
             master = netlist.instances[name][0]
             cell = cells[master]
@@ -548,11 +552,13 @@ def trace_clocks(netlist, cells, clock_ports, partitions):
             passes = kind in ("buffer", "inverter") or (kind == "clock_gate" and pin in cell.clock_pins) \
                 or (kind == "mux" and not pin.startswith("S"))
             network[name] = kind if passes else "end"
+            if gate is not None:
+                gates.setdefault(name, gate)
             if passes:
                 for output in cell.outputs():
                     for bit in netlist.instances[name][1].get(output, []):
                         if not bit.startswith("constant:"):
-                            queue.append((bit, gated or kind == "clock_gate"))
+                            queue.append((bit, name if kind == "clock_gate" else gate))
 
     # Root chains: single-load cells from each port up to the first branch
     # or the first cell that the tree builder or the flow named
@@ -572,7 +578,7 @@ def trace_clocks(netlist, cells, clock_ports, partitions):
             if len(outputs) != 1:
                 break
             net = outputs[0]
-    return network, registers, roots, data_pins
+    return network, registers, roots, data_pins, gates
 
 
 # Breakdown
@@ -619,6 +625,8 @@ def classify(netlist, cells, network, registers, roots, partitions):
 
 
 def unit_of(name, units):
+    if clock_name_role(name) and clock_name_role(name) == clock_name_role(name.split("/", 1)[0]):
+        return None
     if "/" in name:
         return name.split("/", 1)[0]
     parts = name.split(".")
@@ -695,7 +703,7 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
         notes.append(f"Each {partition} copy counts {partition_total:.4f} mW from {partition_report_path}.")
 
     progress(f"{level}: tracing clocks from {', '.join(clock_ports)}")
-    network, registers, roots, data_pins = trace_clocks(netlist, cells, clock_ports, partitions)
+    network, registers, roots, data_pins, gates = trace_clocks(netlist, cells, clock_ports, partitions)
     roles = classify(netlist, cells, network, registers, roots, partitions)
 
     # Figures of each instance in mW
@@ -719,6 +727,11 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
         if "/" in name:
             units.add(name.split("/", 1)[0])
     unit_names = {name: name if name in partition_names else unit_of(name, units) for name in netlist.instances}
+
+    # A clock tree cell behind a clock gate serves the gate's unit
+    for name in network:
+        if name in gates and unit_names[name] is None:
+            unit_names[name] = unit_names[gates[name]]
 
     return {
         "level": level, "netlist": netlist, "cells": cells, "roles": roles, "figures": figures,
