@@ -625,7 +625,9 @@ def classify(netlist, cells, network, registers, roots, partitions):
 
 
 def unit_of(name, units):
-    if clock_name_role(name) and clock_name_role(name) == clock_name_role(name.split("/", 1)[0]):
+    # A tree cell's name can hold a clock net's hierarchical name after the
+    # tree builder's prefix, which gives no unit
+    if any(pattern.match(name) for role, pattern in CLOCK_NAME_ROLES):
         return None
     if "/" in name:
         return name.split("/", 1)[0]
