@@ -40,7 +40,7 @@ CLOCK_NAME_ROLES = [
 REPAIR_NAME = re.compile(r"^(split|wire|rebuffer|max_length|max_cap|load_slew|fanout|place|buffer)\d+$|^route_split_\d+$")
 PORT_NAME = re.compile(r"^(input|output)\d+$")
 HOLD_NAME = re.compile(r"^hold\d+$")
-FLOW_NAME = re.compile(r"^(scan_lockup_|partition_diode_|clone_\d+_|ANTENNA_|TAP_|PHY_)")
+FLOW_NAME = re.compile(r"^(scan_lockup_|partition_diode_|clone_\d+_|ANTENNA_|FILLER_|TAP_|PHY_)")
 PHYSICAL_MASTER = re.compile(r"^sg13g2_(tiehi|tielo|fill_|decap_|antenna)")
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
 MUX_MASTER = re.compile(r"^sg13g2_mux")
@@ -433,7 +433,8 @@ def read_table(path):
             if not all(math.isfinite(value) for value in values):
                 raise PowerError(f"{path}:{number}: a figure that is not a number {line.rstrip()!r}")
             internal, switching, leakage, total = values
-            if abs(internal + switching + leakage - total) > sum(rounding(field) for field in fields[2:]) + 1e-15:
+            # Sign-off's timer adds the parts in single precision
+            if abs(internal + switching + leakage - total) > sum(rounding(field) for field in fields[2:]) + 1e-6 * abs(total):
                 raise PowerError(f"{path}:{number}: internal, switching and leakage do not add to total {line.rstrip()!r}")
             if fields[0] in rows:
                 raise PowerError(f"{path}:{number}: instance {fields[0]} appears twice")
@@ -670,9 +671,13 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
     rows, digits = read_table(table_path)
     report = read_report(report_path, level)
 
-    # Every instance in both, with the same cell
+    # Every instance in both, with the same cell. The netlist leaves out
+    # fillers, which only the table lists: a cell without signal pins may
+    # stand in the table alone.
     partition_names = {name for name, (master, pins) in netlist.instances.items() if master in partitions}
-    only_table = sorted(set(rows) - set(netlist.instances))
+    fillers = {name for name, row in rows.items()
+               if name not in netlist.instances and row[0] in cells and not cells[row[0]].directions}
+    only_table = sorted(set(rows) - set(netlist.instances) - fillers)
     only_netlist = sorted(set(netlist.instances) - set(rows) - partition_names)
     if only_table:
         raise PowerError(f"{len(only_table)} instances of the power table are not in the netlist, "
@@ -681,7 +686,7 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
         raise PowerError(f"{len(only_netlist)} instances of the netlist are not in the power table, "
                          f"first {', '.join(only_netlist[:5])}")
     for name, row in rows.items():
-        if row[0] != netlist.instances[name][0]:
+        if name not in fillers and row[0] != netlist.instances[name][0]:
             raise PowerError(f"{name} is {row[0]} in the power table but {netlist.instances[name][0]} in the netlist")
 
     # Partition figures come from the partition's own run
@@ -707,17 +712,25 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
     progress(f"{level}: tracing clocks from {', '.join(clock_ports)}")
     network, registers, roots, data_pins, gates = trace_clocks(netlist, cells, clock_ports, partitions)
     roles = classify(netlist, cells, network, registers, roots, partitions)
+    masters = {name: master for name, (master, pins) in netlist.instances.items()}
+    for name in fillers:
+        roles[name] = "physical"
+        masters[name] = rows[name][0]
+    if fillers:
+        filler_power = sum(rows[name][4] for name in fillers) * 1e3
+        notes.append(f"{len(fillers):,} cells without signal pins (fillers) are in the power table and not in the netlist; "
+                     f"they take {filler_power:.6f} mW.")
 
     # Figures of each instance in mW
     figures = {}
-    for name in netlist.instances:
+    for name in masters:
         if name in partition_names:
             figures[name] = list(partition_power) + [partition_total]
         else:
             figures[name] = [value * 1e3 for value in rows[name][1:]]
     total = sum(values[3] for values in figures.values())
     signoff_total, signoff_rounding = report["power_mw"]
-    allowed = signoff_rounding + sum(digits.values()) * 1e3 + 1e-9
+    allowed = signoff_rounding + sum(digits.values()) * 1e3 + 1e-6 * abs(signoff_total)
     if partition_names:
         allowed += len(partition_names) * partition_rounding
     if abs(total - signoff_total) > allowed:
@@ -728,7 +741,7 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
     for name in netlist.instances:
         if "/" in name:
             units.add(name.split("/", 1)[0])
-    unit_names = {name: name if name in partition_names else unit_of(name, units) for name in netlist.instances}
+    unit_names = {name: name if name in partition_names else unit_of(name, units) for name in masters}
 
     # A clock tree cell behind a clock gate serves the gate's unit
     for name in network:
@@ -736,15 +749,21 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
             unit_names[name] = unit_names[gates[name]]
 
     return {
-        "level": level, "netlist": netlist, "cells": cells, "roles": roles, "figures": figures,
+        "level": level, "netlist": netlist, "masters": masters, "cells": cells, "roles": roles, "figures": figures,
         "units": unit_names, "total": total, "signoff_total": signoff_total, "report": report,
         "notes": notes, "partition_names": partition_names, "network": network, "registers": registers,
-        "data_pins": data_pins,
+        "data_pins": data_pins, "fillers": fillers,
         "inputs": [table_path, report_path, netlist_path] + ([partition_report_path] if partition_names else []),
     }
 
 
 # Tables
+
+def milliwatts(value):
+    # Print a tiny negative sum (tie cells' internal power) as zero
+    text = f"{value:.3f}"
+    return "0.000" if text == "-0.000" else text
+
 
 def list_table(title, header, rows, widths=None):
     lines = [f".. list-table:: {title}", "   :header-rows: 1"]
@@ -778,7 +797,7 @@ def render(result, heading=None):
         return f"{100.0 * value / total:.1f}" if total else "0.0"
 
     def row(label, entry):
-        return [label, f"{entry[0]:,}", f"{entry[1]:.3f}", f"{entry[2]:.3f}", f"{entry[3]:.3f}", f"{entry[4]:.3f}", share(entry[4])]
+        return [label, f"{entry[0]:,}"] + [milliwatts(value) for value in entry[1:]] + [share(entry[4])]
 
     # By role
     rows = []
@@ -800,7 +819,9 @@ def render(result, heading=None):
     unit_entries = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name, unit in result["units"].items():
         role = result["roles"][name]
-        if unit is None:
+        if name in result["fillers"]:
+            unit = "(fillers, in the power table alone)"
+        elif unit is None:
             unit = "(added by the flow, no unit)"
         elif unit == "":
             unit = f"({level}'s own logic)"
@@ -816,7 +837,7 @@ def render(result, heading=None):
     rows = []
     for unit, entry in sorted(unit_entries.items(), key=lambda item: -sum(item[1][1:])):
         unit_total = sum(entry[1:])
-        rows.append([unit, f"{entry[0]:,}", f"{entry[1]:.3f}", f"{entry[2]:.3f}", f"{entry[3]:.3f}", f"{unit_total:.3f}", share(unit_total)])
+        rows.append([unit, f"{entry[0]:,}"] + [milliwatts(value) for value in entry[1:]] + [milliwatts(unit_total), share(unit_total)])
     header = ["Unit", "Cells", "Registers (mW)", "Clock network (mW)", "Other (mW)", "Total (mW)", "Share (%)"]
     text.append(list_table(f"{heading or level}: power by unit", header, rows))
 
@@ -824,7 +845,7 @@ def render(result, heading=None):
     masters = defaultdict(lambda: [0, 0.0])
     for name, role in result["roles"].items():
         if role in CLOCK_ROLES:
-            master = result["netlist"].instances[name][0]
+            master = result["masters"][name]
             masters[master][0] += 1
             masters[master][1] += result["figures"][name][3]
 
@@ -837,8 +858,8 @@ def render(result, heading=None):
     rows = []
     for master in sorted(masters, key=lambda name: (group(name), [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])):
         count, value = masters[master]
-        rows.append([master, f"{count:,}", f"{value:.3f}", share(value)])
-    rows.append(["**Clock network**", f"{clock_entry[0]:,}", f"{clock_entry[4]:.3f}", share(clock_entry[4])])
+        rows.append([master, f"{count:,}", milliwatts(value), share(value)])
+    rows.append(["**Clock network**", f"{clock_entry[0]:,}", milliwatts(clock_entry[4]), share(clock_entry[4])])
     header = ["Master", "Cells", "Total (mW)", "Share of the level (%)"]
     text.append(list_table(f"{heading or level}: clock network cells by master", header, rows))
 
@@ -864,7 +885,7 @@ def render(result, heading=None):
     other = defaultdict(int)
     for name, role in result["roles"].items():
         if role == "clock_other":
-            other[(re.sub(r"\d+", "N", leaf_name(name)), result["netlist"].instances[name][0])] += 1
+            other[(re.sub(r"\d+", "N", leaf_name(name)), result["masters"][name])] += 1
     if other:
         listed = ", ".join(f"{count} {pattern} ({master})" for (pattern, master), count in sorted(other.items(), key=lambda item: -item[1])[:6])
         lines.append(f"Other cells on clock nets: {listed}.")
@@ -989,6 +1010,8 @@ SELFTEST_PARTITION_POWER = {
     "u_core/hold3": ("sg13g2_dlygate4sd3_1", 1e-5, 1e-5, 1e-6),
     "_20_": ("sg13g2_and2_1", 1e-5, 2e-5, 1e-6),
     "u_mem/_5_": ("sg13g2_tielo", 0.0, 0.0, 1e-7),
+    "FILLER_0_0": ("sg13g2_fill_2", 0.0, 0.0, 0.0),
+    "FILLER_0_1": ("sg13g2_fill_1", 0.0, 0.0, 0.0),
     "u_mem/g_512x64.u_sram": ("RM_IHPSG13_1P_512x64_c2_bm_bist", 2e-3, 1e-4, 5e-5),
     "clkbuf_9_stray": ("sg13g2_buf_1", 1e-5, 0.0, 1e-6),
 }
@@ -998,7 +1021,7 @@ SELFTEST_PARTITION_ROLES = {
     "root_chains": (1, 0.301), "tree_buffers": (2, 1.103), "dummy_loads": (1, 0.051),
     "latency_delay": (1, 0.151), "clock_gates": (1, 0.101), "gated_registers": (1, 0.041),
     "clocked_registers": (1, 0.061), "logic": (3, 0.068), "repair": (1, 0.031), "hold": (1, 0.021),
-    "physical": (1, 0.0001), "srams": (1, 2.15), "clock_named_untraced": (1, 0.011),
+    "physical": (3, 0.0001), "srams": (1, 2.15), "clock_named_untraced": (1, 0.011),
     "port_buffers": (1, 0.008), "clock_other": (1, 0.003),
 }
 

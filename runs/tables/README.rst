@@ -138,9 +138,14 @@ Liberty cannot be read, when a netlist pin is not in its cell's Liberty,
 when an instance is in the table and not in the netlist or the reverse,
 when the table gives an instance another cell than the netlist, and when
 the instances do not add up to sign-off's ``power_mw`` within the rounding
-of the printed figures. At the top, the partition copies may be missing
-from the table, since sign-off counts them from the partition's run, and
-the level must hold four of them.
+of the printed figures (sign-off's timer sums in single precision, so a
+millionth of the total is allowed besides). Two kinds of instance may
+stand on one side alone. Fillers are in sign-off's table but not in the
+netlist, which the final stage writes without them, so a cell without
+signal pins may be in the table alone; the tables give the fillers a unit
+row of their own. At the top, the partition copies may be missing from the
+table, since sign-off counts them from the partition's run, and the level
+must hold four of them.
 
 ``--selftest`` builds a small partition and a top with four copies of it
 in a temporary folder, checks the figures of every role and unit, then
