@@ -524,7 +524,6 @@ def trace_clocks(netlist, cells, clock_ports, partitions):
     network = {}
     registers = {}
     data_pins = set()
-    depth = {}
     queue = []
     for port in clock_ports:
         if port not in netlist.ports or netlist.ports[port] != "input":
