@@ -156,6 +156,20 @@ passes. It runs in a few seconds and is part of ``make ci``.
 
 The trace follows the netlist's structure and not the case analysis of a
 mode, so a clock multiplexer is followed through every data input.
-Sign-off's own clock figure (``clock_power_mw``) is printed beside the
-traced clock network for comparison; the two count differently and are
-not expected to match.
+Sign-off's own groups (``clock_power_mw``, ``sequential_power_mw``,
+``combinational_power_mw`` and ``macro_power_mw``) are printed below the
+tables for comparison. On the rebuilt release 1.1 partition they agree
+with the traced clock network, the registers, the SRAMs and the rest to
+the microwatt, but the script does not require it.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Build
+   * - bf_part_a3_power.rst
+     - Release 1.1's partition, build A3 of run record 14, rebuilt at
+       commit 4770396 and signed off again
