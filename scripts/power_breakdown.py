@@ -59,7 +59,7 @@ ROLES = [
     ("clocked_registers", "Always-clocked registers", False),
     ("untraced_registers", "Registers off the traced clocks", False),
     ("srams", "SRAM macros", False),
-    ("partitions", "Partition macros (partition run)", False),
+    ("partitions", "Partition macros (the partition's run for each copy)", False),
     ("logic", "Combinational logic", False),
     ("repair", "Repair buffers", False),
     ("port_buffers", "Port buffers (input, output)", False),
@@ -703,10 +703,11 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
             raise PowerError(f"{partition_report_path}: internal, switching and leakage do not add to power_mw")
         if len(partition_names) != PARTITION_COPIES:
             raise PowerError(f"{level} holds {len(partition_names)} copies of {partition}, not {PARTITION_COPIES}")
+        notes.append(f"Each {partition} copy counts {partition_total:.4f} mW from {partition}'s own run.")
         for name in sorted(partition_names):
             if name in rows:
-                notes.append(f"The power table's row for {name} ({rows[name][4] * 1e3:.3f} mW) is replaced by {partition}'s own run.")
-        notes.append(f"Each {partition} copy counts {partition_total:.4f} mW from {partition_report_path}.")
+                notes.append(f"Sign-off's table gives {name} {rows[name][4] * 1e3:.4f} mW of its own (the nets that it drives), "
+                             f"which is added to the partition's run, as sign-off adds them.")
 
     progress(f"{level}: tracing clocks from {', '.join(clock_ports)}")
     network, registers, roots, data_pins, gates = trace_clocks(netlist, cells, clock_ports, partitions)
@@ -725,6 +726,8 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
     for name in masters:
         if name in partition_names:
             figures[name] = list(partition_power) + [partition_total]
+            if name in rows:
+                figures[name] = [value + table * 1e3 for value, table in zip(figures[name], rows[name][1:])]
         else:
             figures[name] = [value * 1e3 for value in rows[name][1:]]
     total = sum(values[3] for values in figures.values())
@@ -1052,6 +1055,7 @@ endmodule
 
 SELFTEST_TOP_POWER = {
     "clkbuf_0_clk": ("sg13g2_buf_16", 4e-4, 6e-4, 2e-6),
+    "u_part1": ("tiny_part", 0.0, 5e-5, 0.0),
     "clkbalance_pclk_0": ("sg13g2_buf_4", 1e-5, 1e-5, 1e-6),
     "u_apb.ready_q$_DFF_P_": ("sg13g2_sdfrbpq_1", 2e-5, 1e-5, 1e-6),
 }
@@ -1170,7 +1174,7 @@ def selftest():
         write_selftest_inputs(good, "tiny_top", SELFTEST_TOP_NETLIST, SELFTEST_TOP_POWER, report_total=top_total)
         result = selftest_breakdown(good, "tiny_top", liberty)
         sums = role_sums(result)
-        check("top partition macros", sums["partitions"][0] == 4 and abs(sums["partitions"][4] - 4 * round(partition_total, 4)) < 1e-3,
+        check("top partition macros", sums["partitions"][0] == 4 and abs(sums["partitions"][4] - 4 * round(partition_total, 4) - 0.05) < 1e-3,
               f"({sums['partitions'][4]:.4f} mW)")
         check("top tree buffer", sums["tree_buffers"][0] == 1 and abs(sums["tree_buffers"][4] - 1.002) < 1e-6)
         check("top balance cell", sums["balance_delay"][0] == 1)

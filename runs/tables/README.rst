@@ -100,6 +100,7 @@ Liberty and from the name of the cell:
      - Cells with a Liberty memory group
    * - Partition macros
      - The copies of bf_part at the top, each with the partition run's power
+       and its own row of sign-off's table, if it has one
    * - Repair buffers
      - Buffers and inverters named ``split``, ``wire``, ``rebuffer``,
        ``max_length``, ``max_cap``, ``load_slew``, ``fanout``, ``place`` or
@@ -144,8 +145,10 @@ stand on one side alone. Fillers are in sign-off's table but not in the
 netlist, which the final stage writes without them, so a cell without
 signal pins may be in the table alone; the tables give the fillers a unit
 row of their own. At the top, the partition copies may be missing from the
-table, since sign-off counts them from the partition's run, and the level
-must hold four of them.
+table, since sign-off counts each from the partition's run, and the level
+must hold four of them. Where the table does list a copy, its figures
+(the switching of the nets that it drives) are added to the partition's
+run, as sign-off adds a hardened block's run to its instance.
 
 ``--selftest`` builds a small partition and a top with four copies of it
 in a temporary folder, checks the figures of every role and unit, then
