@@ -156,11 +156,15 @@ netsim:
 	tclsh scripts/netsim/latency.tcl build/bf_part/6_final.v
 
 # Power of each level by role and by unit, from its sign-off's power
-# table, written to build/power/
+# table, written to build/power/. Both levels run, and either failing
+# fails the target.
 power-breakdown:
 	mkdir -p build/power
-	$(PYTHON) scripts/power_breakdown.py bf_part --output build/power/bf_part.rst
-	$(PYTHON) scripts/power_breakdown.py athwart_bf --output build/power/athwart_bf.rst
+	status=0; \
+	for level in bf_part athwart_bf; do \
+	  $(PYTHON) scripts/power_breakdown.py $$level --output build/power/$$level.rst || status=1; \
+	done; \
+	exit $$status
 
 power-breakdown-selftest:
 	$(PYTHON) scripts/power_breakdown.py --selftest
