@@ -990,6 +990,7 @@ SELFTEST_PARTITION_NETLIST = """module tiny_part (clk, rst_n, data_in, data_out,
  sg13g2_sdfrbpq_1 \\u_core/q1_reg  (.CLK(net2), .D(in_buffered), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0), .Q(\\u_core/q1 ));
  sg13g2_xor2_1 \\u_core/_12_  (.A(\\u_core/q0 ), .B(data_in[0]), .X(\\u_core/sum ));
  sg13g2_nand2_1 \\u_core/_13_  (.A(\\u_core/q1 ), .B(\\u_core/q0 ), .Y(\\u_core/enable ));
+ sg13g2_nand2_1 clone_3_u_core__13_ (.A(\\u_core/q1 ), .B(\\u_core/q0 ), .Y());
  sg13g2_buf_2 \\u_core/fanout7  (.A(\\u_core/q1 ), .X(net1));
  sg13g2_dlygate4sd3_1 \\u_core/hold3  (.A(net1), .X(held));
  sg13g2_and2_1 _20_ (.A(held), .B(\\u_core/q0 ), .X(data_out));
@@ -1016,6 +1017,7 @@ SELFTEST_PARTITION_POWER = {
     "u_core/_14_": ("sg13g2_nand2_1", 2e-6, 0.0, 1e-6),
     "u_core/_13_": ("sg13g2_nand2_1", 1e-5, 5e-6, 1e-6),
     "u_core/fanout7": ("sg13g2_buf_2", 2e-5, 1e-5, 1e-6),
+    "clone_3_u_core__13_": ("sg13g2_nand2_1", 4e-6, 0.0, 1e-6),
     "u_core/hold3": ("sg13g2_dlygate4sd3_1", 1e-5, 1e-5, 1e-6),
     "_20_": ("sg13g2_and2_1", 1e-5, 2e-5, 1e-6),
     "u_mem/_5_": ("sg13g2_tielo", 0.0, 0.0, 1e-7),
@@ -1029,7 +1031,7 @@ SELFTEST_PARTITION_POWER = {
 SELFTEST_PARTITION_ROLES = {
     "root_chains": (1, 0.301), "tree_buffers": (2, 1.103), "dummy_loads": (1, 0.051),
     "latency_delay": (1, 0.151), "clock_gates": (1, 0.101), "gated_registers": (1, 0.041),
-    "clocked_registers": (1, 0.061), "logic": (3, 0.068), "repair": (1, 0.031), "hold": (1, 0.021),
+    "clocked_registers": (1, 0.061), "logic": (4, 0.073), "repair": (1, 0.031), "hold": (1, 0.021),
     "physical": (3, 0.0001), "srams": (1, 2.15), "clock_named_untraced": (1, 0.011),
     "port_buffers": (1, 0.008), "clock_other": (1, 0.003),
 }
@@ -1160,7 +1162,7 @@ def selftest():
         units = defaultdict(float)
         for name, unit in result["units"].items():
             units[unit] += result["figures"][name][3]
-        check("unit u_core", abs(units["u_core"] - 0.295) < 1e-6, f"({units['u_core']:.4f} mW)")
+        check("unit u_core", abs(units["u_core"] - 0.300) < 1e-6, f"({units['u_core']:.4f} mW)")
         check("unit u_mem", abs(units["u_mem"] - 2.1501) < 1e-6, f"({units['u_mem']:.4f} mW)")
         check("flow cells without a unit", abs(units[None] - 1.625) < 1e-6, f"({units[None]:.4f} mW)")
         text = render(result)
