@@ -844,12 +844,14 @@ def render(result, heading=None):
     text.append(list_table(f"{heading or level}: power by unit", header, rows))
 
     # Clock network by master
-    masters = defaultdict(lambda: [0, 0.0])
+    masters = defaultdict(lambda: [0, 0.0, defaultdict(int)])
     for name, role in result["roles"].items():
         if role in CLOCK_ROLES:
             master = result["masters"][name]
             masters[master][0] += 1
             masters[master][1] += result["figures"][name][3]
+            masters[master][2][role] += 1
+    short = {key: re.sub(r" \(.*\)$", "", label).lower() for key, label, clock in ROLES}
 
     def group(master):
         kind = result["cells"][master].kind()
@@ -859,10 +861,11 @@ def render(result, heading=None):
 
     rows = []
     for master in sorted(masters, key=lambda name: (group(name), [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])):
-        count, value = masters[master]
-        rows.append([master, f"{count:,}", milliwatts(value), share(value)])
-    rows.append(["**Clock network**", f"{clock_entry[0]:,}", milliwatts(clock_entry[4]), share(clock_entry[4])])
-    header = ["Master", "Cells", "Total (mW)", "Share of the level (%)"]
+        count, value, roles = masters[master]
+        split = ", ".join(f"{roles[key]:,} {short[key]}" for key in CLOCK_ROLES if roles[key])
+        rows.append([master, f"{count:,}", split, milliwatts(value), share(value)])
+    rows.append(["**Clock network**", f"{clock_entry[0]:,}", "", milliwatts(clock_entry[4]), share(clock_entry[4])])
+    header = ["Master", "Cells", "Roles", "Total (mW)", "Share of the level (%)"]
     text.append(list_table(f"{heading or level}: clock network cells by master", header, rows))
 
     # Registers and the trace's loose ends

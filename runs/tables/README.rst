@@ -176,3 +176,6 @@ Tables
    * - bf_part_a3_power.rst
      - Release 1.1's partition, build A3 of run record 14, rebuilt at
        commit 4770396 and signed off again
+
+The script wrote each table with ``--output``, a ``--title`` that names the
+build and a ``--preamble`` that names the run.
