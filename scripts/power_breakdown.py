@@ -143,7 +143,7 @@ def read_liberty(path, cells):
         if token != "{" and len(words) >= 3 and words[1] == "(" and words[-1] == ")":
             words = []
         if token == "{":
-            # group header: type ( name )
+            # Open a group: type ( name )
             if len(words) < 3 or words[1] != "(" or words[-1] != ")":
                 line = text.count("\n", 0, match.start()) + 1
                 raise PowerError(f"{path}:{line}: unparsed Liberty group header {' '.join(words)!r}")
@@ -512,7 +512,7 @@ def clock_name_role(name):
 
 
 def trace_clocks(netlist, cells, clock_ports, partitions):
-    # Loads of every net
+    # Collect the loads of every net
     loads = defaultdict(list)
     for name, (master, pins) in netlist.instances.items():
         cell = cells[master]
@@ -560,8 +560,8 @@ def trace_clocks(netlist, cells, clock_ports, partitions):
                         if not bit.startswith("constant:"):
                             queue.append((bit, name if kind == "clock_gate" else gate))
 
-    # Root chains: single-load cells from each port up to the first branch
-    # or the first cell that the tree builder or the flow named
+    # Follow single-load cells from each port up to the first branch or
+    # the first cell that the tree builder or the flow named: the root chain
     roots = set()
     for port in clock_ports:
         net = netlist.find(port)
@@ -670,9 +670,9 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
     rows, digits = read_table(table_path)
     report = read_report(report_path, level)
 
-    # Every instance in both, with the same cell. The netlist leaves out
-    # fillers, which only the table lists: a cell without signal pins may
-    # stand in the table alone.
+    # Match the table's instances and cells to the netlist's. The netlist
+    # leaves out fillers, which only the table lists, so a cell without
+    # signal pins may stand in the table alone.
     partition_names = {name for name, (master, pins) in netlist.instances.items() if master in partitions}
     fillers = {name for name, row in rows.items()
                if name not in netlist.instances and row[0] in cells and not cells[row[0]].directions}
@@ -688,7 +688,7 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
         if name not in fillers and row[0] != netlist.instances[name][0]:
             raise PowerError(f"{name} is {row[0]} in the power table but {netlist.instances[name][0]} in the netlist")
 
-    # Partition figures come from the partition's own run
+    # Take the partitions' figures from the partition's own run
     partition_power = None
     notes = []
     if partition_names:
@@ -721,7 +721,7 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
         notes.append(f"{len(fillers):,} cells without signal pins (fillers) are in the power table and not in the netlist; "
                      f"they take {filler_power:.6f} mW.")
 
-    # Figures of each instance in mW
+    # Convert each instance's figures to mW
     figures = {}
     for name in masters:
         if name in partition_names:
@@ -745,7 +745,7 @@ def breakdown(level, table_path, report_path, netlist_path, liberty_paths, clock
             units.add(name.split("/", 1)[0])
     unit_names = {name: name if name in partition_names else unit_of(name, units) for name in masters}
 
-    # A clock tree cell behind a clock gate serves the gate's unit
+    # Count a clock tree cell behind a clock gate in the gate's unit
     for name in network:
         if name in gates and unit_names[name] is None:
             unit_names[name] = unit_names[gates[name]]
@@ -801,7 +801,7 @@ def render(result, heading=None):
     def row(label, entry):
         return [label, f"{entry[0]:,}"] + [milliwatts(value) for value in entry[1:]] + [share(entry[4])]
 
-    # By role
+    # Sum by role
     rows = []
     clock_entry = [0, 0.0, 0.0, 0.0, 0.0]
     for key, label, clock in ROLES:
@@ -817,7 +817,7 @@ def render(result, heading=None):
     header = ["Role", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share (%)"]
     text.append(list_table(f"{heading or level}: power by role", header, rows))
 
-    # By unit
+    # Sum by unit
     unit_entries = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name, unit in result["units"].items():
         role = result["roles"][name]
@@ -843,7 +843,7 @@ def render(result, heading=None):
     header = ["Unit", "Cells", "Registers (mW)", "Clock network (mW)", "Other (mW)", "Total (mW)", "Share (%)"]
     text.append(list_table(f"{heading or level}: power by unit", header, rows))
 
-    # Clock network by master
+    # Count the clock network by master
     masters = defaultdict(lambda: [0, 0.0, defaultdict(int)])
     for name, role in result["roles"].items():
         if role in CLOCK_ROLES:
@@ -868,12 +868,12 @@ def render(result, heading=None):
     header = ["Master", "Cells", "Roles", "Total (mW)", "Share of the level (%)"]
     text.append(list_table(f"{heading or level}: clock network cells by master", header, rows))
 
-    # Registers and the trace's loose ends
+    # Note the registers and the trace's loose ends
     gated = sums["gated_registers"]
     clocked = sums["clocked_registers"]
     lines = []
     lines.append(f"The clock network takes {clock_entry[4]:.3f} mW of {total:.3f} mW ({share(clock_entry[4])}%).")
-    # Sign-off's own groups, for comparison
+    # Quote sign-off's own groups for comparison
     groups = [(key, label) for key, label in (("clock_power_mw", "clock"), ("sequential_power_mw", "sequential"),
               ("combinational_power_mw", "combinational"), ("macro_power_mw", "macro")) if key in result["report"]]
     if groups:
@@ -1151,7 +1151,7 @@ def selftest():
             handle.write(SELFTEST_PARTITION_LIBERTY)
         liberty = kit_liberty + [partition_liberty]
 
-        # Good partition: each role's figures
+        # Check each role's figures on a good partition
         print("selftest: partition, good inputs", flush=True)
         good = os.path.join(folder, "good")
         write_selftest_inputs(good, "tiny_part", SELFTEST_PARTITION_NETLIST, SELFTEST_PARTITION_POWER)
@@ -1172,7 +1172,7 @@ def selftest():
         check("clock master table", "sg13g2_dlygate4sd3_1" in text and "sg13g2_slgcp_1" in text)
         check("untraced clock name reported", "clkbuf_9_stray" in text)
 
-        # Good top: four partition copies from the partition's run
+        # Check a good top with four partition copies
         print("selftest: top, good inputs", flush=True)
         partition_total = sum(sum(value[1:]) for value in SELFTEST_PARTITION_POWER.values()) * 1e3
         top_total = sum(sum(value[1:]) for value in SELFTEST_TOP_POWER.values()) * 1e3 + 4 * round(partition_total, 4)
@@ -1187,7 +1187,7 @@ def selftest():
         check("top flattened unit u_apb", result["units"]["u_apb.ready_q$_DFF_P_"] == "u_apb")
         check("top partition units", all(result["units"][f"u_part{index}"] == f"u_part{index}" for index in range(4)))
 
-        # Broken inputs, each of which must fail
+        # Break one input at a time; each must fail
         print("selftest: broken inputs", flush=True)
         cases = []
 
@@ -1243,7 +1243,7 @@ def selftest():
             else:
                 check(f"broken: {label}", False, "(passed)")
 
-        # The command's exit status on a good and a broken input
+        # Check the command's exit status on a good and a broken input
         print("selftest: exit status", flush=True)
         for label, case, status in (("good", good, 0), ("broken", os.path.join(folder, "wrong_total"), 1)):
             command = [sys.executable, os.path.abspath(__file__), "tiny_part", "--build", case,
