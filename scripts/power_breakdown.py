@@ -1187,7 +1187,7 @@ def selftest():
         check("top flattened unit u_apb", result["units"]["u_apb.ready_q$_DFF_P_"] == "u_apb")
         check("top partition units", all(result["units"][f"u_part{index}"] == f"u_part{index}" for index in range(4)))
 
-        # Break one input at a time; each must fail
+        # Break one input at a time, and see each fail
         print("selftest: broken inputs", flush=True)
         cases = []
 
