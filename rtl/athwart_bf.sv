@@ -337,6 +337,7 @@ module athwart_bf #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .apb_access (replica_access),
     .apb_write  (replica_write),
     .apb_word   (replica_word),

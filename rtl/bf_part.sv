@@ -72,6 +72,9 @@ module bf_part #(
   logic                bist_cmp_q;
   logic                bist_clr_q;
   logic [3:0]          sram_fail;
+  logic                gated_clk_smp;
+  logic                gated_clk_cfg;
+  logic                gated_clk_cmp;
 
   // working configuration
   logic signed [15:0]  tx_pos;
@@ -161,12 +164,45 @@ module bf_part #(
     end
   end
 
-  // register the data inputs at the pins
+  // register the data inputs at the pins, each bus only with its strobe
+  bf_clock_gate u_smp_gate (
+    .clk       (clk),
+    .rst_n     (part_rst_n),
+    .enable    (smp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk_smp)
+  );
+
+  always_ff @(posedge gated_clk_smp) begin
+    smp_data_q <= smp_data;
+  end
+
+  bf_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .rst_n     (part_rst_n),
+    .enable    (cfg_valid),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk_cfg)
+  );
+
+  always_ff @(posedge gated_clk_cfg) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_data_q <= cfg_data;
+  end
+
+  bf_clock_gate u_cmp_gate (
+    .clk       (clk),
+    .rst_n     (part_rst_n),
+    .enable    (cmp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk_cmp)
+  );
+
+  always_ff @(posedge gated_clk_cmp) begin
+    cmp_data_q <= cmp_data;
+  end
+
   always_ff @(posedge clk) begin
-    smp_data_q  <= smp_data;
-    cfg_addr_q  <= cfg_addr;
-    cfg_data_q  <= cfg_data;
-    cmp_data_q  <= cmp_data;
     bist_addr_q <= bist_addr;
     bist_data_q <= bist_data;
   end
@@ -307,6 +343,7 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (raw_write[0] | raw_read[0]),
     .wen       (raw_write[0]),
     .ren       (raw_read[0]),
@@ -332,6 +369,7 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (raw_write[1] | raw_read[1]),
     .wen       (raw_write[1]),
     .ren       (raw_read[1]),
@@ -358,6 +396,7 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (comp_write[0] | comp_read[0]),
     .wen       (comp_write[0]),
     .ren       (comp_read[0]),
@@ -383,6 +422,7 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .men       (comp_write[1] | comp_read[1]),
     .wen       (comp_write[1]),
     .ren       (comp_read[1]),
@@ -415,6 +455,16 @@ module bf_part #(
   // compress steps only after their start pulse
   cmp_start_alone: assert property (@(posedge clk) disable iff (!part_rst_n)
     !(cmp_start && cmp_valid));
+
+  // each gated port register holds the word of its own strobe
+  smp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
+    smp_valid_q |-> smp_data_q == $past(smp_data));
+
+  cfg_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
+    cfg_valid_q |-> cfg_addr_q == $past(cfg_addr) && cfg_data_q == $past(cfg_data));
+
+  cmp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
+    cmp_valid_q |-> cmp_data_q == $past(cmp_data));
 
   // SRAM phases never overlap
   raw_access_exclusive: assert property (@(posedge clk) disable iff (!part_rst_n)
