@@ -75,6 +75,9 @@ module bf_part #(
   logic                gated_clk_smp;
   logic                gated_clk_cfg;
   logic                gated_clk_cmp;
+  logic                gated_clk_bist;
+  logic [19:0]         bist_port_next;
+  logic [19:0]         bist_port_now;
 
   // working configuration
   logic signed [15:0]  tx_pos;
@@ -139,13 +142,6 @@ module bf_part #(
       cmp_valid_q <= 1'b0;
       pix_start_q <= 1'b0;
       pix_valid_q <= 1'b0;
-      bist_en_q   <= 1'b0;
-      bist_men_q  <= 1'b0;
-      bist_wen_q  <= 1'b0;
-      bist_ren_q  <= 1'b0;
-      bist_cmp_q  <= 1'b0;
-      bist_clr_q  <= 1'b0;
-      bist_fail   <= '0;
     end else begin
       smp_valid_q <= smp_valid;
       smp_first_q <= smp_first;
@@ -154,13 +150,6 @@ module bf_part #(
       cmp_valid_q <= cmp_valid;
       pix_start_q <= pix_start;
       pix_valid_q <= pix_valid;
-      bist_en_q   <= bist_en;
-      bist_men_q  <= bist_men;
-      bist_wen_q  <= bist_wen;
-      bist_ren_q  <= bist_ren;
-      bist_cmp_q  <= bist_cmp;
-      bist_clr_q  <= bist_clr;
-      bist_fail   <= sram_fail;
     end
   end
 
@@ -202,7 +191,42 @@ module bf_part #(
     cmp_data_q <= cmp_data;
   end
 
-  always_ff @(posedge clk) begin
+  // The bist bus and the fail flags are idle outside an MBIST run, so their
+  // registers are clocked only when one of them changes.
+  assign bist_port_next = {bist_en, bist_men, bist_wen, bist_ren, bist_cmp, bist_clr, sram_fail,
+                           bist_addr, bist_data};
+  assign bist_port_now  = {bist_en_q, bist_men_q, bist_wen_q, bist_ren_q, bist_cmp_q, bist_clr_q, bist_fail,
+                           bist_addr_q, bist_data_q};
+
+  bf_clock_gate u_bist_gate (
+    .clk       (clk),
+    .rst_n     (part_rst_n),
+    .enable    (bist_port_next != bist_port_now),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk_bist)
+  );
+
+  always_ff @(posedge gated_clk_bist or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      bist_en_q  <= 1'b0;
+      bist_men_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_cmp_q <= 1'b0;
+      bist_clr_q <= 1'b0;
+      bist_fail  <= '0;
+    end else begin
+      bist_en_q  <= bist_en;
+      bist_men_q <= bist_men;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_cmp_q <= bist_cmp;
+      bist_clr_q <= bist_clr;
+      bist_fail  <= sram_fail;
+    end
+  end
+
+  always_ff @(posedge gated_clk_bist) begin
     bist_addr_q <= bist_addr;
     bist_data_q <= bist_data;
   end
@@ -465,6 +489,9 @@ module bf_part #(
 
   cmp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
     cmp_valid_q |-> cmp_data_q == $past(cmp_data));
+
+  bist_port_follows: assert property (@(posedge clk) disable iff (!part_rst_n)
+    $past(part_rst_n) |-> bist_port_now == $past(bist_port_next));
 
   // SRAM phases never overlap
   raw_access_exclusive: assert property (@(posedge clk) disable iff (!part_rst_n)

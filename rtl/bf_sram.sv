@@ -53,6 +53,7 @@ module bf_sram #(
   ) u_collar (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .bist_en          (bist_en),
     .bist_men         (bist_men),
     .bist_wen         (bist_wen),
