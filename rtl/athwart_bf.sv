@@ -858,6 +858,7 @@ module athwart_bf #(
   bf_combine u_combine (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .psum_valid (combine_valid),
     .psum_data0 (combine_data[0]),
     .psum_data1 (combine_data[1]),
@@ -875,6 +876,7 @@ module athwart_bf #(
   bf_normalize u_normalize (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (sum_valid),
     .fund_i    (sum_fund_i),
     .fund_q    (sum_fund_q),
