@@ -384,7 +384,7 @@ module athwart_bf #(
   end
 
   sample_in_loaded: assert property (@(posedge clk) disable iff (!core_rst_n)
-    sample_take |-> sample_data_in == $past(smp_data));
+    !sample_take || (sample_data_in == $past(smp_data)));
 
   // Carry the taken samples east, one stage per partition. Stage p drives
   // partition p and holds only the channels of partition p and those east
@@ -781,9 +781,9 @@ module athwart_bf #(
   end
 
   bist_pipeline_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $past(core_rst_n) |-> {bist_west, bist_middle, bist_east, fail_east, fail_middle, fail_west}
+    !$past(core_rst_n) || ({bist_west, bist_middle, bist_east, fail_east, fail_middle, fail_west}
                           == $past({bist_west_next, bist_west, bist_middle, fail_east_next, fail_middle_next,
-                                    fail_west_next}));
+                                    fail_west_next})));
 
   assign mbist_bist_fail = fail_west;
 

@@ -85,7 +85,7 @@ module bf_combine (
 
   // a valid sum is always that of the partial sums one cycle before
   sum_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    sum_valid |-> {fund_i, fund_q, fund_amp, harm_i, harm_q, harm_amp}
-                  == $past({next_fund_i, next_fund_q, next_fund_amp, next_harm_i, next_harm_q, next_harm_amp}));
+    !sum_valid || ({fund_i, fund_q, fund_amp, harm_i, harm_q, harm_amp}
+                  == $past({next_fund_i, next_fund_q, next_fund_amp, next_harm_i, next_harm_q, next_harm_amp})));
 
 endmodule

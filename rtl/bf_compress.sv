@@ -392,7 +392,7 @@ module bf_compress #(
 
   // every word starts from the start value of its own first tap
   round_start_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    valid4 && first4[0] |-> round_start4 == $past(round_start));
+    !(valid4 && first4[0]) || (round_start4 == $past(round_start)));
 
   // stage 5: accumulate real and imaginary parts
   bf_clock_gate u_gate_stage5 (

@@ -325,10 +325,10 @@ module bf_linebuf (
 
   // the gated write count and tags match their ungated values where read
   write_count_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) |-> write_count == $past(write_count + 11'(in_valid)));
+    !$past(rst_n) || (write_count == $past(write_count + 11'(in_valid))));
 
   flight_tag_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    arrival |-> flight_tag[1] == $past({read_count[0], image_end, image_first, line_end}, 2));
+    !arrival || (flight_tag[1] == $past({read_count[0], image_end, image_first, line_end}, 2)));
 
   // The sequencer keeps at most 1,024 unread pixels in the ring and starts an
   // image only when the previous one has left.

@@ -328,7 +328,7 @@ module bf_normalize (
 
   // every pixel that leaves matches its sums, so no gated stage was read stale
   pixel_from_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    out_valid |-> out_pixel == {coherence_of($past(harm_i, LATENCY), $past(harm_q, LATENCY), $past(harm_amp, LATENCY)),
-                                coherence_of($past(fund_i, LATENCY), $past(fund_q, LATENCY), $past(fund_amp, LATENCY))});
+    !out_valid || (out_pixel == {coherence_of($past(harm_i, LATENCY), $past(harm_q, LATENCY), $past(harm_amp, LATENCY)),
+                                coherence_of($past(fund_i, LATENCY), $past(fund_q, LATENCY), $past(fund_amp, LATENCY))}));
 
 endmodule

@@ -482,16 +482,16 @@ module bf_part #(
 
   // each gated port register holds the word of its own strobe
   smp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
-    smp_valid_q |-> smp_data_q == $past(smp_data));
+    !smp_valid_q || (smp_data_q == $past(smp_data)));
 
   cfg_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
-    cfg_valid_q |-> cfg_addr_q == $past(cfg_addr) && cfg_data_q == $past(cfg_data));
+    !cfg_valid_q || (cfg_addr_q == $past(cfg_addr) && cfg_data_q == $past(cfg_data)));
 
   cmp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
-    cmp_valid_q |-> cmp_data_q == $past(cmp_data));
+    !cmp_valid_q || (cmp_data_q == $past(cmp_data)));
 
   bist_port_follows: assert property (@(posedge clk) disable iff (!part_rst_n)
-    $past(part_rst_n) |-> bist_port_now == $past(bist_port_next));
+    !$past(part_rst_n) || (bist_port_now == $past(bist_port_next)));
 
   // SRAM phases never overlap
   raw_access_exclusive: assert property (@(posedge clk) disable iff (!part_rst_n)

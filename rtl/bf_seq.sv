@@ -497,14 +497,14 @@ module bf_seq #(
 
   // each gated bank holds what a free-running one would
   sample_bank_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) |-> {ignoring, sample_count} == $past({ignoring_next, sample_count_next}));
+    !$past(rst_n) || ({ignoring, sample_count} == $past({ignoring_next, sample_count_next})));
 
   beam_bank_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) |-> {beam_phase, beam_step, pixel_count, line_count, ring_limit}
-                     == $past({beam_phase_next, beam_step_next, pixel_count_next, line_count_next, ring_limit_next}));
+    !$past(rst_n) || ({beam_phase, beam_step, pixel_count, line_count, ring_limit}
+                     == $past({beam_phase_next, beam_step_next, pixel_count_next, line_count_next, ring_limit_next})));
 
   occupancy_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) |-> occupancy == $past(occupancy_next));
+    !$past(rst_n) || (occupancy == $past(occupancy_next)));
 
   // check the ring and the line buffer handshake
   assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 11'(RING_PIXELS));

@@ -56,11 +56,6 @@ module bf_sram_collar #(
     logic                 expect_now;
   } collar_t;
 
-  // The late copies of A_BIST_EN reset to 1, so that the guard also covers
-  // the two cycles after a reset, which may have dropped A_BIST_EN
-  // asynchronously.
-  localparam collar_t COLLAR_RESET = '{en_late1: 1'b1, en_late2: 1'b1, default: '0};
-
   collar_t current;
   collar_t following;
   logic    collar_clk;
@@ -111,7 +106,12 @@ module bf_sram_collar #(
 
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current <= COLLAR_RESET;
+      // The late copies of A_BIST_EN reset to 1, so that the guard also
+      // covers the two cycles after a reset, which may have dropped
+      // A_BIST_EN asynchronously.
+      current          <= '0;
+      current.en_late1 <= 1'b1;
+      current.en_late2 <= 1'b1;
     end else begin
       current <= following;
     end
@@ -140,6 +140,6 @@ module bf_sram_collar #(
 
   // the gated collar holds exactly what a free-running one would
   collar_follows_bus: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) |-> current == $past(following));
+    !$past(rst_n) || (current == $past(following)));
 
 endmodule
