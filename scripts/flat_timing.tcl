@@ -56,7 +56,11 @@ read_verilog $partition_stem.v
 read_verilog $top_stem.v
 link_design $design
 
-# Annotate the top, then each copy of the partition at its own path
+# Annotate the top, then each copy of the partition at its own path. The
+# order matters at the boundary: a copy's SPEF read after the top's adds
+# the copy's side of each boundary net to the top's side, whereas the
+# top's SPEF read last replaces those nets and leaves the loads and
+# drivers inside the copies without parasitics.
 read_spef $top_spef
 set copies [get_cells -filter "ref_name == $partition"]
 if {![llength $copies]} {
@@ -67,7 +71,71 @@ foreach copy $copies {
   read_spef -path [get_full_name $copy] $partition_spef
 }
 puts "annotated the top with $top_spef, and [lmap copy $copies {get_full_name $copy}] with $partition_spef"
-report_parasitic_annotation
+
+# The level that holds a pin: a copy of the partition, or the top
+proc pin_level {name} {
+  foreach copy $::copies {
+    if {[string first "[get_full_name $copy]/" $name] == 0} {
+      return [get_full_name $copy]
+    }
+  }
+  return top
+}
+
+# Examine every driver that lacks parasitics. One that drives a load
+# fails the run. One that drives nothing, such as a clock tree's dummy
+# load or a cell output left open, needs none and is listed only.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set found {}
+set listed {}
+set missing {}
+set unloaded {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    dict set found $kind $count
+    dict set listed $kind 0
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict incr listed $section
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    set loads [expr {[llength $net] ? [sta::net_load_pins $net] : {}}]
+    if {$section eq "unannotated" && ![llength $loads]} {
+      lappend unloaded $name
+      continue
+    }
+    set levels [lsort -unique [concat [pin_level $name] [lmap load $loads {pin_level [get_full_name $load]}]]]
+    lappend missing [format "%s (%s, net %s, %d loads, %s)" $name $section \
+      [expr {[llength $net] ? [get_full_name $net] : "none"}] [llength $loads] \
+      [expr {[llength $levels] > 1 ? "across [join $levels { and }]" : "inside [lindex $levels 0]"}]]
+  } elseif {$section eq "partially unannotated" && [regexp {^  (\S+)$} $line]} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    puts "FAIL flat timing $mode $corner: unexpected line in the parasitic annotation report: $line"
+    exit 1
+  }
+}
+foreach kind {unannotated {partially unannotated}} {
+  if {![dict exists $found $kind] || [dict get $found $kind] != [dict get $listed $kind]} {
+    puts "FAIL flat timing $mode $corner: the parasitic annotation report does not list every $kind driver"
+    exit 1
+  }
+}
+foreach name $unloaded {
+  puts "no load, no parasitics: $name"
+}
+puts "[llength $unloaded] drivers without a load and without parasitics"
+foreach entry $missing {
+  puts "no parasitics: $entry"
+}
+puts "[llength $missing] drivers with loads lack parasitics"
 
 # Read the mode's constraints with the trees built
 set channel [open $configuration]
@@ -120,6 +188,12 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -fields {slew cap fanout} -digits 3
 set failed 0
+if {[llength $missing]} {
+  puts "FAIL flat timing $mode $corner parasitics: [llength $missing] drivers with loads lack parasitics"
+  set failed 1
+} else {
+  puts "PASS flat timing $mode $corner parasitics: every driver with a load is annotated"
+}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]

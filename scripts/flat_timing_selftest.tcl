@@ -3,8 +3,9 @@
 # Run from the project's root with tclsh, with FLAT_TOP and FLAT_PARTITION
 # as for scripts/flat_timing.tcl if the final views stand elsewhere:
 #   tclsh scripts/flat_timing_selftest.tcl
-# The run must fail without a level's SPEF, and on constraints that break
-# one setup and one hold path by far more than the design's own slack.
+# The run must fail without a level's SPEF, without one loaded net of the
+# partition's SPEF, and on constraints that break one setup and one hold
+# path by far more than the design's own slack.
 
 set work build/flat_timing/selftest
 file mkdir $work
@@ -25,14 +26,78 @@ proc slacks {output} {
   return $found
 }
 
+set partition_stem [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : "build/bf_part/6_final"}]
+set configuration [expr {[info exists ::env(FLAT_CONFIG)] ? $::env(FLAT_CONFIG) : "signoff/athwart_bf.toml"}]
+
 puts "== missing_spef: the partition's SPEF is left out"
-file copy -force [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : "build/bf_part/6_final"}].v $work/partition.v
+file copy -force $partition_stem.v $work/partition.v
 lassign [run_flat func slow [list FLAT_PARTITION=$work/partition]] status output
 if {$status && [string match "*FAIL flat timing func slow: $work/partition.spef is missing*" $output]} {
   puts "ok   missing_spef: the run fails on the missing SPEF"
 } else {
   incr failures
   puts "FAIL missing_spef: the run did not fail on the missing SPEF"
+}
+
+puts "== missing_net: a net inside the partition, with a load, is left out of its SPEF"
+set spef [expr {[file exists ${partition_stem}_slow.spef] ? "${partition_stem}_slow.spef" : "$partition_stem.spef"}]
+set channel [open $spef]
+set text [read $channel]
+close $channel
+set names {}
+if {[regexp {\n\*NAME_MAP\n(.*?)\n\n} $text -> map]} {
+  foreach line [split $map \n] {
+    if {[regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+      dict set names $index $name
+    }
+  }
+}
+set removed ""
+set start [string first "\n*D_NET " $text]
+while {$start >= 0 && $removed eq ""} {
+  set end [string first "\n*END\n" $text $start]
+  set block [string range $text $start [expr {$end + 5}]]
+  set driver ""
+  set loads 0
+  foreach line [split $block \n] {
+    if {[regexp {^\*I (\S+):(\S+) O} $line -> inst pin]} {
+      set inst [expr {[dict exists $names $inst] ? [dict get $names $inst] : $inst}]
+      if {[regexp {^\w+$} $inst]} {
+        set driver $inst/$pin
+      }
+    } elseif {[regexp {^\*I \S+ I} $line]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads} {
+    set removed $driver
+    set text [string replace $text $start [expr {$end + 5}]]
+  } else {
+    set start [string first "\n*D_NET " $text [expr {$end + 5}]]
+  }
+}
+if {$removed eq ""} {
+  puts "FAIL missing_net: no net with a cell driver and a load found in $spef"
+  exit 1
+}
+set channel [open $work/cut.spef w]
+puts -nonewline $channel $text
+close $channel
+file copy -force $partition_stem.v $work/cut.v
+lassign [run_flat func slow [list FLAT_PARTITION=$work/cut]] status output
+set copies {}
+regexp -line {^annotated the top with \S+, and (.*) with \S+$} $output -> copies
+set listed 0
+foreach copy $copies {
+  if {[string match "*no parasitics: $copy/$removed (unannotated,*" $output]} {
+    incr listed
+  }
+}
+if {$status && [string match "*FAIL flat timing func slow parasitics:*" $output] && [llength $copies] && $listed == [llength $copies]} {
+  puts "ok   missing_net: the run fails and lists $removed in each of [llength $copies] copies"
+} else {
+  incr failures
+  puts "FAIL missing_net: the run did not fail on the net of $removed left out of the SPEF"
 }
 
 puts "== baseline: func at the slow corner"
@@ -50,7 +115,7 @@ set channel [open $work/broken.sdc w]
 puts $channel "set_max_delay -30.0 -from \[get_ports smp_valid\]"
 puts $channel "set_min_delay 30.0 -from \[get_ports smp_first\]"
 close $channel
-set channel [open signoff/athwart_bf.toml]
+set channel [open $configuration]
 set text [read $channel]
 close $channel
 set channel [open $work/athwart_bf.toml w]
