@@ -79,7 +79,7 @@ set hold_margin 0.05
 # Placement and the tree may repair with buf_1: without it, build A2's
 # tree stage could not legalize 7 port registers beside the pin field
 # (DPL-0036, run record 12). The ECO repairs without buf_1, and the
-# last-fix stage sizes its own buffers up.
+# last-fix stage sizes its own buffers to their global-route load.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 
 # Scan
