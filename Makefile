@@ -50,7 +50,7 @@ ci: model-test cases-check bench mutants
 
 # The simulations that need no routed layout, with their self-tests, and
 # the scan-path proof on the placed partition
-ci-sims: build/bf_part/3_4_place.odb
+ci-sims: build/bf_part/3_4_place.odb clock-report-selftest
 	tclsh scripts/netsim/scan_shift.tcl --chains $(CHAINS_CI) bf_part build/bf_part/3_4_place.odb
 	tclsh scripts/netsim/scan_shift.tcl --selftest --chains $(CHAINS_CI) bf_part build/bf_part/3_4_place.odb
 	tclsh scripts/netsim/four_state.tcl
@@ -120,7 +120,7 @@ signoff-top: top-layout signoff-part
 handoff-views: top-layout
 	$(MAKE) --no-print-directory handoff-partition handoff-top handoff-chains FLOW_THREADS=$(HANDOFF_THREADS)
 
-project-checks: final-checks scan-paths flat-timing netsim project-selftests
+project-checks: final-checks scan-paths flat-timing netsim clock-report project-selftests
 
 FINAL = CHECK_DATABASE=build/athwart_bf/6_final.odb CHECK_PARTITION_DATABASE=build/bf_part/6_final.odb
 
@@ -152,6 +152,30 @@ netsim:
 	tclsh scripts/netsim/mbist_netlist.tcl build/athwart_bf/6_final.v build/bf_part/6_final.v
 	tclsh scripts/netsim/latency.tcl
 	tclsh scripts/netsim/latency.tcl build/bf_part/6_final.v
+
+# Clock networks of both final layouts at each corner: cells by master,
+# insertion delay, skew and register clock pin slew
+CLOCK_REPORT = openroad -exit -no_init scripts/clock_report.tcl
+.PHONY: clock-report clock-report-selftest
+clock-report:
+	mkdir -p build/clock_report
+	for level in bf_part athwart_bf; do \
+	  for corner in slow fast typ; do \
+	    LEVEL=$$level CORNER=$$corner CLOCK_DATABASE=build/$$level/6_final.odb CLOCK_SPEF=build/$$level/6_final.spef \
+	      $(CLOCK_REPORT) > build/clock_report/$${level}_$$corner.log 2>&1 || { tail -n 5 build/clock_report/$${level}_$$corner.log; exit 1; }; \
+	    grep -v '^\[' build/clock_report/$${level}_$$corner.log | grep -v '^OpenROAD\|^Features\|license'; \
+	  done; \
+	done
+
+# The report must pass on the placed partition and fail without its
+# database or with a corner that it does not know
+clock-report-selftest: build/bf_part/3_4_place.odb
+	LEVEL=bf_part CORNER=typ CLOCK_DATABASE=$< $(CLOCK_REPORT) | grep '^PASS clock report'
+	if LEVEL=bf_part CORNER=typ CLOCK_DATABASE=build/bf_part/missing.odb $(CLOCK_REPORT); then \
+	  echo "clock report passed without a database"; exit 1; fi
+	if LEVEL=bf_part CORNER=hot CLOCK_DATABASE=$< $(CLOCK_REPORT); then \
+	  echo "clock report passed an unknown corner"; exit 1; fi
+	@echo "clock report self-test passed"
 
 # Each project check must fail on a broken copy of its input
 project-selftests:
