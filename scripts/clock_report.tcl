@@ -120,10 +120,19 @@ foreach clock $clocks {
     puts [format "  %-40s %6d" $master [dict get $ends $master]]
   }
 
-  # Insertion delay and skew over the registers that the clock times
-  set registers [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+  # Insertion delay and skew over the registers that the clock's rising
+  # edge times. A hardened block's clock pin is listed on its own, since
+  # its registers stand behind the block's own tree.
+  set registers {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      puts [format "%s at block pin %s: %.3f ns" $clock [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    } else {
+      lappend registers $pin
+    }
+  }
   if {![llength $registers]} {
-    puts "$clock times no register"
+    puts "$clock times no register on its rising edge"
     continue
   }
   set arrivals {}
