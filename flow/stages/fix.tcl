@@ -385,8 +385,8 @@ dict for {name net} $leaf_nets {
 puts "$leaf_split clock leaf nets split"
 
 # Split each clock net whose driver exceeds the library's fanout limit of
-# 8: its loads, in order along x, go behind buf_16 cells of at most 8
-# each, placed at their loads' mean. repair_design leaves clock nets
+# 8: its loads, in order along x, go behind root buffers of the tree
+# (clock_root_buffer) of at most 8 each, placed at their loads' mean. repair_design leaves clock nets
 # alone, and in build T7 the tree stage's wire buffers wire17303 and
 # wire17304 drove 15 and 13 leaf buffers of one gated pixel-stage clock,
 # which sign-off failed (run record 13).
@@ -428,11 +428,11 @@ foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
     }
     set x [expr {$sum_x / double([llength $group]) / $dbu}]
     set y [expr {$sum_y / double([llength $group]) / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -location [list $x $y] \
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $group -location [list $x $y] \
       -buffer_name clock_fanout_split -net_name clock_fanout_split_net
     incr fanout_split
   }
-  puts [format "%s: %d loads behind %d buf_16 cells" [$net getName] [llength $loads] $groups]
+  puts [format "%s: %d loads behind %d %s cells" [$net getName] [llength $loads] $groups $clock_root_buffer]
 }
 close $channel
 puts "$fanout_split clock fanout buffers added"
