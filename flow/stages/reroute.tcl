@@ -21,6 +21,15 @@ proc edited {inst} {
 # buffers, and the reroute of 6,152 nets cost the partition 1.8 ns of
 # setup.
 proc legalize_edited {} {
+  # Move new cells that repair put over an SRAM or outside the core to the
+  # nearest free side first, as the placement stages do
+  uplevel #0 {
+    if {![info exists dbu]} {
+      set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    source flow/stages/clear_macros.tcl
+  }
+
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![edited $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -29,9 +38,19 @@ proc legalize_edited {} {
     }
   }
   puts "locked [llength $locked] cells for legalization"
-  detailed_placement -max_displacement $::legalize_displacement
+  set failed [catch {detailed_placement -max_displacement $::legalize_displacement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # Legalize again with every cell free where the new cells still found no
+  # room among locked ones. Build B1's first timing ECO added 574 hold
+  # buffers, and 79 of them, by the partition's pin field, found no site
+  # (DPL-0036, run record 15). The cells that this moves count as edited
+  # and are rerouted with the rest.
+  if {$failed} {
+    puts "legalization with [llength $locked] cells locked failed ($message); legalizing with every cell free"
+    detailed_placement -max_displacement $::legalize_displacement
   }
 }
 
