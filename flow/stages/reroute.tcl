@@ -39,18 +39,23 @@ proc legalize_edited {} {
   }
   puts "locked [llength $locked] cells for legalization"
   set failed [catch {detailed_placement -max_displacement $::legalize_displacement} message]
+
+  # Where the new cells found no room, let them go four times as far, then
+  # free every cell. Build B1's first timing ECO added 574 hold buffers, and
+  # 79 of them, by the partition's pin field, found no site; freed, 13 port
+  # registers there found none (DPL-0036, run record 15). The cells that
+  # this moves count as edited and are rerouted with the rest.
+  set wider [lmap limit $::legalize_displacement {expr {4 * $limit}}]
+  if {$failed} {
+    puts "legalization with [llength $locked] cells locked failed ($message); again within $wider um"
+    set failed [catch {detailed_placement -max_displacement $wider} message]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-
-  # Legalize again with every cell free where the new cells still found no
-  # room among locked ones. Build B1's first timing ECO added 574 hold
-  # buffers, and 79 of them, by the partition's pin field, found no site
-  # (DPL-0036, run record 15). The cells that this moves count as edited
-  # and are rerouted with the rest.
   if {$failed} {
-    puts "legalization with [llength $locked] cells locked failed ($message); legalizing with every cell free"
-    detailed_placement -max_displacement $::legalize_displacement
+    puts "legalization within $wider um failed ($message); again with every cell free"
+    detailed_placement -max_displacement $wider
   }
 }
 
