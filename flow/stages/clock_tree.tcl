@@ -8,6 +8,19 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Legalize within the settings' displacement, and where a cell finds no
+# site there, once more within four times as far. The top's tree builder
+# put the root buffer of a line buffer's gated read clock where no site
+# lay within reach (DPL-0036, run record 15).
+proc legalize_tree {} {
+  if {![catch {detailed_placement -max_displacement $::legalize_displacement} message]} {
+    return
+  }
+  set wider [lmap limit $::legalize_displacement {expr {4 * $limit}}]
+  puts "legalization failed ($message); again within $wider um"
+  detailed_placement -max_displacement $wider
+}
+
 # Move each clock gate to the centre of the registers that it clocks, so
 # that its gated tree stays short and the ungated trunk carries only the
 # gates' own pins. The placer weighs the gate's one enable net against
@@ -40,7 +53,7 @@ if {[info exists clock_gates_at_sinks] && $clock_gates_at_sinks} {
     }
   }
   puts "clock gates moved to their registers' centre: $moved"
-  detailed_placement -max_displacement $legalize_displacement
+  legalize_tree
   estimate_parasitics -placement
 }
 
@@ -85,7 +98,7 @@ if {[info exists clock_wire_limit]} {
 # tree builder puts some over macros, which the legalizer cannot clear.
 source flow/stages/clear_macros.tcl
 set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement $legalize_displacement
+legalize_tree
 
 # Delay the trees of the clocks that shift times with clk, and the
 # partitions' clock pins, where the settings name them. This follows the
@@ -95,7 +108,7 @@ detailed_placement -max_displacement $legalize_displacement
 if {[info exists balanced_clocks]} {
   source flow/stages/balance_clocks.tcl
   source flow/stages/clear_macros.tcl
-  detailed_placement -max_displacement $legalize_displacement
+  legalize_tree
   estimate_parasitics -placement
   report_clock_latency -include_internal_latency
 }
@@ -114,7 +127,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Repair slew again behind the hold buffers
 repair_design
 source flow/stages/clear_macros.tcl
-detailed_placement -max_displacement $legalize_displacement
+legalize_tree
 optimize_mirroring
 set violations [check_placement -verbose]
 puts "placement violations $violations"
