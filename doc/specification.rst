@@ -755,7 +755,7 @@ trees. The top's clk tree carries the partitions' own insertion delay, and
 pclk's and tck's trees, which serve a few hundred registers in the strip
 and the band, would otherwise reach their registers about 2 ns (fast
 corner) to 4.4 ns (slow corner) earlier. The top's clock tree stage
-therefore delays pclk and tck at their roots by chains of root buffers
+therefore delays pclk and tck at their roots by chains of delay cells
 until their registers' mean arrival reaches clk's mean arrival at the
 clk-domain registers that take their data, at both repair corners; the
 chain is sized at the fast corner, where hold has least room, and the
