@@ -891,7 +891,9 @@ outside its partitions.
      - The data register in Capture-DR and Shift-DR, the status capture.
 
 Assertions in the RTL show that each gate added after release 1.1 reads
-exactly as a free-running bank would. The testbench fails on any of them.
+exactly as a free-running bank would. The testbench fails on any of them,
+and ``scripts/netsim/gating_selftest.tcl`` shows that each one fails when
+its gate's enable is tied low.
 
 .. list-table:: Clock-gating assertions
    :header-rows: 1
