@@ -106,6 +106,9 @@ foreach line [split $annotation \n] {
     } else {
       set net [get_nets -quiet $name]
     }
+    if {$net eq "NULL"} {
+      set net {}
+    }
     set loads [expr {[llength $net] ? [sta::net_load_pins $net] : {}}]
     if {$section eq "unannotated" && ![llength $loads]} {
       lappend unloaded $name

@@ -45,8 +45,10 @@ set channel [open $spef]
 set text [read $channel]
 close $channel
 set names {}
-if {[regexp {\n\*NAME_MAP\n(.*?)\n\n} $text -> map]} {
-  foreach line [split $map \n] {
+set map_start [string first "\n*NAME_MAP\n" $text]
+if {$map_start >= 0} {
+  set map_end [string first "\n\n" $text [expr {$map_start + 11}]]
+  foreach line [split [string range $text [expr {$map_start + 11}] $map_end] \n] {
     if {[regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
       dict set names $index $name
     }
