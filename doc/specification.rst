@@ -790,9 +790,14 @@ is one of two kinds:
 Banks that need a reset for their function keep their asynchronous reset
 behind the gate. Datapath banks have none.
 
+The partition's port registers stay on the ungated tree. Their clock is
+the reference of the port budgets (40% of the period inside, 60% outside,
+no minimum delay), and a gate with its own branch puts them after the
+tree's mean arrival, where the zero minimum input delay misses hold.
+
 The tables give the gates of one instance of each unit and the banks they
 serve. Register counts are given for the banks gated to meet the power
-goals that follow release 1.1. bf_part has 68 gates, and athwart_bf 92
+goals that follow release 1.1. bf_part has 64 gates, and athwart_bf 92
 outside its partitions.
 
 .. list-table:: Clock gates in bf_part
@@ -801,11 +806,6 @@ outside its partitions.
    * - Unit
      - Gates
      - Banks and enables
-   * - bf_part
-     - 4
-     - smp_data_q (24) on smp_valid, cfg_addr_q and cfg_data_q (25) on
-       cfg_valid, cmp_data_q (64) on cmp_valid, and the BIST port registers
-       with the four fail flags (20) when one of them changes.
    * - bf_part_regs
      - 12
      - Each working register on a cfg write to its address.
@@ -912,13 +912,6 @@ its gate's enable is tied low.
      - bf_compress
      - At every accumulation start, round_start4 is the start value of the
        cycle before.
-   * - smp_data_loaded, cfg_data_loaded, cmp_data_loaded
-     - bf_part
-     - With its registered strobe, each data register holds the port's word
-       of the cycle before.
-   * - bist_port_follows
-     - bf_part
-     - The BIST port registers equal the port values of the cycle before.
    * - sample_in_loaded
      - athwart_bf
      - A taken sample is smp_data of the cycle before.

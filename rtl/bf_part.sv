@@ -72,12 +72,6 @@ module bf_part #(
   logic                bist_cmp_q;
   logic                bist_clr_q;
   logic [3:0]          sram_fail;
-  logic                gated_clk_smp;
-  logic                gated_clk_cfg;
-  logic                gated_clk_cmp;
-  logic                gated_clk_bist;
-  logic [19:0]         bist_port_next;
-  logic [19:0]         bist_port_now;
 
   // working configuration
   logic signed [15:0]  tx_pos;
@@ -142,6 +136,13 @@ module bf_part #(
       cmp_valid_q <= 1'b0;
       pix_start_q <= 1'b0;
       pix_valid_q <= 1'b0;
+      bist_en_q   <= 1'b0;
+      bist_men_q  <= 1'b0;
+      bist_wen_q  <= 1'b0;
+      bist_ren_q  <= 1'b0;
+      bist_cmp_q  <= 1'b0;
+      bist_clr_q  <= 1'b0;
+      bist_fail   <= '0;
     end else begin
       smp_valid_q <= smp_valid;
       smp_first_q <= smp_first;
@@ -150,83 +151,27 @@ module bf_part #(
       cmp_valid_q <= cmp_valid;
       pix_start_q <= pix_start;
       pix_valid_q <= pix_valid;
+      bist_en_q   <= bist_en;
+      bist_men_q  <= bist_men;
+      bist_wen_q  <= bist_wen;
+      bist_ren_q  <= bist_ren;
+      bist_cmp_q  <= bist_cmp;
+      bist_clr_q  <= bist_clr;
+      bist_fail   <= sram_fail;
     end
   end
 
-  // register the data inputs at the pins, each bus only with its strobe
-  bf_clock_gate u_smp_gate (
-    .clk       (clk),
-    .rst_n     (part_rst_n),
-    .enable    (smp_valid),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk_smp)
-  );
-
-  always_ff @(posedge gated_clk_smp) begin
-    smp_data_q <= smp_data;
-  end
-
-  bf_clock_gate u_cfg_gate (
-    .clk       (clk),
-    .rst_n     (part_rst_n),
-    .enable    (cfg_valid),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk_cfg)
-  );
-
-  always_ff @(posedge gated_clk_cfg) begin
-    cfg_addr_q <= cfg_addr;
-    cfg_data_q <= cfg_data;
-  end
-
-  bf_clock_gate u_cmp_gate (
-    .clk       (clk),
-    .rst_n     (part_rst_n),
-    .enable    (cmp_valid),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk_cmp)
-  );
-
-  always_ff @(posedge gated_clk_cmp) begin
-    cmp_data_q <= cmp_data;
-  end
-
-  // The bist bus and the fail flags are idle outside an MBIST run, so their
-  // registers are clocked only when one of them changes.
-  assign bist_port_next = {bist_en, bist_men, bist_wen, bist_ren, bist_cmp, bist_clr, sram_fail,
-                           bist_addr, bist_data};
-  assign bist_port_now  = {bist_en_q, bist_men_q, bist_wen_q, bist_ren_q, bist_cmp_q, bist_clr_q, bist_fail,
-                           bist_addr_q, bist_data_q};
-
-  bf_clock_gate u_bist_gate (
-    .clk       (clk),
-    .rst_n     (part_rst_n),
-    .enable    (bist_port_next != bist_port_now),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk_bist)
-  );
-
-  always_ff @(posedge gated_clk_bist or negedge part_rst_n) begin
-    if (!part_rst_n) begin
-      bist_en_q  <= 1'b0;
-      bist_men_q <= 1'b0;
-      bist_wen_q <= 1'b0;
-      bist_ren_q <= 1'b0;
-      bist_cmp_q <= 1'b0;
-      bist_clr_q <= 1'b0;
-      bist_fail  <= '0;
-    end else begin
-      bist_en_q  <= bist_en;
-      bist_men_q <= bist_men;
-      bist_wen_q <= bist_wen;
-      bist_ren_q <= bist_ren;
-      bist_cmp_q <= bist_cmp;
-      bist_clr_q <= bist_clr;
-      bist_fail  <= sram_fail;
-    end
-  end
-
-  always_ff @(posedge gated_clk_bist) begin
+  // Register the data inputs at the pins on the ungated tree, beside the
+  // control registers. Behind clock gates they stood after the registers'
+  // mean arrival at the fast corner, which is the reference of the port
+  // budgets, and 109 of them missed hold against the zero minimum input
+  // delay, by up to 0.295 ns; the ungated control registers stood before
+  // it and met hold (run record 15).
+  always_ff @(posedge clk) begin
+    smp_data_q  <= smp_data;
+    cfg_addr_q  <= cfg_addr;
+    cfg_data_q  <= cfg_data;
+    cmp_data_q  <= cmp_data;
     bist_addr_q <= bist_addr;
     bist_data_q <= bist_data;
   end
@@ -479,19 +424,6 @@ module bf_part #(
   // compress steps only after their start pulse
   cmp_start_alone: assert property (@(posedge clk) disable iff (!part_rst_n)
     !(cmp_start && cmp_valid));
-
-  // each gated port register holds the word of its own strobe
-  smp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
-    !smp_valid_q || (smp_data_q == $past(smp_data)));
-
-  cfg_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
-    !cfg_valid_q || (cfg_addr_q == $past(cfg_addr) && cfg_data_q == $past(cfg_data)));
-
-  cmp_data_loaded: assert property (@(posedge clk) disable iff (!part_rst_n)
-    !cmp_valid_q || (cmp_data_q == $past(cmp_data)));
-
-  bist_port_follows: assert property (@(posedge clk) disable iff (!part_rst_n)
-    !$past(part_rst_n) || (bist_port_now == $past(bist_port_next)));
 
   // SRAM phases never overlap
   raw_access_exclusive: assert property (@(posedge clk) disable iff (!part_rst_n)

@@ -17,12 +17,10 @@ set files [design_files $check design.json]
 set builds {
   workload {
     bf_seq.sv          {(accept || event_drop || continue_shot)} {(1'b0)} sample_bank_follows
-    bf_part.sv         {(smp_valid)}                             {(1'b0)} smp_data_loaded
     athwart_bf.sv      {(smp_valid)}                             {(1'b0)} sample_in_loaded
   }
   workload {
     bf_sram.sv         {(accessed)}                              {(1'b0)} read_data_follows_macro
-    bf_part.sv         {(cfg_valid)}                             {(1'b0)} cfg_data_loaded
     bf_seq.sv          {(beam_phase != BEAM_IDLE || beam_go)}    {(1'b0)} beam_bank_follows
   }
   workload {
@@ -37,11 +35,9 @@ set builds {
   }
   mbist {
     bf_sram_collar.sv  {(following != current)}                  {(1'b0)} collar_follows_bus
-    bf_part.sv         {(bist_port_next != bist_port_now)}       {(1'b0)} bist_port_follows
   }
   {mbist workload} {
     athwart_bf.sv      {(bist_west_next != bist_west)}           {(1'b0)} bist_pipeline_follows
-    bf_part.sv         {(cmp_valid)}                             {(1'b0)} cmp_data_loaded
   }
 }
 
