@@ -664,3 +664,33 @@ each run decided.
      - 0
      - 838,226
      - 14
+   * - Build A3R: release 1.1's partition rebuilt from commit 4770396, sign-off with the power goal
+     - bf_part
+     - GDS, SIGNOFF OPEN (28 checks passed; the power goal open at 24.851 mW); every figure build A3's
+     - +0.194
+     - 0
+     - +0.038
+     - -
+     - 0
+     - 742,290
+     - 15
+   * - Build B1: gated RTL and the tree sized for power
+     - bf_part
+     - timing ECO round 1: its reroute left 5,019 router markers after 10 iterations (stopped); power before the ECO 17.225 mW
+     - -0.306
+     - -3.531
+     - -0.295
+     - 0
+     - -
+     - -
+     - 15
+   * - Build T9: the top's tree sized for power, gated RTL, on build A3R's views
+     - athwart_bf
+     - global route
+     - -1.867
+     - -12.229
+     - -4.849
+     - 0
+     - -
+     - -
+     - 15

@@ -1,0 +1,382 @@
+Eleventh pass: clock trees sized for power and idle register banks gated (run record 15)
+======================================================================================
+
+Release 1.1 meets every target of the specification, and its power at the
+workload is 24.85 mW for the partition and 147.97 mW for the top, against
+goals of at most 21.1 and 125.8 mW. Sign-off's instance table of release
+1.1's partition puts 9.71 mW in the clock network: 1,709 cells for 4,415
+register clock pins and the SRAMs' 8, of which 566 are sg13g2_buf_16 and
+866 sg13g2_buf_8. A register that is clocked in every cycle draws about
+5 uW, a gated one 0.3 to 0.7 uW. This pass sized both levels' trees for
+power, gated the register banks that the workload leaves idle, rebuilt
+the partition (build B1) and took the top through global route (build
+T9). Thread counts are given with each build; every build ran in a build
+folder of its own.
+
+The partition's tree
+--------------------
+
+The tree builder uses its root buffer for every trunk level and for the
+delay cells that balance the SRAM and clock gate branch against the
+register branch, and picks the leaf buffer by its own characterization
+(sg13g2_buf_8 here). Release 1.1's settings (buf_16 root, trunk buffers
+100 um apart, dummy loads) therefore filled the tree with buf_16 and
+buf_8. The builder was run by hand on release 1.1's placed partition
+(rebuilt here byte for byte as build A3R, below) with each setting in
+turn, 3 or 4 threads, and each result was timed with placement
+parasitics before any repair. Clock power is OpenSTA's estimate at the
+slow corner with its default activity, so it compares trees and is not a
+workload figure; slew is the worst register clock pin at the typical
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Tree cells (clkbuf and delay)
+     - Dummy loads
+     - Clock power
+     - Slew (typical)
+     - Setup, hold before repair
+   * - Release 1.1: buf_16 root, buf_2/4/8, 100 um
+     - 456 buf_16, 797 buf_8, 44 buf_16 delay
+     - 239
+     - 18.0 mW
+     - 77 ps
+     - -0.15, -0.46 ns
+   * - buf_8 root, buf_4 leaves, no dummy loads, 100 um
+     - 996 buf_8, 257 buf_4, 44 buf_8 delay
+     - 0
+     - 13.2 mW
+     - 83 ps
+     - -0.13, -0.53 ns
+   * - the same, 300 um
+     - 780 buf_8, 257 buf_4, 26 buf_8 delay
+     - 0
+     - 11.6 mW
+     - 83 ps
+     - -0.05, -0.39 ns
+   * - buf_8 root, buf_list buf_2/4, 300 um
+     - 632 buf_8, 405 buf_4, 35 buf_8 delay
+     - 0
+     - 11.3 mW
+     - 102 ps
+     - -0.04, -0.47 ns
+   * - buf_4 root, buf_2 leaves, 300 um
+     - 780 buf_4, 257 buf_2, 30 buf_4 delay
+     - 0
+     - 8.45 mW
+     - 137 ps
+     - -0.25, -0.72 ns
+   * - buf_4 root, buf_4 leaves, 300 um
+     - 1,037 buf_4, 26 buf_4 delay
+     - 0
+     - 8.78 mW
+     - 109 ps
+     - -0.42, -0.57 ns
+   * - buf_4 root, buf_2 leaves, 200 um
+     - 816 buf_4, 257 buf_2, 32 buf_4 delay
+     - 0
+     - 8.44 mW
+     - 137 ps
+     - -0.13, -0.56 ns
+   * - buf_4 root, buf_4 leaves, 200 um, gates at their registers' centre (chosen)
+     - 1,075 buf_4, 30 buf_4 delay
+     - 0
+     - 8.82 mW
+     - 111 ps
+     - -0.22, -0.32 ns
+
+buf_2 leaves save little more and leave the worst clock pin at 137 ps,
+too near the 150 ps that the specification allows once the wires are
+routed. The chosen setting halves the tree's estimated power and keeps 39
+ps of slew in hand. Moving each clock gate to the centre of its registers
+(then legalizing) changed neither the timing nor the power of these
+estimates noticeably; it stays because it keeps each gated branch short
+and the gate's enable path in its own bank. Long tree wires are still
+buffered at 300 um, now without buf_16. The tree builder's own
+``-delay_buffer_derate 0`` left the 40 delay cells in place on the new
+RTL's placement, so the latency balance between the SRAM and gate branch
+and the register branch stays as the builder makes it, of buf_4 cells
+instead of buf_16.
+
+Registers clocked for nothing
+-----------------------------
+
+Sign-off's instance table of release 1.1 gives each register's power,
+and the bench's workload gives each bank's activity. The compressor, the
+front ends and the focus engine were already gated by stage, and
+compression takes about 131,000 of the workload's 152,000 cycles, so their
+registers are clocked for real work. The banks that were clocked while
+their value did not change are gated now, each behind one bf_clock_gate
+for 8 or more registers (commits 0551725 to e61de42):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank (registers)
+     - Enable
+     - Assertion
+   * - bf_sram, 4 in the partition and 3 at the top
+     - read data (64, or 32 in the line buffer)
+     - the macro was enabled on either port in the cycle before
+     - read_data_follows_macro
+   * - bf_sram_collar, 4 in the partition and 3 at the top
+     - collar state (22, or 19 in the replica's)
+     - the next state differs from the present one
+     - collar_follows_bus
+   * - bf_compress
+     - round_start4 (38)
+     - a word's first tap in stage 3
+     - round_start_loaded
+   * - bf_part
+     - smp_data_q (24), cfg_addr_q and cfg_data_q (25), cmp_data_q (64), BIST port registers (20)
+     - their strobes; the BIST ports when their next value differs
+     - smp_data_loaded, cfg_data_loaded, cmp_data_loaded, bist_port_follows
+   * - bf_normalize, 20 gates
+     - each pipeline stage (2,428 in all)
+     - the valid bit entering the stage
+     - pixel_from_entry
+   * - bf_combine
+     - six sums (124)
+     - psum_valid[0]
+     - sum_loaded
+   * - athwart_bf
+     - sample_data_in (96); the MBIST pipeline (5 gates, 11 to 22 each)
+     - smp_valid; the next value differs
+     - sample_in_loaded, bist_pipeline_follows
+   * - bf_seq, bf_linebuf
+     - sample counters (12), beam counters (42), occupancy (11), write_count (11), flight_tag (8)
+     - the events that change them
+     - sample_bank_follows, beam_bank_follows, occupancy_follows, write_count_follows, flight_tag_loaded
+
+The partition goes from 55 to 68 clock gates and the top's own logic from
+54 to 92. pixel_from_entry recomputes every pixel that leaves the
+normalizer from the sums that entered it 20 cycles before, so a stage
+read stale fails it. The bench and its cases are unchanged: bf_part
+passes 14 runs and athwart_bf 16, lines and branches 100% at both
+levels, and mutants catch 26 of 30 drawn over all modules (the bar is 26)
+and 17 of 20 in control logic (bar 14). Two survivors touch the new
+logic: u_part0.bist_en_q without its reset (the gate runs the clock
+during reset, when the bus is 0, so no port can see it) and
+u_replica.sram_men stuck at 1, which now also sets the read register's
+new enable flop and costs only power. Neither can be caught by an RTL
+assertion, because the mutant runs simulate a netlist without them, and
+the bench is locked. The mutant verdict stands exactly at its bar, so
+another draw could fail. ``make gating-selftest`` ties each new gate's
+enable low in a copy of the RTL and requires its assertion to fail: all
+16 did (about 35 minutes with four threads; part of the project's
+self-tests, not of CI). round_start_loaded compares values, so it sees a
+stale start only where cmp_shift changed between load and use.
+
+The strobe ports and the BIST ports' compare now drive clock-gate enables
+within the 40% input budget, and the gated port registers stand behind
+their gates' branches; build B1 below shows what that cost at the ports.
+
+Build A3R: release 1.1's partition rebuilt
+------------------------------------------
+
+Release 1.1's partition was rebuilt on this machine from commit 4770396
+(the release's flow and RTL with the new power goal in its limits), with
+``make signoff-part`` at 8 layout threads and 4 sign-off jobs. Every
+figure that sign-off records for build A3 reads the same (power_mw
+24.851, setup +0.19351 ns, hold +0.03771 ns, 7.4229e+05 um2 of cells,
+2.9227e+06 um of wire, 53,245 timed endpoints), and sign-off ends in
+SIGNOFF OPEN with the power goal its only open item (28 checks passed).
+Its power breakdown, by the project's own script, is in
+runs/tables/bf_part_a3_power.rst; it puts 9.710 mW in the clock network
+(1,255 tree buffers 5.994 mW, 96 buf_16 latency delay cells 2.122 mW,
+62 clock net repair buffers 1.220 mW, 239 dummy loads 0.225 mW, 55 gates
+0.125 mW), 3.977 mW in the 3,811 gated registers and 3.214 mW in the 604
+always-clocked ones. Its clock report (the project's script, on the
+final database with the flow's nominal extraction): 1,709 network cells,
+insertion 2.293 to 3.530 ns (skew 1.237 ns) at the slow corner, 1.027
+to 1.540 ns at the fast and 1.474 to 2.270 ns at the typical, with the
+worst register clock pin at 67.3 ps at the typical corner.
+
+Build B1: the partition with both changes
+-----------------------------------------
+
+Build B1 (8 threads, commit 7dc1813 to detailed routing, then the ECO
+from commits 78e856d and 53c195d) ran the partition from synthesis with
+the gated RTL and the new tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow's own view
+     - Setup
+     - Hold
+     - Other
+   * - Clock tree, after repair
+     - -1.670 ns
+     - +0.024 ns
+     - 68 gates moved to their registers' centre; 99 buf_4 latency delay cells; setup repair built a chain of 24 buf_1 rebuffers on u_focus's entry select
+   * - Global route, after repair
+     - -0.392 ns (TNS -5.06)
+     - -0.355 ns
+     - no overflow (build A3R: -0.176 ns, -0.266 ns)
+   * - Detailed route, 3,083 s
+     -
+     -
+     - no marker
+   * - Timing ECO round 1, nominal extraction
+     - -0.306 ns
+     - -0.295 ns
+     - 619 endpoints under the 0.1 ns hold margin, 574 hold buffers (A3R: 377)
+   * - Legalization of the ECO's cells
+     -
+     -
+     - 79 hold buffers and input buffers by the pin field found no site among locked cells (DPL-0036); freed, 13 port registers there found none; a second locked pass within 2,000 by 400 um placed them (commit 53c195d)
+   * - ECO round 1, reroute of the edited nets
+     -
+     -
+     - 5,019 router markers after 10 iterations (build A3R: 14 after 3); stopped here
+
+The ECO could not route, and build B1 stopped. The cause is at the
+partition's ports. The port budgets count from the registers' mean clock
+arrival (the specification's 40% inside, with no minimum delay), and the
+new gates of the data port registers (smp_data_q, cfg_addr_q and
+cfg_data_q, cmp_data_q) put them on branches of their own, behind the
+tree builder's latency delay cells and two levels of their gated trees.
+On B1's routed layout, with the flow's nominal extraction, 109 input
+paths miss hold at the fast corner, by up to 0.295 ns (64 at cmp_data_q,
+20 at smp_data_q, 20 at cfg_data_q, 5 at cfg_addr_q). cmp_data_q[0]'s
+clock reaches its pin at 1.41 ns, 0.23 ns after the reference register's
+1.18 ns, and the input buffer gives 0.04 ns. The ungated control port
+registers beside them (smp_valid_q, cfg_valid_q, cmp_valid_q and others)
+reach their pins at 1.03 to 1.10 ns and meet hold by 0.19 to 0.39 ns.
+The ECO's hold repair then put several delay cells on each of those
+inputs, at the pin field, where the partition's pins and their
+registers already leave little room. The data port registers are
+therefore back on the ungated tree (commit 2ab804a), with the BIST port
+registers, whose gate works the same way; the partition keeps 64 gates.
+That gives up about 0.7 mW, the 133 registers at about 5 uW each.
+
+Build B1's power, measured before its ECO
+-----------------------------------------
+
+Sign-off's power check was run on build B1's routed layout before the ECO
+(the final stage's views written from its detailed route, ``signoff run
+--only power``, 8 jobs). It lacks the ECO's hold buffers and sizing,
+which in build A3R add 0.154 mW of hold buffers; the figure is an
+estimate of the new design's power, not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role (the project's power breakdown)
+     - Build A3R (release 1.1)
+     - Build B1 before its ECO
+   * - Clock tree buffers
+     - 1,255 cells, 5.994 mW
+     - 1,175 cells, 2.347 mW
+   * - Latency delay
+     - 96 buf_16, 2.122 mW
+     - 99 buf_4, 0.725 mW
+   * - Clock net repair buffers
+     - 62 cells, 1.220 mW
+     - 57 cells, 0.781 mW
+   * - Dummy loads
+     - 239 cells, 0.225 mW
+     - none
+   * - Clock gates
+     - 55, 0.125 mW
+     - 68, 0.140 mW
+   * - Clock network
+     - 1,709 cells, 9.710 mW (39.1%)
+     - 1,400 cells, 4.011 mW (23.3%)
+   * - Registers behind a gate
+     - 3,811, 3.977 mW
+     - 4,288, 4.820 mW
+   * - Always-clocked registers
+     - 604, 3.214 mW
+     - 131, 0.635 mW
+   * - SRAMs
+     - 3.055 mW
+     - 3.053 mW
+   * - Combinational logic, repair, port and hold buffers
+     - 4.895 mW
+     - 4.706 mW
+   * - Total
+     - 24.851 mW
+     - 17.225 mW (-30.7%)
+
+The power goal of at most 21.1 mW leaves room for the 0.7 mW that the
+port registers give back. The tree's masters in build B1: 1,277 buf_4, 48
+buf_8 (clock net repair), 7 buf_2 and 68 gates, with no buf_16. Its clock
+report on the routed layout (nominal extraction): insertion 2.604 to 3.876
+ns at the slow corner (skew 1.272 ns), 1.119 to 1.651 ns at the fast
+(0.532 ns) and 1.657 to 2.465 ns at the typical (0.808 ns), so the skew is
+the release's. The worst register clock pin reads 148.4 ps at the typical
+corner, at smp_data_q[18] behind its gate by the pin field, against the
+150 ps that the specification allows and 111 ps on the placement
+estimate: routing at the pin field added about a third. With the port
+registers back on the ungated tree that leaf goes, but the next build
+must show the margin.
+
+Build T9: the top's tree, to global route
+-----------------------------------------
+
+Build T9 (4 threads, commit e97790f, its tree stage again at commit
+18da145) took the top from synthesis, with the gated RTL and the new tree
+settings, to global route on build A3R's partition views (release 1.1's
+partition, since no new partition was routed yet). It decides settings,
+not power: the partition's views are the old ones.
+
+The tree stage moved 92 gates to their registers' centre. The tree builder
+put the root buffer of u_linebuf/u_ring_even's gated read clock where no
+site lay within the legalizer's reach (DPL-0036); the stage now retries
+within four times the displacement (commit 18da145). The balancing gave
+pclk 11 delay cells (its registers at 6.512/2.823 ns against clk's
+6.028/2.805 ns, slow/fast), tck 12 (7.901/3.464 against 7.070/3.477) and
+each partition's clock pin 3 or 4 sg13g2_dlygate4sd1_1, which leaves
+every partition's registers within 0.07 ns of the top registers' mean at
+both corners. An earlier trial with the long delay cell at the partition
+pins had them 0.5 to 0.7 ns late at the slow corner, because the
+balancing always places two cells to measure its step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock network after the tree stage (placement estimate)
+     - Release 1.1 (build T8)
+     - Build T9
+   * - clk
+     - 1,868 cells: 933 buf_16, 625 buf_8, 251 inverters, 52 gates
+     - 2,053 cells: 2 buf_16, 1,768 buf_8, 180 buf_4, 13 delay cells, 90 gates
+   * - pclk
+     - 21 buf_16 in its chain
+     - 31 cells: 19 buf_8, 11 delay cells, 1 gate
+   * - tck
+     - 31 buf_16 in its chain
+     - 45 cells: 30 buf_8, 12 delay cells, 1 inverter, 2 gates
+
+Release 1.1's pclk and tck chains also hold 15 delay cells between them.
+
+Build T9's clock report (typical corner, placement estimate): clk's
+insertion 3.638 to 5.449 ns (skew 1.811 ns; 5.521 to 8.028 ns at the slow
+corner), pclk's 4.252 to 4.428 ns, tck's 5.302 to 5.378 ns. The worst
+register clock pin reads 169 ps at the typical corner, with 33 over the
+150 ps that the specification allows, all at leaves of the normalizer's
+new gated stages. The same tree stage with long tree wires buffered at
+300 um instead of 600 um (trial T9b, tree stage alone) reads 117 ps with
+none over, for 264 more buf_8.
+
+Global route after repair reads setup -1.867 ns (TNS -12.2 ns) and hold
+-4.849 ns. The hold miss is at u_regs/irq_core, the latest clk register
+by 1.4 ns at the typical corner: the tree builder put 36 root buffers
+(sg13g2_buf_8) in series in front of the register branch as latency delay
+against the partitions' clock pins, about 2 ns at the slow corner, and
+that register sits at the end of a branch beyond them. Build T9 stops
+here; the top needs its latency delay made of delay cells, the 300 um
+wire limit, and that branch understood before it is routed.
+
+.. figure:: bf_part_routed_15_b1.png
+
+   Build B1's routed partition before its ECO (commit 7dc1813), cells
+   coloured by unit: the pin field and port registers at the north-west
+   corner, the compressed channel with the focus engine (red) and the
+   rotators, the raw channel with the compressor and front ends at the
+   south.

@@ -11,7 +11,7 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 ![Routed top of build T8 (run record 14): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (the flow of commit dcba798)](runs/athwart_bf_routed_14.png)
 
-Both levels are signed off, and release 1.1 holds them (run record 14):
+Both levels were signed off in release 1.1 (run record 14):
 one `make signoff` from a fresh clone with an empty build folder built
 both levels, signed each off with SIGNOFF PASS (bf_part 30 checks,
 athwart_bf 31), built the hand-off views and passed the project's own
@@ -23,8 +23,16 @@ endpoint +0.075 ns; one lockup latch borrows and reads 0.000 ns), hold
 +0.062 ns, clock-pin slew 96.2 ps and a static drop of 0.974% on VDD,
 with no capacitance, slew or fanout pin over its limit; DRC, LVS,
 antennas, equivalence, the bench, gate-level simulation and mutants pass.
-Release 1.0 (run record 10) ended in SIGNOFF FAIL on both levels. What
-stays open is below.
+Release 1.0 (run record 10) ended in SIGNOFF FAIL on both levels.
+
+Release 1.1 was signed off against the limits of its day. The limits now
+add power goals at the bench's workload, at most 21.1 mW for bf_part and
+125.8 mW for athwart_bf, which release 1.1 misses at 24.85 and 147.97 mW,
+so the design is not signed off against today's limits. Run record 15
+sizes both levels' clock trees for power and gates the register banks
+that the workload leaves idle: on the partition this cut the power of its
+routed layout to 17.225 mW before the layout's ECO (build B1), which then
+could not route. What stays open is below.
 
 ## Targets and results
 
@@ -75,6 +83,7 @@ against the configuration of commit 5f68a5b.
 | DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b, and record 14, build T8: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b and T8 none | signoff runs, runs 10, 12, 13 and 14 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
+| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | bf_part 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R: release 1.1's partition rebuilt at commit 4770396, sign-off SIGNOFF OPEN on this goal alone); build B1 (commit 7dc1813) 17.225 mW, clock network 4.011 mW (23.3%), on its routed layout before its ECO, an estimate and not signed off; athwart_bf 147.97 mW (record 14, build T8, commit f34192d), not yet rebuilt | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
 | Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 48,065 (record 14, build T8; record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12, 13 and 14 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
@@ -93,6 +102,8 @@ estimate is off, and nothing was padded or cut to approach it.
 | `make handoff` | The views for test engineering and chip integration in build/handoff/: the partition's views, the top's GDS, netlists, abstract LEF, Liberty and SPEF for three corners and one SDC per mode, each checked where it is made, and the chain definitions of both levels. |
 | `make project-checks` | The checks that `signoff` does not make: `final-checks` (layout targets), `scan-paths` (the proof behind the false path into the partitions' scan inputs and the chain ports' bound), `flat-timing` (both levels as one netlist, every mode, slow and fast), `netsim` (scan flush of every chain by its chain definition, four-state reset, MBIST on the final netlists, partition latency) and `project-selftests`. |
 | `make power-breakdown` | Each level's sign-off power by role (clock network, registers, SRAMs, partitions, logic, repair and hold buffers) and by unit, in build/power/LEVEL.rst, from sign-off's power table and the final netlist; it fails where the instances do not add up to sign-off's power_mw. Run it after `make signoff`. runs/tables/README.rst describes the tables. |
+| `make clock-report` | Each clock's network cells by master, insertion delay, skew and register clock pin slew at the slow, fast and typical corners, on both final layouts, in build/clock_report/. Part of `make project-checks`. |
+| `make gating-selftest` | Ties each clock gate's enable low in a copy of the RTL, gate by gate, and requires the gate's assertion to fail in the bench (about 35 minutes with four threads). Part of the project's self-tests, not of CI. |
 | `make model-test` | The reference model's own tests. |
 | `make cases` | Regenerates tests/cases from the model. |
 | `make bench` | The bench on RTL at both levels. |
@@ -156,11 +167,31 @@ top (the final check's lockup item passes with 18 crossings). Closed
 by release 1.1's `make signoff` (run record 14): flat timing, the scan
 flush of all 20 chains by chain files written from the final netlists,
 the hand-off SDC check's self-test and the Liberty's clock tree paths,
-each passing inside one make run; their pending rows are removed, and
-signoff/pending is empty.
+each passing inside one make run; their pending rows are removed. The
+power goals added since then stand in signoff/pending.
 
-Open, none of them a sign-off item:
+Open against today's limits (signoff/pending):
 
+- The power goals of both levels. The partition's tree and its idle
+  banks are done and measured before an ECO (build B1, 17.225 mW); its
+  gated data port registers missed input hold at the pin field, so they
+  are back on the ungated tree, and the partition must be routed and
+  signed off again. The top's tree and gating reached global route only
+  (build T9), where a register of u_regs stood 1.4 ns after clk's mean and
+  missed hold by 4.8 ns behind the tree builder's 36-buffer latency delay,
+  and 33 register clock pins of the normalizer's new gated stages read over
+  150 ps at the typical corner (117 ps with tree wires buffered at 300 um).
+  Release 1.2 follows when both levels are signed off with these changes.
+
+Also open:
+
+- The last-fix stage now reads the pins nearest their limits before its
+  reroute too, sizes its repair buffers to their load instead of buf_8,
+  and runs the driver check after the reroute in the partition; flat
+  timing now fails on any loaded driver without parasitics and lists it.
+  Neither has run on a routed layout of the new design: the last-fix stage
+  ran only in part, on a rebuilt release 1.1 partition, and flat timing
+  needs a routed top (run record 15).
 - Release 1.1's fresh clone was moved on four times during its make
   run, each time before the steps that read the change (run record 14):
   its final databases equal build A3's and build T8's, which ran on the
@@ -170,11 +201,6 @@ Open, none of them a sign-off item:
   the data of u_apb/u_acknowledge_sync through in the same phase and
   borrows 0.669 ns of the 10.05 ns it may. That figure says nothing of
   the margin elsewhere; the worst edge-triggered endpoint reads +0.075 ns.
-- The last-fix stage's two checks before its reroute read OpenSTA's
-  violators reports, which leave out a miss as small as 0.3 fF (run
-  record 14). At the top the check after the reroute reads the pins
-  nearest their limits instead; in the partition it does not run, so
-  that build A3 repeats, and the partition's sign-off passes electrical.
 - The top routes in the 4.8 um margin between each partition's
   obstruction and its outline; build T6 kept one router marker there
   (u_tap/net13918 against u_part1's obstruction on Metal3), T7b and T8
@@ -190,6 +216,14 @@ Open, none of them a sign-off item:
 - The design is about three times the planned 84,000 cells.
 
 ## Release
+
+Release 1.1 (commit f34192d) was signed off against the limits of its
+day, before the power goals. To rebuild it, clone the repository, check
+out f34192d, link build/ to an empty folder and run `make signoff`; its
+layouts repeat byte for byte at the pinned thread counts (8 layout
+threads per level), as build A3R did for the partition in run record 15.
+Sign-off now holds every level to the limits with the power goals, which
+release 1.1 misses, so its verdict is no longer SIGNOFF PASS.
 
 Release 1.1 is the layout that one `make signoff` built from a fresh
 clone with an empty build folder (run record 14), started at commit
