@@ -14,21 +14,31 @@ set stem [file rootname $::env(STAGE_OUTPUT)]
 # both corners, the stage left build T6's hold at part0_cmp_data[43]'s
 # scan input at -0.039 ns in sign-off's fast corner (run record 13).
 #
-# Both levels take the same steps but two. The clock leaf and clock
-# fanout splits run at the top only, since the partition's trees have met
-# clock-pin slew and fanout without them, and the setup margin differs.
-# Release 1.1's partition ran without the corner views, the long-net
-# split and the driver check after the reroute, so that its layout
-# repeated build A3's (run record 12). It is now built again, and those
-# steps guard it as they guard the top.
+# Release 1.1's partition ran without the top's corner views, long-net
+# split and driver check after the reroute, so that its layout repeated
+# build A3's (run record 12). It is now built again, and both levels take
+# the same steps except these:
+# - The partition times both corners at max RC. On release 1.1's
+#   partition, rebuilt to its ECO result, the min RC view made hold
+#   repair insert 41 buffers instead of 16, and the final layout read
+#   hold +0.025 ns and setup +0.11 ns, against +0.038 and +0.20 ns with
+#   the max RC view (the flow's extraction at max and min RC).
+# - The clock leaf and clock fanout splits run at the top only, since the
+#   partition's trees meet clock-pin slew and fanout without them.
+# - The setup margin differs (below).
 set top_steps [expr {$level eq "athwart_bf"}]
-foreach {corner factor} {slow 1.12 fast 0.88} {
+set corner_factors [expr {$top_steps ? {slow 1.12 fast 0.88} : {max 1.12}}]
+foreach {corner factor} $corner_factors {
   exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=$factor STAGE_INPUT=$::env(STAGE_INPUT) \
     STAGE_OUTPUT=${stem}_$corner.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner $corner ${stem}_$corner.spef
+  if {$corner eq "max"} {
+    read_spef ${stem}_$corner.spef
+  } else {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
 set_propagated_clock [all_clocks]
-report_stage "routed, extracted at max RC (slow) and min RC (fast)"
+report_stage "routed, extracted at max RC[expr {$top_steps ? { (slow) and min RC (fast)} : {}}]"
 source flow/stages/reroute.tcl
 
 # List the pins within a margin of their capacitance or slew limit, as
@@ -509,11 +519,11 @@ puts "$delayed port registers delayed"
 # (run record 12), and a wider margin costs power in every copy.
 repair_timing -setup -setup_margin [expr {$top_steps ? 0.15 : 0.05}] -verbose
 
-# Repair hold behind the drivers sized up above, at the fast corner with
-# minimum RC, where hold has least room, and with 0.1 ns in hand for the
-# reroute: the stage sized u_raw0/place5943 up to buf_4 for slew at
-# u_raw0's address pins, and sign-off read hold at A_ADDR[1] at -0.080 ns
-# (run record 12, build A)
+# Repair hold behind the drivers sized up above, with 0.1 ns in hand for
+# the reroute and, in the partition, for the fast corner's minimum RC,
+# which its view does not time: the stage sized u_raw0/place5943 up to
+# buf_4 for slew at u_raw0's address pins, and sign-off read hold at
+# A_ADDR[1] at -0.080 ns (run record 12, build A)
 repair_timing -hold -hold_margin 0.1 -verbose
 
 # Legalize and reroute what changed, then fill and protect long wires
