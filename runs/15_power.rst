@@ -130,7 +130,7 @@ for 8 or more registers (commits 0551725 to e61de42):
      - round_start4 (38)
      - a word's first tap in stage 3
      - round_start_loaded
-   * - bf_part
+   * - bf_part (in build B1 only; back on the ungated tree since commit 2ab804a)
      - smp_data_q (24), cfg_addr_q and cfg_data_q (25), cmp_data_q (64), BIST port registers (20)
      - their strobes; the BIST ports when their next value differs
      - smp_data_loaded, cfg_data_loaded, cmp_data_loaded, bist_port_follows
@@ -151,20 +151,25 @@ for 8 or more registers (commits 0551725 to e61de42):
      - the events that change them
      - sample_bank_follows, beam_bank_follows, occupancy_follows, write_count_follows, flight_tag_loaded
 
-The partition goes from 55 to 68 clock gates and the top's own logic from
-54 to 92. pixel_from_entry recomputes every pixel that leaves the
-normalizer from the sums that entered it 20 cycles before, so a stage
-read stale fails it. The bench and its cases are unchanged: bf_part
-passes 14 runs and athwart_bf 16, lines and branches 100% at both
-levels, and mutants catch 26 of 30 drawn over all modules (the bar is 26)
-and 17 of 20 in control logic (bar 14). Two survivors touch the new
-logic: u_part0.bist_en_q without its reset (the gate runs the clock
-during reset, when the bus is 0, so no port can see it) and
-u_replica.sram_men stuck at 1, which now also sets the read register's
-new enable flop and costs only power. Neither can be caught by an RTL
-assertion, because the mutant runs simulate a netlist without them, and
-the bench is locked. The mutant verdict stands exactly at its bar, so
-another draw could fail. ``make gating-selftest`` ties each new gate's
+The partition went from 55 to 68 clock gates and the top's own logic from
+54 to 92; after build B1 the partition's four port register gates were
+removed again (below), which leaves it 64. pixel_from_entry recomputes
+every pixel that leaves the normalizer from the sums that entered it 20
+cycles before, so a stage read stale fails it. The bench and its cases
+are unchanged. On the RTL of commit 2ab804a bf_part passes 14 runs and
+athwart_bf 16, lines and branches 100% at both levels, and mutants catch
+26 of 30 drawn over all modules (the bar is 26) and 17 of 20 in control
+logic (bar 14), as on the RTL before the port registers went back. Of
+the 7 survivors, two touch the new logic: u_part0.bist_en_q without its
+reset (the clock runs during reset, when the bus is 0, so no port can see
+it) and u_replica.sram_men stuck at 1, which now also sets the read
+register's new enable flop and costs only power. The others are
+u_part3's accumulator write data bit 7, a rotator's sine digit stuck at
+0, u_focus.line[3] stuck at 0, u_tap.u_status_sync.stage2 without its
+reset and a front end's taking flag stuck at 1. The bench is locked in
+this pass, and an RTL assertion cannot catch them, since the mutant runs
+simulate a netlist without assertions; they stay listed. The mutant
+verdict stands exactly at its bar, so another draw could fail. ``make gating-selftest`` ties each new gate's
 enable low in a copy of the RTL and requires its assertion to fail: all
 16 did (about 35 minutes with four threads; part of the project's
 self-tests, not of CI). round_start_loaded compares values, so it sees a
@@ -380,3 +385,47 @@ wire limit, and that branch understood before it is routed.
    corner, the compressed channel with the focus engine (red) and the
    rotators, the raw channel with the compressor and front ends at the
    south.
+
+Findings of the review of release 1.1
+-------------------------------------
+
+Flat timing read 1,258 drivers without parasitics in release 1.1 and did
+not examine them. The script now reads OpenSTA's list of unannotated and
+partly annotated drivers, lists every one with its net and load count,
+and fails where a driver with a load lacks parasitics; a driver with no
+load is listed and passes, and a line it cannot parse, or a count that
+the list does not match, fails the run (commits af14303 and 80fe09d). Its
+self-test removes one loaded net from the partition's SPEF and requires
+the run to fail and to name that net's driver in every copy. Run on
+build A3R's partition netlist and SPEF, four times, under a top made for
+the test (the release's top was not rebuilt), it lists 960 drivers
+without a load and without parasitics and none with a load: in each copy
+the 239 outputs of the tree builder's dummy loads (clkload*), which drive
+nothing, and one unloaded logic output in u_focus. Release 1.1's 1,258
+are these 960 with, by the same count, the top's own dummy loads and
+unloaded outputs; the trees of this pass have no dummy loads. A full
+flat timing run needs a routed top and was not made.
+
+The last-fix stage's two reports before its reroute now read the 2,000
+pins nearest their limits, as the check after the reroute does, and stop
+where a report is cut short; the partition now runs the long-net split
+and the driver check after the reroute (commit f1260c2). The buffers
+that the stage's repair adds are now sized to their load: each becomes
+the smallest sg13g2_buf_* that keeps its net within 20% of its slew and
+capacitance limits at the slow corner, with the wire of a net that has no
+parasitics estimated from its global route, instead of at least buf_8.
+Run in part on build A3R's global-routed database, that sized 34 added
+buffers to buf_1 that release 1.1 would have made buf_8. On build A3R's
+ECO result the stage with the top's fast-corner view at min RC inserted
+41 hold buffers and left hold at +0.025 ns and setup at +0.11 ns, against
+16 buffers, +0.038 ns and +0.20 ns with both corners at max RC (release
+1.1's stage: 10 buffers, +0.038 and +0.19 ns), so the partition times
+both corners at max RC as before (commit c9fd89d). The clock leaf and
+fanout splits stay at the top.
+
+Every hold repair of the flow (the placement, tree, ECO and last-fix
+stages) times both repair corners and repairs the worse of the two,
+which for hold is the fast corner. Build A3's hold buffers are 2.58% of
+its cell area against the specification's 10% (run record 13); build
+A3R's figures are build A3's. Build B1's first ECO round added 574 where
+build A3R's added 377.
