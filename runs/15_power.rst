@@ -378,6 +378,19 @@ that register sits at the end of a branch beyond them. Build T9 stops
 here; the top needs its latency delay made of delay cells, the 300 um
 wire limit, and that branch understood before it is routed.
 
+Trial T10 ran the tree stage alone on build T9's placement with the 300
+um wire limit and a step that replaced each of the tree builder's latency
+chains by delay cells (sg13g2_dlygate4sd3_1, then sg13g2_dlygate4sd1_1)
+of the same delay at the fast corner, placed where the chain began: 242
+buf_8 in 19 chains became 64 delay cells, the 36-buffer chain 10 of them.
+The delay cells slow more than the buffers from the fast corner to the
+slow, so the top registers' mean arrival moved from 5.895/2.784 ns to
+7.148/3.188 ns (slow/fast), 11 of the stacked cells found no site within
+the legalizer's first reach, and the stage's hold repair was still at
+-2.607 ns (TNS -736 ns) after 230 iterations, where build T9's ended at
+-0.296 ns. The trial was stopped and the step was not adopted: a chain
+must be matched at both corners and its cells spread along its route.
+
 .. figure:: bf_part_routed_15_b1.png
 
    Build B1's routed partition before its ECO (commit 7dc1813), cells
@@ -401,10 +414,12 @@ build A3R's partition netlist and SPEF, four times, under a top made for
 the test (the release's top was not rebuilt), it lists 960 drivers
 without a load and without parasitics and none with a load: in each copy
 the 239 outputs of the tree builder's dummy loads (clkload*), which drive
-nothing, and one unloaded logic output in u_focus. Release 1.1's 1,258
-are these 960 with, by the same count, the top's own dummy loads and
-unloaded outputs; the trees of this pass have no dummy loads. A full
-flat timing run needs a routed top and was not made.
+nothing, and one unloaded logic output in u_focus; every boundary net is
+annotated. With the top's 306 drivers without a load (the count that the
+integration notes give), that makes about 1,266, so release 1.1's 1,258
+were most likely such drivers; this is inferred and was not checked on
+the release's own views. The trees of this pass have no dummy loads. A
+full flat timing run needs a routed top and was not made.
 
 The last-fix stage's two reports before its reroute now read the 2,000
 pins nearest their limits, as the check after the reroute does, and stop
@@ -414,7 +429,13 @@ that the stage's repair adds are now sized to their load: each becomes
 the smallest sg13g2_buf_* that keeps its net within 20% of its slew and
 capacitance limits at the slow corner, with the wire of a net that has no
 parasitics estimated from its global route, instead of at least buf_8.
-Run in part on build A3R's global-routed database, that sized 34 added
+Run whole on build A3R's ECO result (3 threads, 1,828 s), the stage
+reads setup +0.19 ns and hold +0.037 ns with no slew or capacitance
+miss, against release 1.1's stage on the same input at +0.19 and +0.038
+ns; its repair added one buffer, u_compress/fanout14649 (the buffer of
+run record 12), which it sized to buf_1 and setup repair then to buf_2,
+where release 1.1 made it buf_8. So on this partition the sizing saves
+almost nothing. Run in part on build A3R's global-routed database, that sized 34 added
 buffers to buf_1 that release 1.1 would have made buf_8. On build A3R's
 ECO result the stage with the top's fast-corner view at min RC inserted
 41 hold buffers and left hold at +0.025 ns and setup at +0.11 ns, against
@@ -423,9 +444,47 @@ ECO result the stage with the top's fast-corner view at min RC inserted
 both corners at max RC as before (commit c9fd89d). The clock leaf and
 fanout splits stay at the top.
 
-Every hold repair of the flow (the placement, tree, ECO and last-fix
-stages) times both repair corners and repairs the worse of the two,
-which for hold is the fast corner. Build A3's hold buffers are 2.58% of
+Every hold repair of the flow times both repair corners and repairs the
+worse of the two, which for hold is the fast corner. The placement stage
+repairs on ideal clocks, before the tree exists; the tree and ECO stages
+time the fast corner with nominal wire capacitance, not sign-off's min RC;
+the last-fix stage uses min RC at the top and max RC in the partition. No
+stage holds the hold buffers to 10% of the cell area; the project's final
+check measures them afterwards. Build A3's hold buffers are 2.58% of
 its cell area against the specification's 10% (run record 13); build
 A3R's figures are build A3's. Build B1's first ECO round added 574 where
 build A3R's added 377.
+
+What failed or went unchecked
+-----------------------------
+
+- Neither level is signed off with the new design, and the power goals
+  stay open in signoff/pending. Build B1's 17.225 mW is sign-off's power
+  check on a layout before its ECO; build B2 (below) is the partition
+  rebuilt with its port registers on the ungated tree.
+- The top was not routed. Build T9 showed a register 1.4 ns after clk's
+  mean behind the tree builder's latency chain and 33 clock pins over the
+  slew limit at a 600 um wire limit. The top's settings now buffer tree
+  wires at 300 um (trial T9b), which has run only in the tree stage. The
+  latency chains are still the tree builder's: trial T10 (below) replaced
+  them by delay cells and was not adopted.
+- The partition's latency delay is still the tree builder's (92 to 99
+  buf_4 in build B1 and B2, 0.725 mW in B1), not delay cells.
+- Repair buffers are sized to their loads in the last-fix stage only. The
+  reset trees are still sized up to buf_8 after placement (for the reason
+  of run record 11), the partition's ECO still bars buf_1, and the top's
+  ECO still makes clock inverters inv_4.
+- In the partition the last-fix stage times the fast corner at max RC, so
+  its long-net split saw an SRAM's A_DIN[35] at 0.449 ns against its 0.38
+  ns fast-corner limit and added a buf_8 that sign-off at min RC (0.346
+  ns) would not have asked for. Nets that the stage's repair splits keep
+  their routed parasitics, without the new buffer's input. The 20% slew
+  margin lets an added buf_1 reach up to 2 ns of transition, with only
+  setup repair guarding its timing.
+- Flat timing was not run on a routed top; the explanation of release
+  1.1's 1,258 unannotated drivers is inferred.
+- Seven mutant survivors stand, two of them in the new gating logic
+  (above); the bench is locked.
+- ``make gating-selftest`` (about 35 minutes) ran by hand on the RTL before
+  the port registers went back, 16 of 16 assertions failing as required;
+  it was not run again with the 12 that remain.

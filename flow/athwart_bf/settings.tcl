@@ -145,11 +145,13 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 500
 
-# Buffer tree wires over 600 um. The gated branches of the pixel stages
+# Buffer tree wires over 300 um. The gated branches of the pixel stages
 # ended in leaf nets 840 um long with four or five registers on them, and
 # 13 clock pins reached 150 to 173 ps of slew at the typical corner
-# against 150 (release 1.0, run record 10).
-set clock_wire_limit 600
+# against 150 (release 1.0, run record 10). With buf_8 trunks and the
+# normalizer's gated stages, a 600 um limit left 33 pins over 150 ps on
+# the placement estimate and 300 um none (run record 15, build T9).
+set clock_wire_limit 300
 set clock_wire_dont_use {sg13g2_buf_16}
 
 # Clocks whose trees are delayed to clk's arrival at the clk-domain
