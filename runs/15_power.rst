@@ -309,7 +309,8 @@ estimate of the new design's power, not a sign-off figure.
      - 17.225 mW (-30.7%)
 
 The power goal of at most 21.1 mW leaves room for the 0.7 mW that the
-port registers give back. The tree's masters in build B1: 1,277 buf_4, 48
+port registers give back. The full breakdown, by the project's script,
+is in runs/tables/bf_part_b1_power.rst. The tree's masters in build B1: 1,277 buf_4, 48
 buf_8 (clock net repair), 7 buf_2 and 68 gates, with no buf_16. Its clock
 report on the routed layout (nominal extraction): insertion 2.604 to 3.876
 ns at the slow corner (skew 1.272 ns), 1.119 to 1.651 ns at the fast

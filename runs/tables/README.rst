@@ -176,6 +176,9 @@ Tables
    * - bf_part_a3_power.rst
      - Release 1.1's partition, build A3 of run record 14, rebuilt at
        commit 4770396 and signed off again
+   * - bf_part_b1_power.rst
+     - Build B1 of run record 15 (commit 7dc1813), its routed layout
+       before the timing ECO, with sign-off's power check alone
 
 The script wrote each table with ``--output``, a ``--title`` that names the
 build and a ``--preamble`` that names the run.
