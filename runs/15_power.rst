@@ -489,3 +489,97 @@ What failed or went unchecked
 - ``make gating-selftest`` (about 35 minutes) ran by hand on the RTL before
   the port registers went back, 16 of 16 assertions failing as required;
   it was not run again with the 12 that remain.
+
+Build B2: the partition with its port registers on the ungated tree
+-------------------------------------------------------------------
+
+Build B2 (8 threads, commit 2ab804a to the timing ECO, the last-fix stage
+from commit 664fe5d, whose only change to the flow is that stage's corner
+view) ran the partition from synthesis with the port registers back on
+the ungated tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow's own view
+     - Setup
+     - Hold
+     - Other
+   * - Clock tree, after repair
+     - 0.000 ns
+     - +0.045 ns
+     - 64 gates moved to their registers' centre; 92 buf_4 latency delay cells
+   * - Global route, after repair
+     - 0.000 ns
+     - -0.256 ns
+     - no overflow (build A3R: -0.176 and -0.266 ns)
+   * - Detailed route, 2,702 s
+     -
+     -
+     - no marker
+   * - Timing ECO round 1, nominal extraction
+     - -0.263 ns
+     - -0.160 ns
+     - 673 endpoints under the 0.1 ns hold margin, 648 hold buffers; 2 of them placed by the wider legalization pass; the reroute ended with no marker
+   * - Timing ECO round 2
+     - +0.119 ns
+     - -0.066 ns
+     - 20 more hold buffers; no slew or capacitance pin over its limit; ECO 2,172 s in all
+   * - Last-fix stage, max RC at both corners, 478 s
+     - met
+     - repaired with 39 hold buffers
+     - 2 pins within 2% of a limit before the reroute, their drivers sized up; no added buffer to size, no long net or clock leaf split; after the reroute no driver within 2%
+   * - Final layout, nominal extraction
+     - met (0.000 ns worst, no negative slack)
+     - +0.101 ns
+     -
+
+On its ECO result, written out by the final stage (nominal extraction),
+build B2 meets setup (0.000 ns worst, no negative slack) and hold (+0.099
+ns). Sign-off's power check on that layout (``signoff run --only power``,
+8 jobs) reads 17.738 mW, 28.6% under release 1.1's 24.851 mW and within
+the goal of 21.1 mW; the last-fix stage and the full sign-off followed. The breakdown by the project's script is in
+runs/tables/bf_part_b2_power.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Build A3R (release 1.1)
+     - Build B2 after its ECO
+   * - Clock network
+     - 1,709 cells, 9.710 mW (39.1%)
+     - 1,362 cells, 3.978 mW (22.4%): 1,238 buf_4, 49 buf_8 (clock net repair), 11 buf_2, 64 gates; 92 of the buf_4 are latency delay (0.737 mW)
+   * - Registers behind a gate
+     - 3,811, 3.977 mW
+     - 4,155, 4.386 mW
+   * - Always-clocked registers
+     - 604, 3.214 mW
+     - 264, 1.444 mW
+   * - SRAMs
+     - 3.055 mW
+     - 3.054 mW
+   * - Combinational logic and repair buffers
+     - 4.703 mW
+     - 4.545 mW
+   * - Port and hold buffers
+     - 263 and 1,172 cells, 0.192 mW
+     - 264 and 1,529 cells, 0.330 mW
+   * - Total
+     - 24.851 mW
+     - 17.738 mW (-28.6%)
+
+Its clock report (the project's script, final stage's nominal
+extraction): insertion 2.565 to 4.264 ns at the slow corner (skew 1.698
+ns), 1.079 to 1.799 ns at the fast (0.720 ns) and 1.615 to 2.699 ns at the
+typical (1.084 ns), against build A3R's 1.237, 0.513 and 0.796 ns; the
+worst register clock pin reads 106.8 ps at the typical corner. The skew
+has grown by about 0.45 ns at the slow corner with the smaller buffers,
+and the timing stages closed around it with 357 more hold buffers than
+build A3R.
+
+.. figure:: bf_part_routed_15_b2.png
+
+   Build B2's final partition (commit 2ab804a, last-fix stage of commit
+   664fe5d), cells coloured by unit (the colours are assigned afresh for
+   each picture).
