@@ -448,12 +448,17 @@ close $channel
 puts "$fanout_split clock fanout buffers added"
 
 # Delay the clock of each clk port register that stands more than
-# fix_port_window before the port registers' mean arrival at the slow
+# fix_port_window before the mean arrival of clk's registers at the slow
 # corner, by the shortest cell in fix_delay_cells that brings it within
 # fix_port_target. In the partition the tree reaches the pin corner
 # first, and one port register stood 0.618 ns early against the 0.5 ns
-# that the specification allows (run record 11).
-set fix_port_window [expr {[info exists fix_port_window] ? $fix_port_window : 0.45}]
+# that the specification allows (run record 11). The mean is that of
+# every clk register, as sign-off and the port budgets take it: with most
+# registers behind gates, build B2's port registers averaged 3.177 ns
+# against 3.313 ns for all of them, and sign-off found 34 of them over
+# 0.5 ns early after this step had delayed 2 (run record 15). The window
+# is 0.4 ns, since the step's view and sign-off's differ by up to 0.1 ns.
+set fix_port_window [expr {[info exists fix_port_window] ? $fix_port_window : 0.4}]
 set fix_port_target 0.3
 set fix_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_.*)$}]
@@ -478,8 +483,10 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set mean [mean_arrival $port_clock_pins]
-puts [format "%d clk port registers, mean clock arrival %.3f ns" [llength $port_clock_pins] $mean]
+set clk_clock_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
+set mean [mean_arrival $clk_clock_pins]
+puts [format "%d clk port registers, mean clock arrival of the %d clk registers %.3f ns (port registers %.3f ns)" \
+  [llength $port_clock_pins] [llength $clk_clock_pins] $mean [mean_arrival $port_clock_pins]]
 set delayed 0
 foreach pin $port_clock_pins {
   set arrival [get_property $pin arrival_max_rise]
