@@ -583,3 +583,33 @@ build A3R.
    Build B2's final partition (commit 2ab804a, last-fix stage of commit
    664fe5d), cells coloured by unit (the colours are assigned afresh for
    each picture).
+
+Build B2's sign-off (``signoff run signoff/bf_part.toml -j 12`` in its
+own worktree, where no lock is found, so the lock check reads N/A there)
+passed design, size, structure, antenna, equivalence, grid, placement,
+crossings, bench, macros, parasitics, electrical (46 items), slack (99
+items: setup and hold in every mode at every corner), corners, coverage,
+routing, exceptions, constrained, sdc, gatesim, power, IR, LVS, rtl and
+mutants. It failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 25 items passed, 385 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.69226 ns (at most 0.5), cmp_data_q[59]$_DFF_P_/CLK at 2.621, mean 3.313; 34 of 256 port registers over
+
+The same item fails in capture, mbist and tap. The last-fix stage delays
+a port register that stands more than 0.45 ns before a mean, but it took
+the mean of the port registers alone (3.177 ns in its view) and delayed
+2 of them; sign-off takes the mean of every clk register, and with most
+registers behind gates the two means now differ. The stage now takes the
+mean of every clk register with a 0.4 ns window (commit 311b831).
+
+Build B3 reran build B2's last-fix stage with that change (8 threads, in
+a build folder of its own, from B2's ECO result). The stage read a mean
+of 3.478 ns over the 4,423 clk registers (port registers 3.177 ns) and
+delayed 128 port registers, then inserted 116 hold buffers; the reroute of
+the edited nets by the pin field went from 22,324 router markers to 5,900
+in four iterations and was still running when this pass ended, so build
+B3 has no result. 128 delay cells by the pin field are a poor way to meet
+the port window: the port registers' branch of the tree should reach
+them at the registers' mean instead.

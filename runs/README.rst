@@ -694,3 +694,23 @@ each run decided.
      - -
      - -
      - 15
+   * - Build B2: the port registers back on the ungated tree
+     - bf_part
+     - GDS; sign-off fails only clocks (four port_skew items, 0.692 ns against 0.5); power 17.738 mW after its ECO
+     - met (flow's final view)
+     - 0
+     - +0.101 (flow's final view)
+     - 0
+     - -
+     - -
+     - 15
+   * - Build B3: build B2's last-fix stage with the port window against every register's mean
+     - bf_part
+     - last-fix stage: its reroute at 5,900 router markers after four iterations when the pass ended
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 15
