@@ -589,8 +589,15 @@ own worktree, where no lock is found, so the lock check reads N/A there)
 passed design, size, structure, antenna, equivalence, grid, placement,
 crossings, bench, macros, parasitics, electrical (46 items), slack (99
 items: setup and hold in every mode at every corner), corners, coverage,
-routing, exceptions, constrained, sdc, gatesim, power, IR, LVS, rtl and
-mutants. It failed one check:
+routing, exceptions, constrained, sdc, gatesim, power, IR, LVS, rtl,
+mutants and DRC (1,834 s). Its figures: power_mw 17.75 (28.6% under
+release 1.1's 24.851, within the goal of 21.1, so the goals check asks
+for the power row of signoff/pending to be removed), setup +0.103 ns,
+hold +0.071 ns, 7.1871e+05 um2 of cells (7.4229e+05 in release 1.1),
+2.9245e+06 um of wire, 53,351 timed endpoints. The record check fails on
+cell area and power, since runs/signoff.csv still holds release 1.1's
+figures. SIGNOFF FAIL, 26 checks passed, failed: clocks, goals (the
+pending row) and record. The one design failure:
 
 .. code-block:: text
 

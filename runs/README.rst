@@ -696,13 +696,13 @@ each run decided.
      - 15
    * - Build B2: the port registers back on the ungated tree
      - bf_part
-     - GDS; sign-off fails only clocks (four port_skew items, 0.692 ns against 0.5); power 17.738 mW after its ECO
-     - met (flow's final view)
+     - GDS, SIGNOFF FAIL (26 checks passed; clocks: four port_skew items at 0.692 ns against 0.5; goals: the power row to remove, 17.75 mW; record: release 1.1's figures)
+     - +0.103
      - 0
-     - +0.101 (flow's final view)
+     - +0.071
      - 0
-     - -
-     - -
+     - 0
+     - 718,710
      - 15
    * - Build B3: build B2's last-fix stage with the port window against every register's mean
      - bf_part

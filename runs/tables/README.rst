@@ -180,8 +180,8 @@ Tables
      - Build B1 of run record 15 (commit 7dc1813), its routed layout
        before the timing ECO, with sign-off's power check alone
    * - bf_part_b2_power.rst
-     - Build B2 of run record 15 (commit 2ab804a), its timing ECO result
-       before the last-fix stage, with sign-off's power check alone
+     - Build B2 of run record 15 (commit 2ab804a), its final layout and
+       full sign-off
 
 The script wrote each table with ``--output``, a ``--title`` that names the
 build and a ``--preamble`` that names the run.

@@ -30,8 +30,9 @@ add power goals at the bench's workload, at most 21.1 mW for bf_part and
 125.8 mW for athwart_bf, which release 1.1 misses at 24.85 and 147.97 mW,
 so the design is not signed off against today's limits. Run record 15
 sizes both levels' clock trees for power and gates the register banks
-that the workload leaves idle: the partition's build B2 reads 17.738 mW
-after its ECO, 28.6% less than release 1.1's. The top has not been
+that the workload leaves idle: the partition's build B2 reads 17.75 mW in
+sign-off, 28.6% less than release 1.1's, and fails sign-off only on its
+port registers' clock window. The top has not been
 routed with these changes. What stays open is below.
 
 ## Targets and results
@@ -83,7 +84,7 @@ against the configuration of commit 5f68a5b.
 | DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b, and record 14, build T8: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b and T8 none | signoff runs, runs 10, 12, 13 and 14 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | bf_part 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R: release 1.1's partition rebuilt at commit 4770396, sign-off SIGNOFF OPEN on this goal alone); build B2 (commit 2ab804a, last fixes at 664fe5d) 17.738 mW, clock network 3.978 mW (22.4%), by sign-off's power check on its ECO result (record 15); athwart_bf 147.97 mW (record 14, build T8, commit f34192d), not yet rebuilt | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
+| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | bf_part 17.75 mW, build B2's sign-off (commit 2ab804a, last fixes at 664fe5d; SIGNOFF FAIL on the port registers' window alone among the design checks), clock network 3.986 mW (22.5%) by `scripts/power_breakdown.py` on that sign-off; release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d), not yet rebuilt | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
 | Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 48,065 (record 14, build T8; record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12, 13 and 14 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
@@ -172,10 +173,11 @@ power goals added since then stand in signoff/pending.
 
 Open against today's limits (signoff/pending):
 
-- The power goals of both levels. The partition's tree and its idle
-  banks are done: build B1's gated data port registers missed input hold
-  at the pin field, so they are back on the ungated tree, and build B2
-  reads 17.738 mW after its ECO (run record 15 gives its sign-off). The top's tree and gating reached global route only
+- The partition's power goal is met by build B2 (17.75 mW), whose
+  sign-off fails only on 34 port registers up to 0.692 ns before the mean
+  clock arrival against 0.5 ns (and on the record of release 1.1's
+  figures); the last-fix stage's fix for it (build B3) was still routing.
+  The top's power goal stays open. The top's tree and gating reached global route only
   (build T9), where a register of u_regs stood 1.4 ns after clk's mean and
   missed hold by 4.8 ns behind the tree builder's 36-buffer latency delay,
   and 33 register clock pins of the normalizer's new gated stages read over
