@@ -615,8 +615,8 @@ Build B3 reran build B2's last-fix stage with that change (8 threads, in
 a build folder of its own, from B2's ECO result). The stage read a mean
 of 3.478 ns over the 4,423 clk registers (port registers 3.177 ns) and
 delayed 128 port registers, then inserted 116 hold buffers; the reroute of
-the edited nets by the pin field went from 22,324 router markers to 5,900
-in four iterations and was still running when this pass ended, so build
-B3 has no result. 128 delay cells by the pin field are a poor way to meet
+the edited nets by the pin field went from 22,324 router markers to
+5,900 in four iterations and still held 5,073 after seven, when this
+pass ended it; build B3 has no result. 128 delay cells by the pin field are a poor way to meet
 the port window: the port registers' branch of the tree should reach
 them at the registers' mean instead.

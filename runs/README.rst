@@ -706,7 +706,7 @@ each run decided.
      - 15
    * - Build B3: build B2's last-fix stage with the port window against every register's mean
      - bf_part
-     - last-fix stage: its reroute at 5,900 router markers after four iterations when the pass ended
+     - last-fix stage: its reroute at 5,073 router markers after seven iterations when the pass ended it
      -
      -
      -
