@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 
 .PHONY: all ci model-test cases cases-check bench mutants checks-selftest clean \
   layout handoff signoff project-checks final-checks scan-paths flat-timing netsim \
-  project-selftests ci-sims gating-selftest power-breakdown power-breakdown-selftest
+  project-selftests ci-sims power-breakdown power-breakdown-selftest
 
 all: ci
 
@@ -203,11 +203,6 @@ project-selftests: power-breakdown-selftest
 	tclsh scripts/netsim/four_state.tcl --selftest
 	tclsh scripts/netsim/mbist_netlist.tcl --selftest build/athwart_bf/6_final.v build/bf_part/6_final.v
 	tclsh scripts/netsim/latency.tcl --selftest
-	tclsh scripts/netsim/gating_selftest.tcl
-
-# the clock-gating assertions must fail on broken enables
-gating-selftest:
-	tclsh scripts/netsim/gating_selftest.tcl
 
 clean:
 	rm -rf build/*

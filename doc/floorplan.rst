@@ -198,33 +198,17 @@ drop on VDD (run record 13, build T7). With four cuts the top reads
 Clocking
 --------
 
-Both levels' trees are sized for power. The tree builder uses its root
-buffer for every trunk level and for the delay cells that balance the
-SRAM and clock gate branch against the register branch, so the partition
-takes sg13g2_buf_4 as root and leaf buffer with trunk buffers 200 um apart,
-and the top sg13g2_buf_8 as root with buf_4 leaves and 500 um spans. No
-dummy loads are added, each clock gate is moved to the centre of the
-registers that it clocks before the tree is built, and long tree wires
-are buffered without buf_16. With release 1.1's buf_16 root, buf_8 leaves
-and 100 um spans, the partition's tree held 566 buf_16 and 866 buf_8 and
-drew 9.71 mW of the partition's 24.85 mW at the workload; on the same
-placement the new settings halve the tree's estimated power and leave the
-worst register clock pin at 111 ps at the typical corner, against the
-150 ps that the specification allows (run record 15).
-
 clk reaches every partition through its own port, and the top's tree allows
 for the partitions' insertion delay. The tree builder takes that delay from
 the clock tree paths of the partition's timing view, whose longest path ran
 about 0.8 ns beyond the partition registers' mean latency, so in run record
 08 the partitions' registers stood up to 1.122 ns before the top's
-registers. The tree stage now puts a chain of delay cells
-(sg13g2_dlygate4sd1_1, 0.19 ns at the slow corner and 0.08 ns at the fast)
-in front of each partition's clock pin, as many as bring the pin's arrival
-plus the partition registers' mean latency (written with each corner's
-timing view) nearest to the top registers' mean arrival at both repair
-corners. Up to release 1.1 the chain was of root buffers: on record 08's
-placed top, 10 to 13 buffers a partition, which left the partitions'
-registers within 0.10 ns of the top's mean. The
+registers. The tree stage now puts a chain of root buffers in front of each
+partition's clock pin, as many as bring the pin's arrival plus the
+partition registers' mean latency (written with each corner's timing view)
+nearest to the top registers' mean arrival at both repair corners: on
+record 08's placed top, 10 to 13 buffers a partition, which left the
+partitions' registers within 0.10 ns of the top's mean. The
 partition ports are registered on both sides, with 40% of the period for
 the partition and 60% for the top. Broadcasts and partial sums that cross
 more than about 1 mm of the band get a register stage; the top gives every
@@ -265,11 +249,10 @@ source and are timed as one group, so the paths from the APB ports into
 u_apb's capture registers in the band see clk's insertion against pclk's
 (2.58 ns against 0.45 ns at the fast corner in run record 08), and missed
 hold by 3.695 ns. The tree stage now delays pclk and tck at their roots by
-chains of delay cells (sg13g2_dlygate4sd3_1, then sg13g2_dlygate4sd1_1 for
-the rest) until their registers' mean arrival reaches clk's
+chains of root buffers until their registers' mean arrival reaches clk's
 mean arrival at the clk-domain registers that take their data, at both
-repair corners. The delay cells slow by about 2.3 times from the fast
-corner to the slow, clk's tree by 1.9, so the chains meet the target at the fast
+repair corners. The buffers slow by about 2.3 times from the fast corner
+to the slow, clk's tree by 1.9, so the chains meet the target at the fast
 corner, where hold has least room, and stand about 1 ns later than clk at
 the slow corner. The chains stand at sites of their own in the strip's
 free stretch west of the TAP (x = 1,500 um for pclk and 1,750 um for tck):

@@ -312,7 +312,7 @@ of the 16 differed: it became 5.73 ns, and the other 15 matched to 0.01 ps
 well (below).
 
 The tree stage also delays pclk and tck at their roots, by chains of delay
-cells, until their registers' mean arrival meets clk's
+cells and root buffers, until their registers' mean arrival meets clk's
 mean arrival at the clk-domain registers that take their data, because
 scan shift drives the three clocks in phase and times them as one. The
 table includes these chains, so pclk's and tck's insertion delay is

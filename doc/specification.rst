@@ -755,7 +755,7 @@ trees. The top's clk tree carries the partitions' own insertion delay, and
 pclk's and tck's trees, which serve a few hundred registers in the strip
 and the band, would otherwise reach their registers about 2 ns (fast
 corner) to 4.4 ns (slow corner) earlier. The top's clock tree stage
-therefore delays pclk and tck at their roots by chains of delay cells
+therefore delays pclk and tck at their roots by chains of root buffers
 until their registers' mean arrival reaches clk's mean arrival at the
 clk-domain registers that take their data, at both repair corners; the
 chain is sized at the fast corner, where hold has least room, and the
@@ -767,173 +767,6 @@ chains' inputs are timed against clk's mean arrival and keep their hold
 check into pclk and tck registers in every mode, since a chain may start
 on one; with pclk's tree about 1 ns later than clk's at the slow corner,
 the flow repairs that hold at the chain's first register.
-
-Clock gating
-------------
-
-A register bank whose value would otherwise be clocked while it stays
-unchanged, or while nothing reads it, sits behind a ``bf_clock_gate``: an
-sg13g2_slgcp_1 whose test enable is scan_en. The wrapper also runs the
-clock while its reset is asserted, so that the registers behind it take
-their reset value or their first data on a clock edge. A gate serves at
-least 8 registers. Gating never changes a value that the logic reads, so
-every port behaves cycle for cycle as with free-running clocks. Each enable
-is one of two kinds:
-
-- the valid bit that enters the bank, where every consumer of the bank
-  reads it only under the same valid pipe, so a stale value is never read;
-- a difference between the bank's next state and its present one, for
-  banks that are constant outside an MBIST run (the BIST bus, the collars
-  and the fail flags). The comparison covers every register of the bank,
-  so no change can be missed.
-
-Banks that need a reset for their function keep their asynchronous reset
-behind the gate. Datapath banks have none.
-
-The partition's port registers stay on the ungated tree. Their clock is
-the reference of the port budgets (40% of the period inside, 60% outside,
-no minimum delay), and a gate with its own branch puts them after the
-tree's mean arrival, where the zero minimum input delay misses hold.
-
-The tables give the gates of one instance of each unit and the banks they
-serve. Register counts are given for the banks gated to meet the power
-goals that follow release 1.1. bf_part has 64 gates, and athwart_bf 92
-outside its partitions.
-
-.. list-table:: Clock gates in bf_part
-   :header-rows: 1
-
-   * - Unit
-     - Gates
-     - Banks and enables
-   * - bf_part_regs
-     - 12
-     - Each working register on a cfg write to its address.
-   * - bf_frontend
-     - 3
-     - Sample multiples on an accepted sample, accumulators on a valid
-       product or a shot start, the raw word when it is complete.
-   * - bf_compress
-     - 8
-     - Stages 1 to 5 on the valid entering each, round_start4 (38) on a
-       word's first tap, since stage 5 reads it only then, and each half of
-       the compressed word when its accumulation is done.
-   * - bf_focus
-     - 18
-     - Root pipeline, issue, depth, square and line registers on their
-       steps, the transmit root, the first and middle anchors of each
-       channel, and each half of the four queue entries on their writes.
-   * - bf_delay
-     - 2
-     - Difference registers on pix_valid, segment registers on segment_pop.
-   * - bf_rotate
-     - 3
-     - Lookup and both rotation stages on the valid entering each.
-   * - bf_psum
-     - 2
-     - Channel sums on rotate_valid, the port register on the sums' valid.
-   * - bf_sram
-     - 2
-     - The read register (64 at 512x64) only in the cycle after the macro
-       was enabled on either port, because A_DOUT changes only then, and the
-       collar's 22 registers when their next state differs.
-
-.. list-table:: Clock gates in athwart_bf
-   :header-rows: 1
-
-   * - Unit
-     - Gates
-     - Banks and enables
-   * - athwart_bf
-     - 24
-     - sample_data_in (96) on smp_valid, since the sequencer takes a
-       sample only behind sample_valid_in; the four sample stages on the
-       take entering each; the cmp and cfg broadcast stages (8) on their
-       valid; the six partial-sum alignment stages on psum_valid; the BIST
-       bus stages bist_west, bist_middle and bist_east with fail_east, and
-       the flag stages fail_middle and fail_west (84 in 5 gates) when a
-       stage's next value differs.
-   * - bf_apb
-     - 3
-     - Request capture, read data and response on their handshake steps.
-   * - bf_regs
-     - 21
-     - Each staging register on a write to it, the acquired set at shot
-       acceptance, the working set at compression start.
-   * - bf_seq
-     - 4
-     - The cfg bus words in the configuration phase; beam_phase, beam_step,
-       pixel_count, line_count and ring_limit (42) from beam_go to the end
-       of the drain; occupancy (11) on an issue or a pixel read; ignoring
-       and sample_count (12) on an accepted, continued or dropped sample.
-   * - bf_replica
-     - 2
-     - Its bf_sram (read register 64, collar 19).
-   * - bf_combine
-     - 1
-     - The six sums (124) on psum_valid.
-   * - bf_normalize
-     - 20
-     - Each of the 20 stages (2,428 registers in all) on the valid bit
-       entering it, in_valid for the first and valid_pipe[k-1] for stage k,
-       shared by both bands.
-   * - bf_linebuf
-     - 13
-     - write_count (11) on in_valid, the image size on frame_start, the
-       read position on frame_start or a read, the flight tags (8) while a
-       read is in flight, each of the five output entries on its load, and
-       two bf_sram (read register 32, collar 22).
-   * - bf_mbist
-     - 2
-     - The march engine around a run, the status word on its reload.
-   * - bf_tap
-     - 2
-     - The data register in Capture-DR and Shift-DR, the status capture.
-
-Assertions in the RTL show that each gate added after release 1.1 reads
-exactly as a free-running bank would. The testbench fails on any of them,
-and ``scripts/netsim/gating_selftest.tcl`` shows that each one fails when
-its gate's enable is tied low.
-
-.. list-table:: Clock-gating assertions
-   :header-rows: 1
-
-   * - Assertion
-     - Unit
-     - Checks
-   * - read_data_follows_macro
-     - bf_sram
-     - The read register equals the macro output of the cycle before, in
-       every cycle.
-   * - collar_follows_bus
-     - bf_sram_collar
-     - The collar's registers equal their next state of the cycle before.
-   * - round_start_loaded
-     - bf_compress
-     - At every accumulation start, round_start4 is the start value of the
-       cycle before.
-   * - sample_in_loaded
-     - athwart_bf
-     - A taken sample is smp_data of the cycle before.
-   * - bist_pipeline_follows
-     - athwart_bf
-     - Every BIST bus and fail-flag stage equals its input of the cycle
-       before.
-   * - sample_bank_follows, beam_bank_follows, occupancy_follows
-     - bf_seq
-     - Each gated bank equals its next state of the cycle before.
-   * - sum_loaded
-     - bf_combine
-     - A valid sum is the sum of the partial sums of the cycle before.
-   * - pixel_from_entry
-     - bf_normalize
-     - Every pixel that leaves is isqrt(I^2 + Q^2) over the amplitude sum,
-       as in Sums and normalization, of the sums that entered 20 cycles
-       before.
-   * - write_count_follows, flight_tag_loaded
-     - bf_linebuf
-     - The write count advances exactly on in_valid, and a read's tag at
-       its arrival is the one taken at its issue.
 
 Scan
 ----

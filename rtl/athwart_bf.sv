@@ -278,7 +278,6 @@ module athwart_bf #(
   logic        sample_valid_in;
   logic        sample_first_in;
   logic [95:0] sample_data_in;
-  logic        sample_in_clk;
 
   bf_seq #(
     .LANES            (LANES),
@@ -338,7 +337,6 @@ module athwart_bf #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
-    .scan_en    (scan_en),
     .apb_access (replica_access),
     .apb_write  (replica_write),
     .apb_word   (replica_word),
@@ -369,22 +367,9 @@ module athwart_bf #(
     end
   end
 
-  // The sequencer takes a sample only in a cycle with sample_valid_in, so
-  // the data register is clocked only with smp_valid.
-  bf_clock_gate u_gate_sample_in (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (smp_valid),
-    .scan_en   (scan_en),
-    .gated_clk (sample_in_clk)
-  );
-
-  always_ff @(posedge sample_in_clk) begin
+  always_ff @(posedge clk) begin
     sample_data_in <= smp_data;
   end
-
-  sample_in_loaded: assert property (@(posedge clk) disable iff (!core_rst_n)
-    !sample_take || (sample_data_in == $past(smp_data)));
 
   // Carry the taken samples east, one stage per partition. Stage p drives
   // partition p and holds only the channels of partition p and those east
@@ -675,115 +660,29 @@ module athwart_bf #(
   end
 
   // Carry the bist bus from the controller east past the partitions, the
-  // replica and the line buffers, and the fail flags back. The bus and the
-  // sticky flags are constant outside an MBIST run, so each stage is clocked
-  // only when its next value differs from its present one.
+  // replica and the line buffers, and the fail flags back.
   logic [5:0]  fail_east;
   logic [10:0] fail_middle;
   logic [18:0] fail_west;
-  bist_bus_t   bist_west_next;
-  logic [5:0]  fail_east_next;
-  logic [10:0] fail_middle_next;
-  logic [18:0] fail_west_next;
-  logic        bist_west_clk;
-  logic        bist_middle_clk;
-  logic        bist_east_clk;
-  logic        fail_middle_clk;
-  logic        fail_west_clk;
 
-  assign bist_west_next   = {mbist_bist_en, mbist_bist_men, mbist_bist_wen, mbist_bist_ren,
-                             mbist_bist_addr, mbist_bist_data, mbist_bist_cmp, mbist_bist_clr};
-  assign fail_east_next   = {linebuf_bist_fail, part_bist_fail[3]};
-  assign fail_middle_next = {fail_east[5:4], replica_bist_fail, fail_east[3:0], part_bist_fail[2]};
-  assign fail_west_next   = {fail_middle, part_bist_fail[1], part_bist_fail[0]};
-
-  bf_clock_gate u_gate_bist_west (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (bist_west_next != bist_west),
-    .scan_en   (scan_en),
-    .gated_clk (bist_west_clk)
-  );
-
-  bf_clock_gate u_gate_bist_middle (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (bist_west != bist_middle),
-    .scan_en   (scan_en),
-    .gated_clk (bist_middle_clk)
-  );
-
-  // the east stage of the bus and the first of the flags share a gate
-  bf_clock_gate u_gate_bist_east (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    ((bist_middle != bist_east) || (fail_east_next != fail_east)),
-    .scan_en   (scan_en),
-    .gated_clk (bist_east_clk)
-  );
-
-  bf_clock_gate u_gate_fail_middle (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (fail_middle_next != fail_middle),
-    .scan_en   (scan_en),
-    .gated_clk (fail_middle_clk)
-  );
-
-  bf_clock_gate u_gate_fail_west (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (fail_west_next != fail_west),
-    .scan_en   (scan_en),
-    .gated_clk (fail_west_clk)
-  );
-
-  always_ff @(posedge bist_west_clk or negedge core_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bist_west <= '0;
-    end else begin
-      bist_west <= bist_west_next;
-    end
-  end
-
-  always_ff @(posedge bist_middle_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+      bist_west   <= '0;
       bist_middle <= '0;
-    end else begin
-      bist_middle <= bist_west;
-    end
-  end
-
-  always_ff @(posedge bist_east_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bist_east <= '0;
-      fail_east <= '0;
-    end else begin
-      bist_east <= bist_middle;
-      fail_east <= fail_east_next;
-    end
-  end
-
-  always_ff @(posedge fail_middle_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+      bist_east   <= '0;
+      fail_east   <= '0;
       fail_middle <= '0;
+      fail_west   <= '0;
     end else begin
-      fail_middle <= fail_middle_next;
+      bist_west   <= {mbist_bist_en, mbist_bist_men, mbist_bist_wen, mbist_bist_ren,
+                      mbist_bist_addr, mbist_bist_data, mbist_bist_cmp, mbist_bist_clr};
+      bist_middle <= bist_west;
+      bist_east   <= bist_middle;
+      fail_east   <= {linebuf_bist_fail, part_bist_fail[3]};
+      fail_middle <= {fail_east[5:4], replica_bist_fail, fail_east[3:0], part_bist_fail[2]};
+      fail_west   <= {fail_middle, part_bist_fail[1], part_bist_fail[0]};
     end
   end
-
-  always_ff @(posedge fail_west_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fail_west <= '0;
-    end else begin
-      fail_west <= fail_west_next;
-    end
-  end
-
-  bist_pipeline_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
-    !$past(core_rst_n) || ({bist_west, bist_middle, bist_east, fail_east, fail_middle, fail_west}
-                          == $past({bist_west_next, bist_west, bist_middle, fail_east_next, fail_middle_next,
-                                    fail_west_next})));
 
   assign mbist_bist_fail = fail_west;
 
@@ -958,7 +857,6 @@ module athwart_bf #(
   bf_combine u_combine (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
     .psum_valid (combine_valid),
     .psum_data0 (combine_data[0]),
     .psum_data1 (combine_data[1]),
@@ -976,7 +874,6 @@ module athwart_bf #(
   bf_normalize u_normalize (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .in_valid  (sum_valid),
     .fund_i    (sum_fund_i),
     .fund_q    (sum_fund_q),

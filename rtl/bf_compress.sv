@@ -120,7 +120,6 @@ module bf_compress #(
   logic                  gated_clk_stage3;
   logic                  gated_clk_stage4;
   logic                  gated_clk_stage5;
-  logic                  gated_clk_start;
 
   // Return the radix-4 Booth digit i of a 16-bit multiplier as {negative, two, one}
   function automatic logic [2:0] booth_digit(input logic [15:0] multiplier, input int i);
@@ -367,6 +366,7 @@ module bf_compress #(
     end
     last4        <= last3;
     band4        <= band3;
+    round_start4 <= round_start;
     for (int lane = 0; lane < LANES; lane++) begin
       product_a = booth_product(replica_i3[lane % BAND_SLOTS], sample_sum3[lane], 1'b0);
       product_b = booth_product(sample_i3[lane], replica_sum3[lane % BAND_SLOTS], 1'b1);
@@ -375,24 +375,6 @@ module bf_compress #(
       part_imag[lane] <= combine(product_a, product_b);
     end
   end
-
-  // Load the accumulator start only with a word's first tap, because stage 5
-  // reads it only behind first4.
-  bf_clock_gate u_gate_start (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (valid3 & first3),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk_start)
-  );
-
-  always_ff @(posedge gated_clk_start) begin
-    round_start4 <= round_start;
-  end
-
-  // every word starts from the start value of its own first tap
-  round_start_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    !(valid4 && first4[0]) || (round_start4 == $past(round_start)));
 
   // stage 5: accumulate real and imaginary parts
   bf_clock_gate u_gate_stage5 (

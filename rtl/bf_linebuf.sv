@@ -50,7 +50,6 @@ module bf_linebuf (
   } beat_t;
 
   logic [10:0] write_count;
-  logic        write_clk;
   logic [10:0] read_count;
   logic        write_even;
   logic        write_odd;
@@ -75,7 +74,6 @@ module bf_linebuf (
 
   logic [1:0]  flight_valid;
   logic [3:0]  flight_tag [2];
-  logic        flight_clk;
   logic        arrival;
   beat_t       arrival_beat;
 
@@ -91,18 +89,10 @@ module bf_linebuf (
   assign write_even = in_valid & ~write_count[0];
   assign write_odd  = in_valid & write_count[0];
 
-  bf_clock_gate u_write_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (in_valid),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
-    end else begin
+    end else if (in_valid) begin
       write_count <= write_count + 11'd1;
     end
   end
@@ -123,7 +113,6 @@ module bf_linebuf (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (write_even | read_even),
     .wen       (write_even),
     .ren       (read_even),
@@ -149,7 +138,6 @@ module bf_linebuf (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (write_odd | read_odd),
     .wen       (write_odd),
     .ren       (read_odd),
@@ -226,17 +214,7 @@ module bf_linebuf (
     end
   end
 
-  // Clock the tags only while reads are in flight. A tag is read only at its
-  // own arrival, two cycles after its read.
-  bf_clock_gate u_flight_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (read_issue | flight_valid[0]),
-    .scan_en   (scan_en),
-    .gated_clk (flight_clk)
-  );
-
-  always_ff @(posedge flight_clk) begin
+  always_ff @(posedge clk) begin
     flight_tag[0] <= {read_count[0], image_end, image_first, line_end};
     flight_tag[1] <= flight_tag[0];
   end
@@ -322,13 +300,6 @@ module bf_linebuf (
       frame_done <= pop & g_entry[0].beat.image_end;
     end
   end
-
-  // the gated write count and tags match their ungated values where read
-  write_count_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || (write_count == $past(write_count + 11'(in_valid))));
-
-  flight_tag_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-    !arrival || (flight_tag[1] == $past({read_count[0], image_end, image_first, line_end}, 2)));
 
   // The sequencer keeps at most 1,024 unread pixels in the ring and starts an
   // image only when the previous one has left.

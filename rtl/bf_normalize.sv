@@ -3,7 +3,6 @@
 module bf_normalize (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // combined sums per band
   input  logic        in_valid,
@@ -28,8 +27,6 @@ module bf_normalize (
   logic [20:0] coherent_q [BANDS];
   logic [19:0] amplitude [BANDS];
   logic [LATENCY-1:0] valid_pipe;
-  logic [LATENCY-1:0] stage_enable;
-  logic [LATENCY-1:0] stage_clk;
 
   assign coherent_i[0] = fund_i;
   assign coherent_q[0] = fund_q;
@@ -48,21 +45,6 @@ module bf_normalize (
     end
     return sum;
   endfunction
-
-  // Clock each stage only when a pixel enters it. Pixels arrive on 5% of
-  // the cycles, and a stage's stale value is never read, as its consumers
-  // follow the same valid pipe.
-  assign stage_enable = {valid_pipe[LATENCY-2:0], in_valid};
-
-  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_gate
-    bf_clock_gate u_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (stage_enable[stage]),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk[stage])
-    );
-  end
 
   for (genvar band = 0; band < BANDS; band++) begin : g_band
 
@@ -91,7 +73,7 @@ module bf_normalize (
     assign folded_i = coherent_i[band][19:0] ^ {20{sign_i}};
     assign folded_q = coherent_q[band][19:0] ^ {20{sign_q}};
 
-    always_ff @(posedge stage_clk[0]) begin
+    always_ff @(posedge clk) begin
       high_square_i    <= square(folded_i[19:10]);
       cross_i          <= 20'(folded_i[19:10]) * 20'(folded_i[9:0]);
       low_square_i     <= square(folded_i[9:0]);
@@ -105,7 +87,7 @@ module bf_normalize (
 
     // Add the products in two halves split at bit 20, so that no carry chain
     // spans the whole radicand in one cycle.
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge clk) begin
       low_sum  <= 23'(low_square_i) + 23'(low_square_q)
                 + 23'(correction_i[19:0]) + 23'(correction_q[19:0])
                 + 23'({cross_i[8:0], 11'd0}) + 23'({cross_q[8:0], 11'd0});
@@ -166,7 +148,7 @@ module bf_normalize (
                 : !difference_1[WIDE-1] ? 2'd1
                 : 2'd0;
 
-      always_ff @(posedge stage_clk[s + 1]) begin
+      always_ff @(posedge clk) begin
         root <= {root_in, digit};
         case (digit)
           2'd3:    remainder <= difference_3[BITS_OUT:0];
@@ -201,7 +183,7 @@ module bf_normalize (
                    : !last_difference_1[24] ? 2'd1
                    : 2'd0;
 
-    always_ff @(posedge stage_clk[ROOT_STAGES + 1]) begin
+    always_ff @(posedge clk) begin
       magnitude    <= {g_root[LAST_ROOT].root, last_digit};
       divisor_root <= g_root[LAST_ROOT].amplitude_root;
     end
@@ -245,7 +227,7 @@ module bf_normalize (
                 : !difference_1[22] ? 2'd1
                 : 2'd0;
 
-      always_ff @(posedge stage_clk[ROOT_STAGES + 2 + s]) begin
+      always_ff @(posedge clk) begin
         case (digit)
           2'd3:    remainder <= difference_3[19:0];
           2'd2:    remainder <= difference_2[19:0];
@@ -257,11 +239,11 @@ module bf_normalize (
       end
 
       if (s == 0) begin : g_first_quotient
-        always_ff @(posedge stage_clk[ROOT_STAGES + 2 + s]) begin
+        always_ff @(posedge clk) begin
           quotient <= digit;
         end
       end else begin : g_next_quotient
-        always_ff @(posedge stage_clk[ROOT_STAGES + 2 + s]) begin
+        always_ff @(posedge clk) begin
           quotient <= {g_divide[s-1].quotient, digit};
         end
       end
@@ -275,7 +257,7 @@ module bf_normalize (
     // take the last quotient bit and pick the special cases
     assign last_bit = ({g_divide[LAST_DIVIDE].remainder, 1'b0} >= 21'(g_divide[LAST_DIVIDE].divisor));
 
-    always_ff @(posedge stage_clk[LATENCY - 1]) begin
+    always_ff @(posedge clk) begin
       if (g_divide[LAST_DIVIDE].divisor == 20'd0) begin
         coherence <= 16'h0000;
       end else if (g_divide[LAST_DIVIDE].saturate) begin
@@ -298,37 +280,5 @@ module bf_normalize (
   end
 
   assign out_valid = valid_pipe[LATENCY-1];
-
-  // Return isqrt(I^2 + Q^2) over the amplitude sum as the pipeline forms it
-  function automatic logic [15:0] coherence_of(
-    input logic signed [20:0] value_i,
-    input logic signed [20:0] value_q,
-    input logic        [19:0] amplitude_value
-  );
-    longint radicand_value;
-    longint root_value;
-    longint trial;
-
-    radicand_value = longint'(value_i) * longint'(value_i) + longint'(value_q) * longint'(value_q);
-    root_value = 0;
-    for (int b = 20; b >= 0; b--) begin
-      trial = root_value | (longint'(1) << b);
-      if (trial * trial <= radicand_value) begin
-        root_value = trial;
-      end
-    end
-    if (amplitude_value == 20'd0) begin
-      return 16'h0000;
-    end
-    if (root_value >= longint'(amplitude_value)) begin
-      return 16'h8000;
-    end
-    return 16'((root_value << 15) / longint'(amplitude_value));
-  endfunction
-
-  // every pixel that leaves matches its sums, so no gated stage was read stale
-  pixel_from_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    !out_valid || (out_pixel == {coherence_of($past(harm_i, LATENCY), $past(harm_q, LATENCY), $past(harm_amp, LATENCY)),
-                                coherence_of($past(fund_i, LATENCY), $past(fund_q, LATENCY), $past(fund_amp, LATENCY))}));
 
 endmodule

@@ -161,12 +161,7 @@ module bf_part #(
     end
   end
 
-  // Register the data inputs at the pins on the ungated tree, beside the
-  // control registers. Behind clock gates they stood after the registers'
-  // mean arrival at the fast corner, which is the reference of the port
-  // budgets, and 109 of them missed hold against the zero minimum input
-  // delay, by up to 0.295 ns; the ungated control registers stood before
-  // it and met hold (run record 15).
+  // register the data inputs at the pins
   always_ff @(posedge clk) begin
     smp_data_q  <= smp_data;
     cfg_addr_q  <= cfg_addr;
@@ -312,7 +307,6 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (raw_write[0] | raw_read[0]),
     .wen       (raw_write[0]),
     .ren       (raw_read[0]),
@@ -338,7 +332,6 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (raw_write[1] | raw_read[1]),
     .wen       (raw_write[1]),
     .ren       (raw_read[1]),
@@ -365,7 +358,6 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (comp_write[0] | comp_read[0]),
     .wen       (comp_write[0]),
     .ren       (comp_read[0]),
@@ -391,7 +383,6 @@ module bf_part #(
     .clk       (clk),
     .rst_n     (part_rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (comp_write[1] | comp_read[1]),
     .wen       (comp_write[1]),
     .ren       (comp_read[1]),

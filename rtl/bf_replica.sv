@@ -4,7 +4,6 @@ module bf_replica (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
-  input  logic        scan_en,
 
   // APB window, one 32-bit half per access
   input  logic        apb_access,
@@ -57,7 +56,6 @@ module bf_replica (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .scan_en   (scan_en),
     .men       (sram_men),
     .wen       (sram_wen),
     .ren       (sram_ren),

@@ -123,9 +123,6 @@ module bf_seq #(
   logic        continue_shot;
   logic        ignoring;
   logic [10:0] sample_count;
-  logic        ignoring_next;
-  logic [10:0] sample_count_next;
-  logic        sample_clk;
   logic        acquisition_done;
 
   logic        compress_go;
@@ -150,14 +147,6 @@ module bf_seq #(
   logic        image_last_pixel;
   logic        room_after_line;
   logic        room_now;
-  beam_phase_t beam_phase_next;
-  logic [6:0]  beam_step_next;
-  logic [9:0]  pixel_count_next;
-  logic [10:0] line_count_next;
-  logic [10:0] ring_limit_next;
-  logic        beam_clk;
-  logic [10:0] occupancy_next;
-  logic        occupancy_clk;
 
   // wait for every partition's reset synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,37 +176,21 @@ module bf_seq #(
 
   // Samples after a dropped smp_first belong to that shot, so they are ignored
   // until the next accepted one; an incomplete shot then stays incomplete.
-  always_comb begin
-    ignoring_next     = ignoring;
-    sample_count_next = sample_count;
-    if (accept) begin
-      ignoring_next = 1'b0;
-    end else if (event_drop) begin
-      ignoring_next = 1'b1;
-    end
-    if (accept) begin
-      sample_count_next = 11'd1;
-    end else if (continue_shot) begin
-      sample_count_next = sample_count + 11'd1;
-    end
-  end
-
-  // count only while samples arrive
-  bf_clock_gate u_gate_sample (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (accept || event_drop || continue_shot),
-    .scan_en   (scan_en),
-    .gated_clk (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ignoring     <= 1'b0;
       sample_count <= 11'd0;
     end else begin
-      ignoring     <= ignoring_next;
-      sample_count <= sample_count_next;
+      if (accept) begin
+        ignoring <= 1'b0;
+      end else if (event_drop) begin
+        ignoring <= 1'b1;
+      end
+      if (accept) begin
+        sample_count <= 11'd1;
+      end else if (continue_shot) begin
+        sample_count <= sample_count + 11'd1;
+      end
     end
   end
 
@@ -362,68 +335,7 @@ module bf_seq #(
   assign room_after_line = occupancy < ring_limit;
   assign room_now        = occupancy <= ring_limit;
 
-  always_comb begin
-    beam_phase_next  = beam_phase;
-    beam_step_next   = beam_step;
-    pixel_count_next = pixel_count;
-    line_count_next  = line_count;
-    ring_limit_next  = ring_limit;
-    case (beam_phase)
-      BEAM_IDLE: begin
-        if (beam_go) begin
-          beam_phase_next  = BEAM_LEAD;
-          beam_step_next   = 7'd0;
-          pixel_count_next = 10'd0;
-          line_count_next  = 11'd0;
-          ring_limit_next  = 11'(RING_PIXELS) - 11'(work_img_width);
-        end
-      end
-      BEAM_LEAD: begin
-        // The first pixel leaves exactly FOCUS_LEAD cycles after pix_start.
-        if (beam_step == 7'(FOCUS_LEAD - 3)) begin
-          beam_phase_next = BEAM_WAIT;
-        end
-        beam_step_next = beam_step + 7'd1;
-      end
-      BEAM_WAIT: begin
-        if (room_now) begin
-          beam_phase_next = BEAM_LINE;
-        end
-      end
-      BEAM_LINE: begin
-        if (line_last_pixel) begin
-          pixel_count_next = 10'd0;
-          line_count_next  = line_count + 11'd1;
-          if (image_last_pixel) begin
-            beam_phase_next = BEAM_DRAIN;
-            beam_step_next  = 7'd0;
-          end else if (!room_after_line) begin
-            beam_phase_next = BEAM_WAIT;
-          end
-        end else begin
-          pixel_count_next = pixel_count + 10'd1;
-        end
-      end
-      default: begin
-        if (beam_end) begin
-          beam_phase_next = BEAM_IDLE;
-        end
-        beam_step_next = beam_step + 7'd1;
-      end
-    endcase
-  end
-
-  // Clock the beamforming counters only from the start of an image to the
-  // end of its drain, because they hold between images.
-  bf_clock_gate u_gate_beam (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (beam_phase != BEAM_IDLE || beam_go),
-    .scan_en   (scan_en),
-    .gated_clk (beam_clk)
-  );
-
-  always_ff @(posedge beam_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_phase  <= BEAM_IDLE;
       beam_step   <= 7'd0;
@@ -431,30 +343,58 @@ module bf_seq #(
       line_count  <= 11'd0;
       ring_limit  <= 11'd0;
     end else begin
-      beam_phase  <= beam_phase_next;
-      beam_step   <= beam_step_next;
-      pixel_count <= pixel_count_next;
-      line_count  <= line_count_next;
-      ring_limit  <= ring_limit_next;
+      case (beam_phase)
+        BEAM_IDLE: begin
+          if (beam_go) begin
+            beam_phase  <= BEAM_LEAD;
+            beam_step   <= 7'd0;
+            pixel_count <= 10'd0;
+            line_count  <= 11'd0;
+            ring_limit  <= 11'(RING_PIXELS) - 11'(work_img_width);
+          end
+        end
+        BEAM_LEAD: begin
+          // The first pixel leaves exactly FOCUS_LEAD cycles after pix_start.
+          if (beam_step == 7'(FOCUS_LEAD - 3)) begin
+            beam_phase <= BEAM_WAIT;
+          end
+          beam_step <= beam_step + 7'd1;
+        end
+        BEAM_WAIT: begin
+          if (room_now) begin
+            beam_phase <= BEAM_LINE;
+          end
+        end
+        BEAM_LINE: begin
+          if (line_last_pixel) begin
+            pixel_count <= 10'd0;
+            line_count  <= line_count + 11'd1;
+            if (image_last_pixel) begin
+              beam_phase <= BEAM_DRAIN;
+              beam_step  <= 7'd0;
+            end else if (!room_after_line) begin
+              beam_phase <= BEAM_WAIT;
+            end
+          end else begin
+            pixel_count <= pixel_count + 10'd1;
+          end
+        end
+        default: begin
+          if (beam_end) begin
+            beam_phase <= BEAM_IDLE;
+          end
+          beam_step <= beam_step + 7'd1;
+        end
+      endcase
     end
   end
 
   // ring occupancy, pixels issued and not yet read
-  assign occupancy_next = occupancy + 11'(issue) - 11'(pixel_read);
-
-  bf_clock_gate u_gate_occupancy (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (issue || pixel_read),
-    .scan_en   (scan_en),
-    .gated_clk (occupancy_clk)
-  );
-
-  always_ff @(posedge occupancy_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= 11'd0;
     end else begin
-      occupancy <= occupancy_next;
+      occupancy <= occupancy + 11'(issue) - 11'(pixel_read);
     end
   end
 
@@ -494,17 +434,6 @@ module bf_seq #(
   // mbist_active in the cycle it accepts, which disarms in that same cycle.
   assign seq_idle = raw_state == RAW_EMPTY && comp_state == COMP_EMPTY && cmp_phase == CMP_IDLE
                  && beam_phase == BEAM_IDLE && !image_open;
-
-  // each gated bank holds what a free-running one would
-  sample_bank_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || ({ignoring, sample_count} == $past({ignoring_next, sample_count_next})));
-
-  beam_bank_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || ({beam_phase, beam_step, pixel_count, line_count, ring_limit}
-                     == $past({beam_phase_next, beam_step_next, pixel_count_next, line_count_next, ring_limit_next})));
-
-  occupancy_follows: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || (occupancy == $past(occupancy_next)));
 
   // check the ring and the line buffer handshake
   assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 11'(RING_PIXELS));

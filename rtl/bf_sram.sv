@@ -8,7 +8,6 @@ module bf_sram #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
-  input  logic        scan_en,
 
   // functional port
   input  logic        men,
@@ -43,8 +42,6 @@ module bf_sram #(
   logic [WIDTH-1:0] sram_bist_din;
   logic [WIDTH-1:0] sram_bist_bm;
   logic [WIDTH-1:0] sram_dout;
-  logic        accessed;
-  logic        gated_clk_read;
 
   bf_sram_collar #(
     .WIDTH     (WIDTH),
@@ -53,7 +50,6 @@ module bf_sram #(
   ) u_collar (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .bist_en          (bist_en),
     .bist_men         (bist_men),
     .bist_wen         (bist_wen),
@@ -147,33 +143,10 @@ module bf_sram #(
     end
   endgenerate
 
-  // note each cycle in which the macro was enabled on either port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accessed <= 1'b0;
-    end else begin
-      accessed <= macro_men | macro_bist_men;
-    end
-  end
-
-  // The macro changes A_DOUT only on an enabled edge, so the read register
-  // is clocked only in the cycle after one.
-  bf_clock_gate u_read_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (accessed),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk_read)
-  );
-
   // The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, so its
   // data goes straight into these flops with no logic in between.
-  always_ff @(posedge gated_clk_read) begin
+  always_ff @(posedge clk) begin
     read_data <= sram_dout;
   end
-
-  // the gated register still follows the macro output every cycle
-  read_data_follows_macro: assert property (@(posedge clk) disable iff (!rst_n)
-    read_data == $past(sram_dout));
 
 endmodule

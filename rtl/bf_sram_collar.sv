@@ -7,7 +7,6 @@ module bf_sram_collar #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // bist bus from the controller
   input  logic                 bist_en,
@@ -38,94 +37,91 @@ module bf_sram_collar #(
   output logic                 bist_fail
 );
 
-  // Registers of the collar, all clocked only when one of them changes
-  typedef struct packed {
-    logic                 en_next;
-    logic                 bist_en;
-    logic                 en_late1;
-    logic                 en_late2;
-    logic                 men;
-    logic                 wen;
-    logic                 ren;
-    logic [ADDR_BITS-1:0] addr;
-    logic                 background;
-    logic                 compare_access;
-    logic                 compare_read;
-    logic                 compare_now;
-    logic                 expect_read;
-    logic                 expect_now;
-  } collar_t;
+  logic            en_next;
+  logic            en_late1;
+  logic            en_late2;
+  logic            guard;
+  logic            in_range;
+  logic            men_reg;
+  logic            background;
+  logic            compare_access;
+  logic            compare_read;
+  logic            compare_now;
+  logic            expect_read;
+  logic            expect_now;
+  logic            mismatch;
 
-  collar_t current;
-  collar_t following;
-  logic    collar_clk;
-  logic    guard;
-  logic    in_range;
-  logic    mismatch;
+  // select the BIST port one cycle after the request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_next      <= 1'b0;
+      sram_bist_en <= 1'b0;
+    end else begin
+      en_next      <= bist_en;
+      sram_bist_en <= en_next;
+    end
+  end
+
+  // Keep the history of A_BIST_EN for the guard. The late copies reset to 1, so
+  // that the guard also covers the two cycles after a reset, which may have
+  // dropped A_BIST_EN asynchronously.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_late1 <= 1'b1;
+      en_late2 <= 1'b1;
+    end else begin
+      en_late1 <= sram_bist_en;
+      en_late2 <= en_late1;
+    end
+  end
 
   // hold both enables low around every A_BIST_EN edge
-  assign guard = (current.en_next ^ current.bist_en) | (current.bist_en ^ current.en_late1)
-               | (current.en_late1 ^ current.en_late2);
+  assign guard = (en_next ^ sram_bist_en) | (sram_bist_en ^ en_late1) | (en_late1 ^ en_late2);
 
   assign func_men_guarded = func_men & ~guard;
 
   // ignore addresses beyond this macro's depth
   assign in_range = ({23'd0, bist_addr} < DEPTH);
 
-  always_comb begin
-    // select the BIST port one cycle after the request, and keep its history
-    following.en_next  = bist_en;
-    following.bist_en  = current.en_next;
-    following.en_late1 = current.bist_en;
-    following.en_late2 = current.en_late1;
-
-    // register the BIST controls at the macro pins
-    following.men            = bist_men & in_range;
-    following.wen            = bist_wen;
-    following.ren            = bist_ren;
-    following.addr           = bist_addr[ADDR_BITS-1:0];
-    following.background     = bist_data;
-    following.compare_access = bist_cmp & bist_men & bist_ren & in_range;
-
-    // follow each compared read to its registered data
-    following.compare_read = current.compare_access & ~guard;
-    following.compare_now  = current.compare_read;
-    following.expect_read  = current.background;
-    following.expect_now   = current.expect_read;
-  end
-
-  // The bus is idle outside an MBIST run, so the collar's clock stops
-  // whenever its next state equals its present one.
-  bf_clock_gate u_collar_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (following != current),
-    .scan_en   (scan_en),
-    .gated_clk (collar_clk)
-  );
-
-  always_ff @(posedge collar_clk or negedge rst_n) begin
+  // register the BIST controls at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      // The late copies of A_BIST_EN reset to 1, so that the guard also
-      // covers the two cycles after a reset, which may have dropped
-      // A_BIST_EN asynchronously.
-      current          <= '0;
-      current.en_late1 <= 1'b1;
-      current.en_late2 <= 1'b1;
+      men_reg        <= 1'b0;
+      sram_bist_wen  <= 1'b0;
+      sram_bist_ren  <= 1'b0;
+      sram_bist_addr <= '0;
+      background     <= 1'b0;
+      compare_access <= 1'b0;
     end else begin
-      current <= following;
+      men_reg        <= bist_men & in_range;
+      sram_bist_wen  <= bist_wen;
+      sram_bist_ren  <= bist_ren;
+      sram_bist_addr <= bist_addr[ADDR_BITS-1:0];
+      background     <= bist_data;
+      compare_access <= bist_cmp & bist_men & bist_ren & in_range;
     end
   end
 
-  assign sram_bist_en   = current.bist_en;
-  assign sram_bist_men  = current.men & ~guard;
-  assign sram_bist_wen  = current.wen;
-  assign sram_bist_ren  = current.ren;
-  assign sram_bist_addr = current.addr;
-  assign sram_bist_din  = {WIDTH{current.background}};
-  assign sram_bist_bm   = {WIDTH{1'b1}};
+  assign sram_bist_men = men_reg & ~guard;
+  assign sram_bist_din = {WIDTH{background}};
+  assign sram_bist_bm  = {WIDTH{1'b1}};
 
-  assign mismatch = (read_data != {WIDTH{current.expect_now}});
+  // follow each compared read to its registered data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_read <= 1'b0;
+      compare_now  <= 1'b0;
+      expect_read  <= 1'b0;
+      expect_now   <= 1'b0;
+    end else begin
+      compare_read <= compare_access & ~guard;
+      compare_now  <= compare_read;
+      expect_read  <= background;
+      expect_now   <= expect_read;
+    end
+  end
+
+  assign mismatch = (read_data != {WIDTH{expect_now}});
 
   // keep a sticky fail flag
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,13 +129,9 @@ module bf_sram_collar #(
       bist_fail <= 1'b0;
     end else if (bist_clr) begin
       bist_fail <= 1'b0;
-    end else if (current.compare_now && mismatch) begin
+    end else if (compare_now && mismatch) begin
       bist_fail <= 1'b1;
     end
   end
-
-  // the gated collar holds exactly what a free-running one would
-  collar_follows_bus: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || (current == $past(following)));
 
 endmodule

@@ -131,47 +131,31 @@ set chain_band_height 37.8
 # Clock tree: Liberty's fanout limit of 8 binds clock nets too. Trunk
 # buffers stand up to 500 um apart: at 100 um the tree across the band
 # was 20 levels deep, and hold repair took 1,802 buffers against 1,320.
-#
-# The builder uses the root buffer for every trunk level, so release 1.1's
-# clk tree held 933 sg13g2_buf_16. buf_8 drives the 500 um trunk spans,
-# and buf_4 the leaf clusters; clock gates stand at their registers'
-# centre and no dummy loads are added, as in the partition (run record 15).
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer sg13g2_buf_8
-set clock_sink_buffer sg13g2_buf_4
-set clock_dummy_loads 0
-set clock_gates_at_sinks 1
+set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 500
 
-# Buffer tree wires over 300 um. The gated branches of the pixel stages
+# Buffer tree wires over 600 um. The gated branches of the pixel stages
 # ended in leaf nets 840 um long with four or five registers on them, and
 # 13 clock pins reached 150 to 173 ps of slew at the typical corner
-# against 150 (release 1.0, run record 10). With buf_8 trunks and the
-# normalizer's gated stages, a 600 um limit left 33 pins over 150 ps on
-# the placement estimate and 300 um none (run record 15, build T9).
-set clock_wire_limit 300
-set clock_wire_dont_use {sg13g2_buf_16}
+# against 150 (release 1.0, run record 10).
+set clock_wire_limit 600
 
 # Clocks whose trees are delayed to clk's arrival at the clk-domain
 # registers that they feed, with their ports' names (see the clock tree
 # stage's balancing script). buf_1, buf_4, buf_16 and delay cells slow by
 # about 2.3 times from the fast corner to the slow, against clk's tree's
 # 1.9, so the chain is sized at the fast corner, where hold has least
-# room. It is of delay cells alone, the long one and then the short one:
-# chains of 60 and 70 root buffers filled the strip by the APB and TAP pins
-# in the release run, and detailed routing still had 403 shorts there
-# after 20 iterations. Each partition's clock pin gets the short delay
-# cell, whose step of 0.19 ns at the slow corner and 0.08 ns at the fast
-# keeps it within the 0.5 ns that the specification allows at both; the
-# long one adds 0.56 and 0.24 ns, and the two that the balancing always
-# places as its measuring step already put the partitions' registers
-# 0.5 to 0.7 ns behind the top's mean at the slow corner (run record 15).
+# room. It is of delay cells and then root buffers for the rest: chains of
+# 60 and 70 root buffers filled the strip by the APB and TAP pins in the
+# release run, and detailed routing still had 403 shorts there after 20
+# iterations.
 set balanced_clocks {pclk tck}
 array set balance_port_pattern {pclk apb_* tck tap_*}
-set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
-set balance_buffer sg13g2_dlygate4sd1_1
+set balance_cells [list sg13g2_dlygate4sd3_1 $clock_root_buffer]
+set balance_buffer $clock_root_buffer
 
 # Sites of the chains in the strip's free stretch west of the TAP and the
 # APB's pclk side (x, y in um). Placed at their first loads, the 13 cells

@@ -79,7 +79,7 @@ set hold_margin 0.05
 # Placement and the tree may repair with buf_1: without it, build A2's
 # tree stage could not legalize 7 port registers beside the pin field
 # (DPL-0036, run record 12). The ECO repairs without buf_1, and the
-# last-fix stage sizes its own buffers to their global-route load.
+# last-fix stage sizes its own buffers up.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 
 # Scan
@@ -90,25 +90,12 @@ set synchronizer_modules {bf_sync bf_reset_sync}
 set chain_band_height 37.8
 
 # Clock tree: Liberty's fanout limit of 8 binds clock nets too
-#
-# The tree is sized for power. The builder uses the root buffer for every
-# trunk level and for its latency delay, so with buf_16 release 1.1's tree
-# held 566 buf_16 and 866 buf_8 for 4,415 clock pins, 9.71 mW of its
-# 24.85 mW. buf_4 at the root and leaves, trunk buffers 200 um apart and
-# no dummy loads cut the tree's estimated power by half on that placement,
-# with the worst register clock pin at 110 ps of slew at the typical corner
-# against the specification's 150 (run record 15). Long tree wires are
-# buffered without buf_16.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4}
-set clock_root_buffer sg13g2_buf_4
-set clock_sink_buffer sg13g2_buf_4
-set clock_dummy_loads 0
-set clock_gates_at_sinks 1
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 200
+set clock_buffer_distance 100
 set clock_wire_limit 300
-set clock_wire_dont_use {sg13g2_buf_16}
 
 # Plain fillers only: decap cells break Metal1 spacing
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

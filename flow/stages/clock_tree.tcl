@@ -5,75 +5,14 @@ open_stage
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Legalize within the settings' displacement, and where a cell finds no
-# site there, once more within four times as far. The top's tree builder
-# put the root buffer of a line buffer's gated read clock where no site
-# lay within reach (DPL-0036, run record 15).
-proc legalize_tree {} {
-  if {![catch {detailed_placement -max_displacement $::legalize_displacement} message]} {
-    return
-  }
-  set wider [lmap limit $::legalize_displacement {expr {4 * $limit}}]
-  puts "legalization failed ($message); again within $wider um"
-  detailed_placement -max_displacement $wider
-}
-
-# Move each clock gate to the centre of the registers that it clocks, so
-# that its gated tree stays short and the ungated trunk carries only the
-# gates' own pins. The placer weighs the gate's one enable net against
-# its single output net and leaves many gates at the edge of their bank.
-if {[info exists clock_gates_at_sinks] && $clock_gates_at_sinks} {
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set sinks 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        continue
-      }
-      lassign [[$term getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
-    }
-    if {$sinks > 0} {
-      $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-      incr moved
-    }
-  }
-  puts "clock gates moved to their registers' centre: $moved"
-  legalize_tree
-  estimate_parasitics -placement
-}
-
 # Build the trees within Liberty's fanout limit of 8, which binds clock
-# nets too: leaf clusters of at most 8 sinks, with trunk buffers at most
-# clock_buffer_distance apart. Where the settings name a sink buffer, the
-# leaves get it instead of the builder's own choice, and dummy loads may
-# be left out.
-set tree_options {}
-if {[info exists clock_sink_buffer]} {
-  lappend tree_options -sink_clustering_buffer $clock_sink_buffer
-}
-if {[info exists clock_dummy_loads] && !$clock_dummy_loads} {
-  lappend tree_options -dont_use_dummy_load
-}
+# nets too: leaf clusters of at most 8 sinks, and root buffers at most
+# 100 um apart
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -repair_clock_nets {*}$tree_options
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage "clock tree"
@@ -84,21 +23,17 @@ report_clock_latency -include_internal_latency
 # raw channel, across two SRAMs, by wires of up to 1,070 um, and 7
 # registers on them had a clock slew of 319 ps (run record 07).
 if {[info exists clock_wire_limit]} {
-  if {[info exists clock_wire_dont_use]} {
-    set_dont_use $clock_wire_dont_use
-  }
   repair_clock_nets -max_wire_length $clock_wire_limit
-  if {[info exists clock_wire_dont_use]} {
-    unset_dont_use $clock_wire_dont_use
-  }
   estimate_parasitics -placement
 }
 
 # Place the tree's buffers before timing is repaired against them. The
 # tree builder puts some over macros, which the legalizer cannot clear.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source flow/stages/clear_macros.tcl
 set_placement_padding -global -left 0 -right 0
-legalize_tree
+detailed_placement -max_displacement $legalize_displacement
 
 # Delay the trees of the clocks that shift times with clk, and the
 # partitions' clock pins, where the settings name them. This follows the
@@ -108,7 +43,7 @@ legalize_tree
 if {[info exists balanced_clocks]} {
   source flow/stages/balance_clocks.tcl
   source flow/stages/clear_macros.tcl
-  legalize_tree
+  detailed_placement -max_displacement $legalize_displacement
   estimate_parasitics -placement
   report_clock_latency -include_internal_latency
 }
@@ -127,7 +62,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Repair slew again behind the hold buffers
 repair_design
 source flow/stages/clear_macros.tcl
-legalize_tree
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 set violations [check_placement -verbose]
 puts "placement violations $violations"

@@ -21,15 +21,6 @@ proc edited {inst} {
 # buffers, and the reroute of 6,152 nets cost the partition 1.8 ns of
 # setup.
 proc legalize_edited {} {
-  # Move new cells that repair put over an SRAM or outside the core to the
-  # nearest free side first, as the placement stages do
-  uplevel #0 {
-    if {![info exists dbu]} {
-      set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    }
-    source flow/stages/clear_macros.tcl
-  }
-
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![edited $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -38,24 +29,9 @@ proc legalize_edited {} {
     }
   }
   puts "locked [llength $locked] cells for legalization"
-  set failed [catch {detailed_placement -max_displacement $::legalize_displacement} message]
-
-  # Where the new cells found no room, let them go four times as far, then
-  # free every cell. Build B1's first timing ECO added 574 hold buffers, and
-  # 79 of them, by the partition's pin field, found no site; freed, 13 port
-  # registers there found none (DPL-0036, run record 15). The cells that
-  # this moves count as edited and are rerouted with the rest.
-  set wider [lmap limit $::legalize_displacement {expr {4 * $limit}}]
-  if {$failed} {
-    puts "legalization with [llength $locked] cells locked failed ($message); again within $wider um"
-    set failed [catch {detailed_placement -max_displacement $wider} message]
-  }
+  detailed_placement -max_displacement $::legalize_displacement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    puts "legalization within $wider um failed ($message); again with every cell free"
-    detailed_placement -max_displacement $wider
   }
 }
 
