@@ -49,6 +49,7 @@ module bf_apb (
   logic        abort;
   logic        read_enable;
   logic        read_clk;
+  logic [31:0] read_data;
 
   core_state_t core_state;
   logic        request_synced;
@@ -140,11 +141,16 @@ module bf_apb (
 
   always_ff @(posedge read_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apb_prdata <= 32'd0;
+      read_data <= 32'd0;
     end else begin
-      apb_prdata <= response_data;
+      read_data <= response_data;
     end
   end
+
+  // Read data is 0 whenever PSLVERR is high: an access completed by abort
+  // never passed through the core's response, and read_data still holds
+  // the read before it
+  assign apb_prdata = apb_pslverr ? 32'd0 : read_data;
 
   // interrupt to pclk
   bf_sync u_irq_sync (

@@ -51,20 +51,26 @@ module bf_sram_collar #(
   logic            expect_now;
   logic            mismatch;
 
-  // select the BIST port one cycle after the request
+  // Select the BIST port one cycle after the request. A reset clears
+  // en_next at once, together with the macro enables, but A_BIST_EN
+  // follows it only at the next clk edge, which then has no access on
+  // either side: the enables are already low at that edge and stay low
+  // through the 16 cycles of rst_n. clk runs in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_next      <= 1'b0;
-      sram_bist_en <= 1'b0;
+      en_next <= 1'b0;
     end else begin
-      en_next      <= bist_en;
-      sram_bist_en <= en_next;
+      en_next <= bist_en;
     end
   end
 
-  // Keep the history of A_BIST_EN for the guard. The late copies reset to 1, so
-  // that the guard also covers the two cycles after a reset, which may have
-  // dropped A_BIST_EN asynchronously.
+  always_ff @(posedge clk) begin
+    sram_bist_en <= en_next;
+  end
+
+  // Keep the history of A_BIST_EN for the guard. The late copies reset to
+  // 1, so that the guard also holds both enables low for two cycles after
+  // the release of a reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en_late1 <= 1'b1;
