@@ -1,14 +1,13 @@
 # athwart_bf scan shift mode
 
-# Select the tester's reset control and hold scan_en at 1, as the tester
-# does through every shift. Left free, it put the half-cycle capture of
-# the TAP's falling-edge TDO registers from scan_en (7.2 ns short at the
-# 45% budget) into the shift checks. scan_en changes only between shift
-# and capture.
+# Select the tester's reset control. scan_en stays free, as in the
+# partition, so that its tree is timed at the shift period into every scan
+# mux and clock gate. The TAP's falling-edge TDO registers take it at the
+# half cycle, 2 ns after the 45% budget, which the flow gives that branch
+# as its own bound.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
-# With scan_en held at 1 every scan flip-flop takes SCD and samples no D
+# While scan_en is high every scan flip-flop takes SCD and samples no D
 # (next state (SCE*SCD)+(SCE'*D) in the cell library); the scan-path proof
 # holds the SCE pin of each of the top's scan flip-flops to scan_en. Drop
 # the hold checks onto their D pins, which the core tree's 6.6 ns of
