@@ -257,7 +257,8 @@ VDD and VSS, clock and scan nets included.
 Clocks
 ------
 
-clk, pclk and tck are asynchronous to each other. Every crossing inside the
+clk, pclk and tck are asynchronous to each other, and pclk and tck may run
+at or below 50 MHz and 20 MHz. Every crossing inside the
 block goes through a two-flop synchronizer or is held data qualified by
 one. In scan shift the tester drives all three from one 25 MHz source, in
 phase. The SDC sets 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
@@ -332,7 +333,7 @@ Resets
      - Note
    * - rst_n
      - clk
-     - 16 clk cycles (136 ns)
+     - 16 clk cycles (136 ns) and 3 pclk cycles
      - Asserted asynchronously, released through a two-flop synchronizer in
        the top and one in each partition
    * - presetn

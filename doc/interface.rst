@@ -70,7 +70,7 @@ Top-level ports
      - in
      - 1
      -
-     - APB clock, 50 MHz
+     - APB clock, up to 50 MHz
    * - presetn
      - in
      - 1
@@ -110,7 +110,7 @@ Top-level ports
      - in
      - 1
      -
-     - test clock, 20 MHz
+     - test clock, up to 20 MHz
    * - trst_n
      - in
      - 1
@@ -141,7 +141,8 @@ Sample input
 ~~~~~~~~~~~~
 
 Samples arrive valid-qualified at 40 MSPS on clk, so smp_valid is high in
-about one cycle in three. smp_first marks the first sample of a shot and is
+about one cycle in three, but smp_valid may be high in any cycle, back to
+back included. smp_first marks the first sample of a shot and is
 read only with smp_valid. A shot has 2,048 samples per channel. Samples that
 follow a dropped smp_first, and samples beyond the 2,048th, are ignored.
 
@@ -152,7 +153,9 @@ Pixels leave in line order, lines from the top of the image (line 0) down.
 axis_tvalid stays high while pixels are in the ring; it never waits for a
 whole line. The output holds its data while axis_tready is low, as AXI4-Stream
 requires. With axis_tready high, a 512-pixel line takes 512 cycles and the
-next line follows with no gap.
+next line follows with no gap. The image's first pixel is offered 166 clk
+cycles after its compression has set IRQ_STATUS.COMPRESSED, and taken then
+if axis_tready is high.
 
 Partition ports
 ---------------
@@ -250,7 +253,11 @@ ignore writes; range checks look only at a field's own bits. Read data is 0 on
 an error. An interrupt event wins over a write-1-to-clear in the same cycle,
 and a count event in the cycle of a clearing write leaves the counter at 1.
 An access to an unmapped address, a write to a read-only register and a
-refused write complete with PSLVERR and change nothing. The geometry
+refused write complete with PSLVERR and change nothing. An access completes
+at most 16 clk cycles plus 8 pclk cycles after its setup phase starts (a
+replica read that follows another access at once; the others take 3 clk
+cycles less). irq follows a change of IRQ_STATUS or IRQ_ENABLE within 1 clk
+cycle plus 3 pclk cycles. The geometry
 registers are the staging set (see the specification, section "Register
 sets").
 
@@ -306,9 +313,10 @@ sets").
      - 15:0 abandoned shots, saturating
    * - 0x020
      - GEOM_COMMIT
-     - W
+     - RW
      - 0
      - a write of bit 0 = 1 commits the staging set; reads STATUS.COMMITTED
+       in bit 0
    * - 0x024
      - CMP_SHIFT
      - RW
@@ -374,6 +382,11 @@ sets").
      - RW
      -
      - {harm_q, harm_i} of replica word w
+
+STATUS.RAW_FULL is set 2 clk cycles after the clk edge that takes the
+shot's 2,048th valid sample at the ports. With the compressed buffer empty,
+IRQ_STATUS.COMPRESSED follows that edge by 65,572 clk cycles at LANES = 1.
+IRQ_STATUS.MBIST_DONE is set 1 clk cycle after MBIST_STATUS.DONE.
 
 Signed fields read back sign-extended to 32 bits. A replica write is one
 masked SRAM write of 32 bits, so the two halves of a word can be written in
@@ -507,19 +520,22 @@ The bits shifted into IDCODE and MBIST_STATUS are discarded.
 
 The fail flags are the collars' sticky flags and are valid once DONE is set.
 The status crosses from clk to tck as held data qualified by a synchronized
-flag, so a capture can show the status of a few tck cycles before.
+flag, so a capture shows the status as it stood at most 8 tck cycles plus
+4 clk cycles before Capture-DR.
 
 MBIST through the TAP
 ---------------------
 
 A run tests all 19 SRAMs at once at the core clock: 4 idle cycles, 5,120
 March C- operations, 4 idle cycles and 32 cycles for the fail flags to
-return, 5,161 core cycles from the acceptance of START to DONE. Before you
+return, 5,161 core cycles from the acceptance of START to DONE. START is
+accepted or refused at most 5 clk cycles after the rising edge of tck that
+leaves Update-DR. Before you
 start it, clk must run, rst_n must have been released, scan_mode and scan_en
 must be low, and the sequencer must be idle, that is no shot may be in any
 phase and no image may wait for its last AXI beat. presetn and the APB play
-no part. A run overwrites the replica table and clears CTRL.REPLICA_READY,
-so software must reload the replica and set REPLICA_READY before the next
+no part. A run overwrites the replica table, leaving every word 0, and clears
+CTRL.REPLICA_READY, so software must reload the replica and set REPLICA_READY before the next
 shot.
 
 The sequence below starts a run, polls for completion and reads the result.
@@ -617,9 +633,9 @@ Resets and requests during a run
        every fail flag are cleared. The SRAM contents are undefined. The
        TAP keeps its instruction. MBIST_STATUS reads 0 once the status
        after reset has reached tck, and can show the old status until
-       then. A START whose request reaches clk during rst_n or within 3 clk
-       cycles after its release is lost, so read BUSY after a START that
-       follows a reset.
+       then. A START whose Update-DR comes during rst_n or fewer than 5 clk
+       cycles after rst_n rises may be lost; a later one runs. Read BUSY
+       after a START that follows a reset.
    * - presetn
      - No effect on the run or the TAP.
    * - START
@@ -667,9 +683,9 @@ Where requests meet
    * - Shot arriving during an MBIST run
      - Dropped and counted.
    * - Core reset during an APB transfer
-     - The transfer completes with PSLVERR within 3 pclk cycles of rst_n
-       falling; later accesses complete at once with PSLVERR until the core
-       leaves reset.
+     - The transfer completes with PSLVERR within 3 pclk
+       cycles of rst_n falling. Later accesses complete at once with PSLVERR
+       until 3 clk cycles plus 4 pclk cycles after rst_n rises.
    * - presetn during an APB transfer
      - The transfer is abandoned; a write may or may not have taken effect.
        apb_pready stays low until presetn's synchronizer releases.

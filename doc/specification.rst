@@ -195,9 +195,10 @@ its coherent and its amplitude sums for that pixel.
 Accuracy. The engine's delay d, before rounding, differs from the exact delay
 (with real square roots) by at most 1/32 sample at every pixel deeper than the
 excluded depth, which grows with the pixel pitch. The rounding to dq adds at
-most 1/64 sample more. The figures come from the model's delay sweep over
-512-pixel lines and 1,024 lines with a transmit element that also receives,
-the worst case, because both paths then err the same way.
+most 1/64 sample more. The figures come from the model's delay engine with a
+transmit element that also receives, the worst case, because both paths then
+err the same way. That element was placed at every Q.6 position against the
+8-pixel segments, and every Q.6 depth down to 24 sample lengths was evaluated.
 
 .. list-table::
    :header-rows: 1
@@ -209,22 +210,22 @@ the worst case, because both paths then err the same way.
      - 0.75
      - 1.0
    * - Excluded depth (sample lengths)
-     - 1.97
-     - 3.28
-     - 5.78
-     - 10.94
-     - 16.78
+     - 2.03
+     - 3.31
+     - 5.91
+     - 11.05
+     - 16.98
    * - Excluded depth (mm at 5,900 m/s, 10 MSPS)
-     - 1.16
-     - 1.94
-     - 3.41
-     - 6.45
-     - 9.90
+     - 1.20
+     - 1.95
+     - 3.48
+     - 6.52
+     - 10.02
 
 The image region of the specification is therefore a pitch of at most 22/64
 sample length (0.2 mm) and depths from 2 mm. Coarser grids keep the accuracy
-below the depths in the table. Below the excluded depth the error grows to
-about one sample at the surface.
+below the depths in the table. Below the excluded depth the error grows
+towards the surface, to 0.75 sample at GRID_DX 0.25 and 3 samples at 1.0.
 
 Rotation and magnitude
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -415,7 +416,9 @@ Acquisition ends when 2,048 valid samples of the accepted shot have been
 taken; the raw SRAMs then hold a complete shot. An accepted smp_first that
 arrives while an acquisition is still incomplete abandons that shot: the new
 shot starts at word 0 with its own register set, IRQ_STATUS.ABANDON is set and
-ABANDON_COUNT increments.
+ABANDON_COUNT increments. An incomplete acquisition stays, with
+STATUS.ACQUIRING set and MBIST refused, until the next accepted smp_first or
+rst_n.
 
 Register sets
 ~~~~~~~~~~~~~
@@ -430,6 +433,9 @@ CMP_SHIFT, REPLICA_BANK) exist in three sets.
 - Working: a copy of the acquired set, taken when that shot's compression
   starts, and sent to every partition over the cfg bus before its first
   compress step.
+
+After rst_n the acquired and working sets hold the staging registers' reset
+values.
 
 Software writes the set and then GEOM_COMMIT. The commit flag stays set when a
 shot takes the set, so later shots take the same set until the next staging
@@ -455,7 +461,7 @@ The highest shot rate for an image of W x H pixels is one shot per
 65,536 / LANES + W * H + 300 core cycles, with the acquisition of 2,048
 samples (about 6,020 cycles) hidden under beamforming when W * H exceeds it.
 At LANES = 2 a 512 x 1,024 image allows 210 shots per second and a
-128 x 128 image 2,400.
+128 x 128 image 2,376.
 
 Line issue
 ~~~~~~~~~~
@@ -579,8 +585,10 @@ empty, nothing running, and no image waiting for its last AXI beat); otherwise t
 and nothing else changes. From acceptance to the end of the run the front
 ends are disarmed and arriving shots are dropped and counted, and replica
 writes complete with PSLVERR. A run overwrites the replica, so its acceptance clears
-CTRL.REPLICA_READY (an MBIST start wins over a CTRL write in the same cycle), and no shot is accepted until software reloads the
-replica and sets it again.
+CTRL.REPLICA_READY (in the cycle of a CTRL write an MBIST start clears
+REPLICA_READY, and the write's ENABLE still lands), and no shot is accepted
+until software reloads the replica and sets it again. A run leaves every
+replica word 0.
 
 TAP
 ---
@@ -625,16 +633,18 @@ together, the clear acts first. CLEAR during a run clears only REFUSED. An
 accepted START clears DONE and the collars' flags but not REFUSED, and START
 during a run is refused. FAIL and the flags are the collars' sticky flags and
 are valid once DONE is set. A run is 4 idle cycles, 5,120 operations, 4 idle
-cycles and 32 settle cycles for the flags to return. An MBIST request that
-crosses to clk during rst_n or within 3 clk cycles after it releases is lost.
+cycles and 32 settle cycles for the flags to return. A START whose
+Update-DR comes during rst_n or fewer than 5 clk cycles after rst_n rises may
+be lost; a later one runs.
 
 The IDCODE manufacturer field is zero and is replaced by the chip
 integrator. MBIST_STATUS holds bit 0 BUSY, bit 1 DONE, bit 2 FAIL (any flag),
 bit 3 REFUSED and bits 22:4 the fail flags (bits 4 to 19 the partitions'
 flags, partition p in bits 4p+7 to 4p+4, bit 20 the replica, bits 21 and 22
 the even and odd line buffer). The status crosses from clk to tck as held
-data qualified by a synchronized flag, so capture may show the previous
-status while a change is in flight; software polls until DONE.
+data qualified by a synchronized flag, so a capture shows the status as it
+stood at most 8 tck cycles plus 4 clk cycles before; software polls until
+DONE.
 
 Clocks, resets and modes
 ------------------------
@@ -649,11 +659,14 @@ Clocks, resets and modes
      - 8.51 ns
      - core, both levels
    * - pclk
-     - 20 ns
-     - APB slave side, asynchronous to clk
+     - 20 ns or longer
+     - APB slave side
    * - tck
-     - 50 ns
-     - TAP and its data registers, asynchronous to clk
+     - 50 ns or longer
+     - TAP and its data registers
+
+pclk and tck may run at or below 50 MHz and 20 MHz, asynchronous to clk and
+to each other.
 
 Resets
 ~~~~~~
@@ -668,7 +681,7 @@ Resets
      - The whole clk domain of both levels: sequencer, registers (all three
        sets, counters, status), pipelines, line buffer pointers, MBIST
        controller, collars. SRAM contents are kept. AXI outputs go low.
-     - 16 clk cycles (136 ns)
+     - 16 clk cycles (136 ns) and 3 pclk cycles
    * - presetn
      - The APB slave's pclk side and the irq output register.
      - 4 pclk cycles (80 ns)
@@ -683,10 +696,13 @@ synchronizers are bypassed so that the tester controls reset.
 
 The minimum lengths follow from what each reset must clear. For rst_n, the
 pclk side of bf_apb sees the core in reset through a synchronizer that
-asserts at once and one sampling flop, and it must drop a pending request
-before the core side, which starts an access only if the request is still
-high three clk cycles after it was seen, can take it. That needs at least 6 clk
-cycles; 16 gives margin for the partitions' and the pipelines' synchronizers.
+asserts at once and one sampling flop, so it drops a pending request at its
+second pclk edge after the fall. The core side, which starts an access only
+if the request is still high three clk cycles after it was seen, must not
+see that request again after its own release, or a write met by the fall
+completes with PSLVERR and still lands. 3 pclk cycles of rst_n cover the two
+edges at any phase of pclk. The 16 clk cycles cover the core side and the
+partitions' and pipelines' synchronizers.
 presetn needs only to reach every pclk flop, because the pclk side waits after
 release until the core side's acknowledge is low before it raises a new
 request; 4 pclk cycles give margin. trst_n is asynchronous and needs one tck
@@ -698,8 +714,9 @@ three clk cycles later only if the request is still high, so a write
 abandoned by presetn may still land, but never with changed address or data.
 A response already registered when rst_n falls may complete without error on
 the first pclk edge after the fall; every other access in flight completes
-with PSLVERR, and accesses complete at once with PSLVERR until about two pclk
-cycles after the core leaves reset. The slave follows the APB phases from
+with PSLVERR. An access whose setup phase starts at least
+3 clk cycles plus 4 pclk cycles after rst_n rises completes normally; an
+earlier one may complete at once with PSLVERR. The slave follows the APB phases from
 apb_psel, so apb_penable and apb_paddr[1:0] are not read.
 
 No port accepts a transfer while the logic behind it is in reset. While
@@ -707,7 +724,6 @@ presetn's synchronizer has not released, apb_pready stays low. While the core
 is in reset, an APB access completes at once with PSLVERR and writes nothing.
 While rst_n is low or has released for fewer than 16 cycles, shots are not
 accepted and axis_tvalid is low. A TAP access during trst_n does nothing.
-An MBIST request whose crossing to clk happens during rst_n is lost.
 
 Modes
 ~~~~~
