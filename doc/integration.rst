@@ -383,10 +383,15 @@ and 10 fF on every output, which you replace by the chip's own.
      - 22.5
      - 22.5
      - 18.0
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
      - clk
-     - 3.83
-     - 3.83
+     - held at 0
+     - held at 0
+     - 18.0, and 2.0 into the TAP's falling-edge TDO registers
+   * - ``scan_mode``
+     - clk
+     - held at 0
+     - held at 1
      - held at 1
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - clk

@@ -683,7 +683,7 @@ Where requests meet
    * - Shot arriving during an MBIST run
      - Dropped and counted.
    * - Core reset during an APB transfer
-     - The transfer completes with PSLVERR within 3 pclk
+     - The transfer completes with PSLVERR and read data 0 within 3 pclk
        cycles of rst_n falling. Later accesses complete at once with PSLVERR
        until 3 clk cycles plus 4 pclk cycles after rst_n rises.
    * - presetn during an APB transfer

@@ -576,8 +576,10 @@ raw SRAM of channel 2p, raw of 2p+1, compressed of 2p, compressed of 2p+1.
 
 The SRAM datasheet forbids a read or write in the cycle before and after
 A_BIST_EN changes. Each collar therefore holds A_MEN and A_BIST_MEN low for
-one cycle on each side of every A_BIST_EN edge, a reset included, and
-bf_mbist leaves four idle cycles after raising and before lowering bist_en.
+one cycle on each side of every A_BIST_EN edge, and bf_mbist leaves four
+idle cycles after raising and before lowering bist_en. A reset drops both
+enables at once and A_BIST_EN only at the next clk edge, which has no access
+on either side.
 A_BIST_CLK is on the same net as A_CLK and A_DLY is tied high.
 
 MBIST starts only while the sequencer is idle (raw and compressed buffers
@@ -714,7 +716,7 @@ three clk cycles later only if the request is still high, so a write
 abandoned by presetn may still land, but never with changed address or data.
 A response already registered when rst_n falls may complete without error on
 the first pclk edge after the fall; every other access in flight completes
-with PSLVERR. An access whose setup phase starts at least
+with PSLVERR and read data 0. An access whose setup phase starts at least
 3 clk cycles plus 4 pclk cycles after rst_n rises completes normally; an
 earlier one may complete at once with PSLVERR. The slave follows the APB phases from
 apb_psel, so apb_penable and apb_paddr[1:0] are not read.
