@@ -30,7 +30,7 @@ set_max_delay 34.04 -from [get_ports {scan_en scan_mode}]
 # after the rising edge, 2 ns before those registers capture, so the
 # branch gets 2 ns less 0.5 ns of margin on top of this mode's 3.83 ns
 # input delay.
-set_max_delay 5.33 -from [get_ports scan_en] -to [get_cells {u_tap/tap_tdo u_tap/tap_tdo_en}]
+set_max_delay 5.33 -from [get_ports scan_en] -to [get_cells {u_tap/tap_tdo*_DFF_N*}]
 
 # Time the chains' inputs at the shift rate. A chain may start on a pclk
 # or tck register, which the crossing bound of one core period would
