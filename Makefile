@@ -122,7 +122,7 @@ signoff-top: top-layout signoff-part
 handoff-views: top-layout
 	$(MAKE) --no-print-directory handoff-partition handoff-top handoff-chains FLOW_THREADS=$(HANDOFF_THREADS)
 
-project-checks: final-checks scan-paths flat-timing netsim clock-report project-selftests
+project-checks: final-checks scan-paths scan-enable flat-timing netsim clock-report project-selftests
 
 FINAL = CHECK_DATABASE=build/athwart_bf/6_final.odb CHECK_PARTITION_DATABASE=build/bf_part/6_final.odb
 
@@ -142,6 +142,28 @@ scan-paths:
 # Both levels timed as one netlist, every mode at both corners
 flat-timing:
 	scripts/flat_timing.sh
+
+# scan_en timed in the top's shift mode into every load, setup at the slow
+# corner and hold at the fast one
+SCAN_ENABLE = sta -no_init -exit scripts/check_scan_enable.tcl
+.PHONY: scan-enable scan-enable-selftest
+scan-enable:
+	mkdir -p build/scan_enable
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner $(SCAN_ENABLE) > build/scan_enable/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) scan_en' build/scan_enable/$$corner.log || { echo "FAIL scan_en $$corner: no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail with scan_en held by case analysis
+scan-enable-selftest:
+	mkdir -p build/scan_enable
+	echo 'set_case_analysis 1 [get_ports scan_en]' > build/scan_enable/held.sdc
+	if CORNER=slow SCAN_ENABLE_SDC=build/scan_enable/held.sdc $(SCAN_ENABLE) > build/scan_enable/selftest.log 2>&1; then \
+	  echo "scan_en check passed with scan_en held"; exit 1; fi
+	grep 'have no timed path from scan_en' build/scan_enable/selftest.log
+	@echo "scan_en check self-test passed"
 
 # Scan shift on the stitched and the final netlists, four-state reset on
 # the RTL, MBIST through the TAP and the partition latency
@@ -194,7 +216,7 @@ power-breakdown-selftest:
 	$(PYTHON) scripts/power_breakdown.py --selftest
 
 # Each project check must fail on a broken copy of its input
-project-selftests: power-breakdown-selftest
+project-selftests: power-breakdown-selftest scan-enable-selftest
 	$(FINAL) tclsh scripts/check_final_selftest.tcl
 	$(FINAL) tclsh scripts/check_scan_paths_selftest.tcl
 	tclsh scripts/abstract_antenna_selftest.tcl build/bf_part/6_final.odb build/bf_part/selftest/abstract_antenna
