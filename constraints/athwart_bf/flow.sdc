@@ -25,6 +25,12 @@ set_multicycle_path -hold 3 -from [get_ports {scan_en scan_mode}]
 # otherwise take over from the multicycle path
 set_max_delay 34.04 -from [get_ports {scan_en scan_mode}]
 
+# Check scan_en's hold into the pclk and tck registers at the launching
+# edge, as shift does with the three clocks in phase. The four-cycle pair
+# above would count the multiple in their periods.
+set_multicycle_path -setup 1 -from [get_ports scan_en] -to [get_clocks {pclk tck}]
+set_multicycle_path -hold 0 -from [get_ports scan_en] -to [get_clocks {pclk tck}]
+
 # Hold scan_en's branch into the TAP's falling-edge TDO registers to the
 # half cycle that shift gives it. The tester may change scan_en 18 ns
 # after the rising edge, 2 ns before those registers capture, so the
