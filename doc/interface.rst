@@ -153,9 +153,9 @@ Pixels leave in line order, lines from the top of the image (line 0) down.
 axis_tvalid stays high while pixels are in the ring; it never waits for a
 whole line. The output holds its data while axis_tready is low, as AXI4-Stream
 requires. With axis_tready high, a 512-pixel line takes 512 cycles and the
-next line follows with no gap. The image's first pixel is offered 166 clk
-cycles after its compression has set IRQ_STATUS.COMPRESSED, and taken then
-if axis_tready is high.
+next line follows with no gap. With axis_tready high, the image's first
+pixel is taken 167 clk cycles after the edge at which its compression sets
+IRQ_STATUS.COMPRESSED.
 
 Partition ports
 ---------------
@@ -383,10 +383,10 @@ sets").
      -
      - {harm_q, harm_i} of replica word w
 
-STATUS.RAW_FULL is set 2 clk cycles after the clk edge that takes the
-shot's 2,048th valid sample at the ports. With the compressed buffer empty,
-IRQ_STATUS.COMPRESSED follows that edge by 65,572 clk cycles at LANES = 1.
-IRQ_STATUS.MBIST_DONE is set 1 clk cycle after MBIST_STATUS.DONE.
+STATUS.RAW_FULL is set at the clk edge after the one that takes the shot's
+2,048th valid sample at the ports. With the compressed buffer empty,
+IRQ_STATUS.COMPRESSED is set 65,571 clk cycles after that edge at
+LANES = 1. IRQ_STATUS.MBIST_DONE is set 1 clk cycle after MBIST_STATUS.DONE.
 
 Signed fields read back sign-extended to 32 bits. A replica write is one
 masked SRAM write of 32 bits, so the two halves of a word can be written in
