@@ -21,6 +21,15 @@ proc edited {inst} {
 # buffers, and the reroute of 6,152 nets cost the partition 1.8 ns of
 # setup.
 proc legalize_edited {} {
+  # Move new cells that repair put over an SRAM or outside the core to the
+  # nearest free side first, as the placement stages do
+  uplevel #0 {
+    if {![info exists dbu]} {
+      set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    source flow/stages/clear_macros.tcl
+  }
+
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![edited $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -29,9 +38,24 @@ proc legalize_edited {} {
     }
   }
   puts "locked [llength $locked] cells for legalization"
-  detailed_placement -max_displacement $::legalize_displacement
+  set failed [catch {detailed_placement -max_displacement $::legalize_displacement} message]
+
+  # Where the new cells found no room, let them go four times as far, then
+  # free every cell. In the partition's timing ECO 79 hold buffers of build
+  # B1 (run record 15) and 5 of build C1 (run record 16) found no site
+  # (DPL-0036); freed, 13 port registers of B1 found none. The cells that
+  # this moves count as edited and are rerouted with the rest.
+  set wider [lmap limit $::legalize_displacement {expr {4 * $limit}}]
+  if {$failed} {
+    puts "legalization with [llength $locked] cells locked failed ($message); again within $wider um"
+    set failed [catch {detailed_placement -max_displacement $wider} message]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "legalization within $wider um failed ($message); again with every cell free"
+    detailed_placement -max_displacement $wider
   }
 }
 
