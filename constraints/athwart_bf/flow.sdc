@@ -31,6 +31,13 @@ set_max_delay 34.04 -from [get_ports {scan_en scan_mode}]
 set_multicycle_path -setup 1 -from [get_ports scan_en] -to [get_clocks {pclk tck}]
 set_multicycle_path -hold 0 -from [get_ports scan_en] -to [get_clocks {pclk tck}]
 
+# Drop that hold check into the falling-edge TDO registers. Here tck's
+# falling edges come within 0.17 ns of clk's rising ones, so the check
+# asked scan_en to reach them after tck's latency (-0.37 ns on build C1's
+# global route), where shift captures 20 ns after the launch. The shift
+# mode times that path as it is.
+set_false_path -hold -from [get_ports scan_en] -to [get_cells {u_tap/tap_tdo*_DFF_N*}]
+
 # Hold scan_en's branch into the TAP's falling-edge TDO registers to the
 # half cycle that shift gives it. The tester may change scan_en 18 ns
 # after the rising edge, 2 ns before those registers capture, so the

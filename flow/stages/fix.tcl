@@ -291,12 +291,18 @@ close $channel
 puts "$fanout_split clock fanout buffers added"
 
 # Delay the clock of each clk port register that stands more than
-# fix_port_window before the port registers' mean arrival at the slow
-# corner, by the shortest cell in fix_delay_cells that brings it within
-# fix_port_target. In the partition the tree reaches the pin corner
-# first, and one port register stood 0.618 ns early against the 0.5 ns
-# that the specification allows (run record 11).
-set fix_port_window [expr {[info exists fix_port_window] ? $fix_port_window : 0.45}]
+# fix_port_window before the mean arrival of clk's registers at the slow
+# corner, as sign-off and the port budgets take the mean, by the shortest
+# cell in fix_delay_cells that brings it within fix_port_target. In the
+# partition the tree reaches the pin corner first: build C1 put 141 port
+# registers 0.54 to 0.71 ns before the mean of all 4,419 registers on 25
+# leaves of their own, and sign-off found 139 over the specification's
+# 0.5 ns after this step, measuring against the port registers' own
+# mean, had delayed 2 (run record 16). The cell goes in front of the leaf
+# buffer that drives the registers' clock, so one cell moves a leaf, and
+# in front of the register's own pin where no buffer drives it. The window
+# is 0.4 ns, since this view and sign-off's differ by up to 0.1 ns.
+set fix_port_window [expr {[info exists fix_port_window] ? $fix_port_window : 0.4}]
 set fix_port_target 0.3
 set fix_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_.*)$}]
@@ -308,8 +314,9 @@ foreach pin [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -
     dict set port_cells $name 1
   }
 }
+set clk_clock_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 set port_clock_pins {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+foreach pin $clk_clock_pins {
   if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
     lappend port_clock_pins $pin
   }
@@ -321,35 +328,130 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set mean [mean_arrival $port_clock_pins]
-puts [format "%d clk port registers, mean clock arrival %.3f ns" [llength $port_clock_pins] $mean]
-set delayed 0
-foreach pin $port_clock_pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival >= $mean - $fix_port_window} {
-    continue
-  }
-  incr delayed
-  set name [get_full_name $pin]
-  insert_buffer -buffer_cell [lindex $fix_delay_cells 0] -load_pins [list $pin] \
-    -buffer_name port_delay_$delayed -net_name port_delay_net_$delayed
-  set buffer ""
-  foreach term [[[sta::sta_to_db_pin [get_pins $name]] getNet] getITerms] {
+set mean [mean_arrival $clk_clock_pins]
+puts [format "%d clk port registers, mean clock arrival of the %d clk registers %.3f ns (port registers %.3f ns)" \
+  [llength $port_clock_pins] [llength $clk_clock_pins] $mean [mean_arrival $port_clock_pins]]
+
+# Group the early port registers by the input of the buffer that drives
+# their clock net
+proc net_driver {net} {
+  foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      set buffer [[$term getInst] getName]
+      return [$term getInst]
     }
   }
+  return ""
+}
+set early_groups [dict create]
+set clock_pin_names [dict create]
+foreach pin $clk_clock_pins {
+  dict set clock_pin_names [get_full_name $pin] 1
+}
+foreach pin $port_clock_pins {
+  if {[get_property $pin arrival_max_rise] >= $mean - $fix_port_window} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set target $name
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "" && [[sta::find_liberty_cell [[$driver getMaster] getName]] is_buffer]} {
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getSigType] ni {POWER GROUND}} {
+        set target [$driver getName]/[[$term getMTerm] getName]
+      }
+    }
+  }
+  dict lappend early_groups $target $name
+}
+
+# Put the shortest cell that lifts the earliest register within the target
+# in front of each group, short of one that would push the leaf's latest
+# clock pin past the window on the other side
+set delayed 0
+dict for {target registers} $early_groups {
+  incr delayed
+  set earliest [lindex [lsort -command {apply {{a b} {
+    expr {[get_property [get_pins $a] arrival_max_rise] < [get_property [get_pins $b] arrival_max_rise] ? -1 : 1}}}} $registers] 0]
+  set before [get_property [get_pins $earliest] arrival_max_rise]
+  insert_buffer -buffer_cell [lindex $fix_delay_cells 0] -load_pins [list [get_pins $target]] \
+    -buffer_name port_delay_$delayed -net_name port_delay_net_$delayed
+  set buffer [net_driver [[sta::sta_to_db_pin [get_pins $target]] getNet]]
+  set leaf_pins [list $earliest]
+  if {$target ni $registers} {
+    foreach output [[[sta::sta_to_db_pin [get_pins $target]] getInst] getITerms] {
+      if {![$output isOutputSignal]} {
+        continue
+      }
+      foreach term [[$output getNet] getITerms] {
+        set name [[$term getInst] getName]/[[$term getMTerm] getName]
+        if {[dict exists $clock_pin_names $name]} {
+          lappend leaf_pins $name
+        }
+      }
+    }
+  }
+  set chosen [lindex $fix_delay_cells 0]
   foreach cell $fix_delay_cells {
-    replace_cell $buffer $cell
-    set now [get_property [get_pins $name] arrival_max_rise]
-    if {$now >= $mean - $fix_port_target} {
+    replace_cell [$buffer getName] $cell
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaf_pins {get_property [get_pins $leaf] arrival_max_rise}]]
+    if {$latest > $mean + $fix_port_target} {
+      replace_cell [$buffer getName] $chosen
+      break
+    }
+    set chosen $cell
+    if {[get_property [get_pins $earliest] arrival_max_rise] >= $mean - $fix_port_target} {
       break
     }
   }
-  puts [format "%s: %.3f ns, %.3f ns before the mean, now %.3f ns behind %s (%s)" $name $arrival [expr {$mean - $arrival}] \
-    $now $buffer $cell]
+  puts [format "%s: %d port registers from %.3f ns, %.3f ns before the mean, now %.3f ns behind %s (%s)" $target \
+    [llength $registers] $before [expr {$mean - $before}] [get_property [get_pins $earliest] arrival_max_rise] \
+    [$buffer getName] $chosen]
 }
-puts "$delayed port registers delayed"
+puts "$delayed delay cells in front of [llength [concat {*}[dict values $early_groups]]] early port registers"
+
+# Delay the clock of each register that takes an SRAM's read data
+# straight from the macro and stands within 0.05 ns of missing setup, by
+# the shortest cell in fix_delay_cells that clears that margin. Repair has
+# no cell to size on such a path: build C1's u_comp1/read_data[35] read
+# -0.021 ns here and -0.019 ns in sign-off, its clock 1.2 ns before the
+# SRAM's (run record 16). The macro's clock-to-output leaves hold
+# nanoseconds of room, and a cell that would take hold below 0.1 ns is not
+# kept.
+set read_delays 0
+foreach end [sta::find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1] {
+  set data_pin [$end pin]
+  set db_pin [sta::sta_to_db_pin $data_pin]
+  if {$db_pin eq "NULL" || $db_pin eq "" || [$db_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [net_driver [$db_pin getNet]]
+  if {$driver eq "" || ![string match RM_IHPSG13_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set data_name [get_full_name $data_pin]
+  set register [[sta::sta_to_db_pin $data_pin] getInst]
+  set clock_name [$register getName]/CLK
+  set before [sta::time_sta_ui [$end slack]]
+  incr read_delays
+  insert_buffer -buffer_cell [lindex $fix_delay_cells 0] -load_pins [list [get_pins $clock_name]] \
+    -buffer_name read_delay_$read_delays -net_name read_delay_net_$read_delays
+  set buffer [net_driver [[sta::sta_to_db_pin [get_pins $clock_name]] getNet]]
+  set chosen [lindex $fix_delay_cells 0]
+  foreach cell $fix_delay_cells {
+    replace_cell [$buffer getName] $cell
+    if {[get_property [get_pins $data_name] slack_min] < 0.1} {
+      replace_cell [$buffer getName] $chosen
+      break
+    }
+    set chosen $cell
+    if {[get_property [get_pins $data_name] slack_max] >= 0.05} {
+      break
+    }
+  }
+  puts [format "%s: setup %.3f ns, now %.3f ns behind %s (%s)" $data_name $before \
+    [get_property [get_pins $data_name] slack_max] [$buffer getName] $chosen]
+}
+puts "$read_delays SRAM read registers delayed"
 
 # Repair setup on the max RC view, which read the partition's worst path
 # within 5 ps of sign-off (-0.070 against -0.065 ns, run record 11): a
