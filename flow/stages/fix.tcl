@@ -417,21 +417,22 @@ puts "$delayed delay cells in front of [llength [concat {*}[dict values $early_g
 # SRAM's (run record 16). The macro's clock-to-output leaves hold
 # nanoseconds of room, and a cell that would take hold below 0.1 ns is not
 # kept.
-set read_delays 0
+set read_registers {}
 foreach end [sta::find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1] {
-  set data_pin [$end pin]
-  set db_pin [sta::sta_to_db_pin $data_pin]
+  set db_pin [sta::sta_to_db_pin [$end pin]]
   if {$db_pin eq "NULL" || $db_pin eq "" || [$db_pin getNet] eq "NULL"} {
     continue
   }
   set driver [net_driver [$db_pin getNet]]
-  if {$driver eq "" || ![string match RM_IHPSG13_* [[$driver getMaster] getName]]} {
-    continue
+  if {$driver ne "" && [string match RM_IHPSG13_* [[$driver getMaster] getName]]} {
+    lappend read_registers [list [get_full_name [$end pin]] [[$db_pin getInst] getName]/CLK [sta::time_sta_ui [$end slack]]]
   }
-  set data_name [get_full_name $data_pin]
-  set register [[sta::sta_to_db_pin $data_pin] getInst]
-  set clock_name [$register getName]/CLK
-  set before [sta::time_sta_ui [$end slack]]
+}
+
+# Edit the netlist only after the search, whose path ends it invalidates
+set read_delays 0
+foreach entry $read_registers {
+  lassign $entry data_name clock_name before
   incr read_delays
   insert_buffer -buffer_cell [lindex $fix_delay_cells 0] -load_pins [list [get_pins $clock_name]] \
     -buffer_name read_delay_$read_delays -net_name read_delay_net_$read_delays
