@@ -300,10 +300,14 @@ puts "$fanout_split clock fanout buffers added"
 # 0.5 ns after this step, measuring against the port registers' own
 # mean, had delayed 2 (run record 16). The cell goes in front of the leaf
 # buffer that drives the registers' clock, so one cell moves a leaf, and
-# in front of the register's own pin where no buffer drives it. The window
-# is 0.4 ns, since this view and sign-off's differ by up to 0.1 ns.
-set fix_port_window [expr {[info exists fix_port_window] ? $fix_port_window : 0.4}]
-set fix_port_target 0.3
+# in front of the register's own pin where no buffer drives it. At the top
+# the window is 0.4 ns, since this view and sign-off's differ by up to
+# 0.1 ns. In the partition the cells move early port registers only just
+# inside the window: lifted to 0.3 ns of the mean, build C1's took 153 hold
+# buffers from the input pins, and the pin field's reroute stalled at 4,690
+# router markers.
+set fix_port_window [expr {$top_steps ? 0.4 : 0.42}]
+set fix_port_target [expr {$top_steps ? 0.3 : 0.42}]
 set fix_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_.*)$}]
 set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_.*$}]
