@@ -30,6 +30,14 @@ foreach {corner factor} $corner_factors {
   }
 }
 set_propagated_clock [all_clocks]
+
+# Read the constraints again on the extracted layout, so that the port
+# budgets count from a register at this view's mean clock arrival. Read
+# before the parasitics, they took a register 0.49 ns before the mean in
+# build C1's partition, and port registers lifted into their window then
+# missed hold at 111 inputs against it (run record 16).
+read_sdc $::sdc_file
+set_propagated_clock [all_clocks]
 report_stage "routed, extracted at max RC[expr {$top_steps ? { (slow) and min RC (fast)} : {}}]"
 source flow/stages/reroute.tcl
 note_layout
@@ -368,30 +376,67 @@ foreach pin $port_clock_pins {
   dict lappend early_groups $target $name
 }
 
+# The register clock pins that a clock net reaches through buffers
+proc subtree_clock_pins {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set name [string map {\\ {}} [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {[dict exists $::clock_pin_names $name]} {
+        lappend found $name
+      } elseif {[[sta::find_liberty_cell [[[$term getInst] getMaster] getName]] is_buffer]} {
+        foreach output [[$term getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Put the shortest cell that lifts the earliest register within the target
-# in front of each group, short of one that would push the leaf's latest
-# clock pin past the window on the other side
+# in front of each group, short of one that would push a clock pin behind
+# it past the target on the other side. Groups nearer the root go first,
+# and a group that a cell above it has already lifted gets none.
+proc earliest_pin {names} {
+  set earliest ""
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $time} {
+      set earliest $name
+      set time $arrival
+    }
+  }
+  return $earliest
+}
+set ordered [lsort -real -index 1 [lmap target [dict keys $early_groups] {
+  list $target [get_property [get_pins $target] arrival_max_rise]}]]
 set delayed 0
-dict for {target registers} $early_groups {
-  incr delayed
-  set earliest [lindex [lsort -command {apply {{a b} {
-    expr {[get_property [get_pins $a] arrival_max_rise] < [get_property [get_pins $b] arrival_max_rise] ? -1 : 1}}}} $registers] 0]
+foreach entry $ordered {
+  set target [lindex $entry 0]
+  set registers [dict get $early_groups $target]
+  set earliest [earliest_pin $registers]
   set before [get_property [get_pins $earliest] arrival_max_rise]
+  if {$before >= $mean - $fix_port_window} {
+    puts [format "%s: %d port registers from %.3f ns, lifted by a cell above" $target [llength $registers] $before]
+    continue
+  }
+  incr delayed
   insert_buffer -buffer_cell [lindex $fix_delay_cells 0] -load_pins [list [get_pins $target]] \
     -buffer_name port_delay_$delayed -net_name port_delay_net_$delayed
   set buffer [net_driver [[sta::sta_to_db_pin [get_pins $target]] getNet]]
   set leaf_pins [list $earliest]
-  if {$target ni $registers} {
-    foreach output [[[sta::sta_to_db_pin [get_pins $target]] getInst] getITerms] {
-      if {![$output isOutputSignal]} {
-        continue
-      }
-      foreach term [[$output getNet] getITerms] {
-        set name [[$term getInst] getName]/[[$term getMTerm] getName]
-        if {[dict exists $clock_pin_names $name]} {
-          lappend leaf_pins $name
-        }
-      }
+  foreach output [$buffer getITerms] {
+    if {[$output isOutputSignal]} {
+      set leaf_pins [concat $leaf_pins [subtree_clock_pins [$output getNet]]]
     }
   }
   set chosen [lindex $fix_delay_cells 0]
@@ -407,9 +452,9 @@ dict for {target registers} $early_groups {
       break
     }
   }
-  puts [format "%s: %d port registers from %.3f ns, %.3f ns before the mean, now %.3f ns behind %s (%s)" $target \
-    [llength $registers] $before [expr {$mean - $before}] [get_property [get_pins $earliest] arrival_max_rise] \
-    [$buffer getName] $chosen]
+  puts [format "%s: %d port registers from %.3f ns, %.3f ns before the mean, now %.3f ns behind %s (%s), %d clock pins behind it" \
+    $target [llength $registers] $before [expr {$mean - $before}] [get_property [get_pins $earliest] arrival_max_rise] \
+    [$buffer getName] $chosen [expr {[llength $leaf_pins] - 1}]]
 }
 puts "$delayed delay cells in front of [llength [concat {*}[dict values $early_groups]]] early port registers"
 
