@@ -14,20 +14,18 @@ set stem [file rootname $::env(STAGE_OUTPUT)]
 # both corners, the stage left build T6's hold at part0_cmp_data[43]'s
 # scan input at -0.039 ns in sign-off's fast corner (run record 13).
 #
-# The partition was signed off with this stage as it stood before the
-# fast corner's view, the split of long nets and clock leaves and the
-# wider setup margin (run record 12, build A3); those steps run at the
-# top only, so that the partition's layout repeats.
+# The split of long nets and clock leaves and the wider setup margin run
+# at the top only, as in the partition's release layout (run record 12,
+# build A3). The partition times the fast corner at min RC too: with its
+# port registers lifted into their window, build C1's inputs missed hold
+# there by up to 0.13 ns behind a stage that timed both corners at max
+# RC (run record 16).
 set top_steps [expr {$level eq "athwart_bf"}]
-set corner_factors [expr {$top_steps ? {slow 1.12 fast 0.88} : {max 1.12}}]
+set corner_factors {slow 1.12 fast 0.88}
 foreach {corner factor} $corner_factors {
   exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=$factor STAGE_INPUT=$::env(STAGE_INPUT) \
     STAGE_OUTPUT=${stem}_$corner.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
-  if {$corner eq "max"} {
-    read_spef ${stem}_$corner.spef
-  } else {
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
+  read_spef -corner $corner ${stem}_$corner.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -38,7 +36,7 @@ set_propagated_clock [all_clocks]
 # missed hold at 111 inputs against it (run record 16).
 read_sdc $::sdc_file
 set_propagated_clock [all_clocks]
-report_stage "routed, extracted at max RC[expr {$top_steps ? { (slow) and min RC (fast)} : {}}]"
+report_stage "routed, extracted at max RC (slow) and min RC (fast)"
 source flow/stages/reroute.tcl
 note_layout
 remove_fillers
