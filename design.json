@@ -78,7 +78,8 @@
       "+test=mbist+trst",
       "+test=protocol",
       "+test=scanidle",
-      "+test=mbist +sram_fault=u_part2"
+      "+test=mbist +sram_fault=u_part2",
+      "+test=mbistreset"
     ]
   },
   "spec": "doc/specification.rst",
