@@ -79,7 +79,8 @@
       "+test=protocol",
       "+test=scanidle",
       "+test=mbist +sram_fault=u_part2",
-      "+test=mbistreset"
+      "+test=mbistreset",
+      "+test=apbreset"
     ]
   },
   "spec": "doc/specification.rst",
