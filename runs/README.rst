@@ -714,3 +714,23 @@ each run decided.
      -
      -
      - 15
+   * - Build C1: release 1.1 with the reset, read data and scan_en fixes
+     - bf_part
+     - GDS; sign-off stopped at 1,101 s with slack (-0.0185 ns, one SRAM read path) and clocks (port window, 139 of 256 registers up to 0.673 ns) failed; its last-fix stage rerunning
+     - 0.000
+     - 0
+     - +0.098
+     - 0
+     - -
+     - -
+     - 16
+   * - Build C1 trial: the top on the partition's tree-stage views
+     - athwart_bf
+     - global route
+     - -1.423
+     - -4.329
+     - -0.340
+     - 0
+     - -
+     - -
+     - 16
