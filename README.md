@@ -27,13 +27,18 @@ Release 1.0 (run record 10) ended in SIGNOFF FAIL on both levels.
 
 Release 1.1 was signed off against the limits of its day. The limits now
 add power goals at the bench's workload, at most 21.1 mW for bf_part and
-125.8 mW for athwart_bf, which release 1.1 misses at 24.85 and 147.97 mW,
-so the design is not signed off against today's limits. Run record 15
-sizes both levels' clock trees for power and gates the register banks
-that the workload leaves idle: the partition's build B2 reads 17.75 mW in
-sign-off, 28.6% less than release 1.1's, and fails sign-off only on its
-port registers' clock window. The top has not been
-routed with these changes. What stays open is below.
+125.8 mW for athwart_bf, which release 1.1 misses at 24.85 and 147.97 mW.
+The power recovery of run record 15 (the partition's build B2 at 17.75 mW)
+is set aside on branch power-recovery, because its top was never routed.
+
+The design on main is release 1.1's with three fixes (run record 16): the
+MBIST collars keep A_BIST_EN away from any access when rst_n falls during
+a run, every APB access completed with PSLVERR returns read data 0, and
+the top's shift mode times scan_en. Their layout, build C1, is not signed
+off: the partition's first sign-off failed the port registers' clock
+window and one SRAM read path, whose fixes in the last-fix stage were
+still running, and the top has not been laid out. The figures below are
+release 1.1's unless they name another run. What stays open is below.
 
 ## Targets and results
 
@@ -84,7 +89,7 @@ against the configuration of commit 5f68a5b.
 | DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b, and record 14, build T8: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b and T8 none | signoff runs, runs 10, 12, 13 and 14 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | bf_part 17.75 mW, build B2's sign-off (commit 2ab804a, last fixes at 664fe5d; SIGNOFF FAIL on the port registers' window alone among the design checks), clock network 3.986 mW (22.5%) by `scripts/power_breakdown.py` on that sign-off; release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d), not yet rebuilt | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
+| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d); both miss. The set-aside power recovery reached 17.75 mW in the partition's build B2 (record 15, branch power-recovery) | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
 | Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 48,065 (record 14, build T8; record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12, 13 and 14 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
@@ -173,26 +178,22 @@ power goals added since then stand in signoff/pending.
 
 Open against today's limits (signoff/pending):
 
-- The partition's power goal is met by build B2 (17.75 mW), whose
-  sign-off fails only on 34 port registers up to 0.692 ns before the mean
-  clock arrival against 0.5 ns (and on the record of release 1.1's
-  figures); the last-fix stage's fix for it (build B3) was still routing.
-  The top's power goal stays open. The top's tree and gating reached global route only
-  (build T9), where a register of u_regs stood 1.4 ns after clk's mean and
-  missed hold by 4.8 ns behind the tree builder's 36-buffer latency delay,
-  and 33 register clock pins of the normalizer's new gated stages read over
-  150 ps at the typical corner (117 ps with tree wires buffered at 300 um).
-  Release 1.2 follows when both levels are signed off with these changes.
+- Both power goals (release 1.1's 24.85 and 147.97 mW); the power recovery
+  waits on branch power-recovery.
+- Build C1 at both levels: the partition's port window (139 of 256
+  registers up to 0.673 ns early) and setup at u_comp1/read_data[35]
+  (-0.0185 ns) in its first sign-off, the last-fix stage's fixes for both
+  not yet signed off, and the top not laid out (run record 16). Until then
+  the fixes of run record 16 stand on the RTL and the bench only, and
+  `make scan-enable` has run on a placed top without parasitics only.
 
 Also open:
 
-- The last-fix stage now reads the pins nearest their limits before its
-  reroute too, sizes its repair buffers to their load instead of buf_8,
-  and runs the driver check after the reroute in the partition; flat
-  timing now fails on any loaded driver without parasitics and lists it.
-  Neither has run on a routed layout of the new design: the last-fix stage
-  ran only in part, on a rebuilt release 1.1 partition, and flat timing
-  needs a routed top (run record 15).
+- Flat timing now fails on any loaded driver without parasitics and lists
+  it; it has not run on a routed top since. The last-fix stage's reports
+  of the pins nearest their limits before its reroute and its repair
+  buffers sized to load are on branch power-recovery with the power work,
+  not on main (run record 15).
 - Release 1.1's fresh clone was moved on four times during its make
   run, each time before the steps that read the change (run record 14):
   its final databases equal build A3's and build T8's, which ran on the
