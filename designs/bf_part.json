@@ -56,11 +56,11 @@
       "+test=backpressure",
       "+test=edges",
       "+test=resets +seed=5",
-      "+test=mbist",
-      "+test=trst",
+      "+test=mbist+trst",
       "+test=protocol",
       "+test=scanidle",
-      "+test=mbist +sram_fault=u_part2"
+      "+test=mbist +sram_fault=u_part2",
+      "+test=mbistreset"
     ]
   },
   "spec": "doc/specification.rst",

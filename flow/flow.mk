@@ -31,6 +31,8 @@ level_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
 level_gds = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $($(1)_GDS)
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+# Synthesis reads the design file's sources and settings, not its bench
+design_without_bench = python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); d.pop("bench",None); print(json.dumps(d,sort_keys=True))'
 common_inputs = flow/stages/common.tcl flow/stages/clear_macros.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
 
 .PHONY: FORCE
@@ -57,7 +59,8 @@ endef
 define flow_level
 build/$(1)/synth.hash: $$($(1)_DESIGN) FORCE
 	@mkdir -p $$(@D)
-	@cat flow/$(1)/config.mk flow/stages/keep_registers.tcl $$($(1)_DESIGN) $$(call design_files,$$($(1)_DESIGN)) | sha256sum > $$@.new
+	@{ cat flow/$(1)/config.mk flow/stages/keep_registers.tcl; $(design_without_bench) $$($(1)_DESIGN); \
+	  cat $$(call design_files,$$($(1)_DESIGN)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Synthesize with OpenROAD-flow-scripts, then drop the parameters that
