@@ -22,11 +22,14 @@ set stem [file rootname $::env(STAGE_OUTPUT)]
 # RC (run record 16).
 set top_steps [expr {$level eq "athwart_bf"}]
 set corner_factors {slow 1.12 fast 0.88}
-foreach {corner factor} $corner_factors {
-  exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=$factor STAGE_INPUT=$::env(STAGE_INPUT) \
-    STAGE_OUTPUT=${stem}_$corner.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner $corner ${stem}_$corner.spef
+proc extract_corners {database spef_stem} {
+  foreach {corner factor} $::corner_factors {
+    exec env LEVEL=$::level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=$factor STAGE_INPUT=$database \
+      STAGE_OUTPUT=${spef_stem}_$corner.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner ${spef_stem}_$corner.spef
+  }
 }
+extract_corners $::env(STAGE_INPUT) $stem
 set_propagated_clock [all_clocks]
 
 # Read the constraints again on the extracted layout, so that the port
@@ -418,6 +421,7 @@ proc earliest_pin {names} {
 set ordered [lsort -real -index 1 [lmap target [dict keys $early_groups] {
   list $target [get_property [get_pins $target] arrival_max_rise]}]]
 set delayed 0
+set port_delays [dict create]
 foreach entry $ordered {
   set target [lindex $entry 0]
   set registers [dict get $early_groups $target]
@@ -450,6 +454,7 @@ foreach entry $ordered {
       break
     }
   }
+  dict set port_delays [$buffer getName] $leaf_pins
   puts [format "%s: %d port registers from %.3f ns, %.3f ns before the mean, now %.3f ns behind %s (%s), %d clock pins behind it" \
     $target [llength $registers] $before [expr {$mean - $before}] [get_property [get_pins $earliest] arrival_max_rise] \
     [$buffer getName] $chosen [expr {[llength $leaf_pins] - 1}]]
@@ -521,6 +526,76 @@ legalize_edited
 reroute_edited $stem
 filler_placement $filler_cells
 protect_rerouted $stem 3
+
+# Time the rerouted layout again at both corners, choose each port delay
+# cell anew on its routed wires, repair the hold misses left, and route
+# again, for up to two rounds. Repair above sees no wire on the nets of
+# the cells that this stage adds (EST-0027): build C1's delay cell
+# port_delay_1915047 was legalized 190 um from the leaf buffer that it
+# drives, its 81 fF output turned a lift of 0.22 ns into 0.73 ns, and
+# sign-off read hold from smp_data[16] at -0.139 ns at the slow corner,
+# 13 to 22 inputs missing at each corner, where this view had read +0.1
+# ns (run record 16). Hold buffers alone for those misses, 29 in the pin
+# field, stalled the reroute at 3,100 router markers. A new cell keeps its
+# cell's footprint or a narrower one, so that it stays where it is: of
+# the cells that keep the earliest register behind it inside the window,
+# the one that leaves the latest register earliest.
+proc port_delay_choices {} {
+  set mean [mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]]
+  set choices [dict create]
+  dict for {name leaf_pins} $::port_delays {
+    set inst [[ord::get_db_block] findInst $name]
+    set current [[$inst getMaster] getName]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach cell [concat $current {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}] {
+      if {[[[ord::get_db] findMaster $cell] getWidth] > $width} {
+        continue
+      }
+      replace_cell $name $cell
+      set arrivals [lmap leaf $leaf_pins {get_property [get_pins $leaf] arrival_max_rise}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      if {$earliest >= $mean - $::fix_port_window && ($best eq "" || $latest < [lindex $best 2])} {
+        set best [list $cell $earliest $latest]
+      }
+    }
+    replace_cell $name $current
+    if {$best ne "" && [lindex $best 0] ne $current} {
+      dict set choices $name [lindex $best 0]
+      puts [format "%s: %s to %s, registers behind it %.3f to %.3f ns, mean %.3f ns" $name $current {*}$best $mean]
+    }
+  }
+  return $choices
+}
+for {set round 1} {$round <= 2} {incr round} {
+  write_db ${stem}_hold$round.odb
+  extract_corners ${stem}_hold$round.odb ${stem}_hold$round
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set choices [port_delay_choices]
+  puts [format "hold round %d: worst hold %.3f ns on the rerouted layout, %d port delay cells to change" \
+    $round $worst_hold [dict size $choices]]
+  if {$worst_hold >= 0.03 && ![dict size $choices]} {
+    break
+  }
+  note_layout
+  remove_fillers
+  global_route -start_incremental
+  dict for {name cell} $choices {
+    replace_cell $name $cell
+  }
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold round %d: worst hold %.3f ns with the port delay cells changed" $round $worst_hold]
+  if {$worst_hold < 0.03} {
+    repair_timing -hold -hold_margin 0.05 -verbose
+  }
+  legalize_edited
+  reroute_edited ${stem}_hold$round
+  filler_placement $filler_cells
+  repair_routed_antennas ${stem}_hold$round 1
+}
 
 # Check the drivers again on the rerouted layout, extracted at max RC, and
 # size up each driver of a net within 2% of its capacitance or slew limit;
