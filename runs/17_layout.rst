@@ -123,4 +123,53 @@ passed with the new list (14 of 14 items). The synthesis stages hash the
 design file without its bench, which synthesis does not read; both levels'
 netlists came out byte for byte the same as before.
 
-TOP_PLACEHOLDER
+Build C2, top (8 threads)
+-------------------------
+
+The top was run from its floorplan on build C2's views (slow latency
+3.0847 ns). A first start on build C1's views had reached its ECO when
+the partition changed, and was stopped there: the views differ in the
+partitions' input timing and in the LEF's antenna areas, which the top's
+database would have kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Other
+   * - Global route (193 s)
+     - -0.938 ns (apb_pwrite into u_apb/reg_write, 0.89 pF on one wire)
+     - -0.259 ns
+     - no overflowing cell
+   * - Detailed route (2,632 s)
+     -
+     -
+     - no marker after the antenna rounds (357 nets in the first)
+   * - Timing ECO round 1, routed and extracted
+     - -1.175 ns, TNS -12.311 ns
+     - -0.243 ns
+     - 29 slew and 3 capacitance pins over; 22 buffers, 480 hold buffers
+
+The ECO's setup repair in round 1 stopped with 68 of 201 endpoints still
+missing (RSZ-0062). It reported the lockup latch scan_lockup_0_1 as its
+worst endpoint at 0.000 ns, where the latch borrows, and made no progress
+on the others for 280 iterations, while the total stayed at -48.8 ns in
+its own view. The round's full reroute was still running when this
+record was written, so the top of build C2 has no final layout, and
+neither its sign-off, ``make scan-enable``, flat timing nor the netlist
+simulations have run on it.
+
+What failed or went unchecked
+-----------------------------
+
+- The top of build C2 is not laid out or signed off. The ECO's setup
+  repair stalls behind the borrowing lockup latch; whether its second
+  round and the last-fix stage close the rest is not known.
+- The scan_en budget of 45% at the top is not yet shown met on a routed
+  top.
+- Four mutants of the partition's draw survive (above).
+- A replica write met by rst_n can complete with PSLVERR and still land
+  (run record 16).
+

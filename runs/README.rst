@@ -734,3 +734,33 @@ each run decided.
      - -
      - -
      - 16
+   * - Build C1, the last-fix stage's fourth rerun
+     - bf_part
+     - GDS, SIGNOFF FAIL (26 checks passed; slack: hold -0.139 ns at smp_data[16], 13 to 22 inputs; clocks and the setup row: pending rows with nothing under them; record)
+     - +0.033
+     - 0
+     - -0.139
+     - 0
+     - 0
+     - 7.5031e+05 (as printed)
+     - 17
+   * - Build C2: build C1 with the last-fix stage's hold rounds
+     - bf_part
+     - GDS, SIGNOFF OPEN (28 checks passed; open: the power goal, 25.225 mW)
+     - +0.034
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 750,309
+     - 17
+   * - Build C2, top, on build C2's views
+     - athwart_bf
+     - timing ECO round 1 (figures of the routed layout before it; its setup repair stalled at 68 endpoints behind the borrowing lockup latch; reroute still running)
+     - -1.175
+     - -12.311
+     - -0.243
+     - 0
+     - -
+     - -
+     - 17

@@ -34,11 +34,14 @@ is set aside on branch power-recovery, because its top was never routed.
 The design on main is release 1.1's with three fixes (run record 16): the
 MBIST collars keep A_BIST_EN away from any access when rst_n falls during
 a run, every APB access completed with PSLVERR returns read data 0, and
-the top's shift mode times scan_en. Their layout, build C1, is not signed
-off: the partition's first sign-off failed the port registers' clock
-window and one SRAM read path, whose fixes in the last-fix stage were
-still running, and the top has not been laid out. The figures below are
-release 1.1's unless they name another run. What stays open is below.
+the top's shift mode times scan_en. Their layout is build C2 (run record
+17). Its partition is signed off apart from its power goal (`signoff run
+--record`: SIGNOFF OPEN, 28 checks passing, setup +0.034 ns, hold +0.063
+ns, port window 0.397 ns, 25.225 mW against 21.1). The top of build C2 is not laid
+out: its timing ECO was still running at the end of this pass, and its
+setup repair stalled behind the borrowing lockup latch scan_lockup_0_1. The figures
+below are release 1.1's unless they name another run. What stays open is
+below.
 
 ## Targets and results
 
@@ -180,12 +183,18 @@ Open against today's limits (signoff/pending):
 
 - Both power goals (release 1.1's 24.85 and 147.97 mW); the power recovery
   waits on branch power-recovery.
-- Build C1 at both levels: the partition's port window (139 of 256
-  registers up to 0.673 ns early) and setup at u_comp1/read_data[35]
-  (-0.0185 ns) in its first sign-off, the last-fix stage's fixes for both
-  not yet signed off, and the top not laid out (run record 16). Until then
-  the fixes of run record 16 stand on the RTL and the bench only, and
-  `make scan-enable` has run on a placed top without parasitics only.
+- The top of build C2: not laid out or signed off (run record 17). Until
+  it is, the fixes of run record 16 stand at the top on the RTL and the
+  bench only, and `make scan-enable` has run on a placed top without
+  parasitics only.
+- Four mutants of build C2's partition draw survive (run record 17): a
+  compressor clock gate that does not run during reset, the compressor's
+  `shift == 5` compare with bit 0 of CMP_SHIFT stuck at 0, the focus
+  engine's pipeline gate enable without pix_start, and the reset
+  synchronizer's first stage stuck at 1. The bench has no test that shows
+  them, and whether a port can has not been worked out.
+- A replica write met by rst_n can complete with PSLVERR and still land;
+  the interface says so for presetn only (run record 16).
 
 Also open:
 
