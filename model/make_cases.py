@@ -46,6 +46,7 @@ class Case:
     feedthrough: float = 0.0
     shift_skip: int = 0
     numbered: bool = False
+    noise: float = 6.0
 
 
 CASES = [
@@ -69,6 +70,9 @@ CASES = [
          offsets=(0, 64, -32, 128, 0, -40 * 256, -128, 32), feedthrough=1800.0, shift_skip=40,
          shots=[[Reflector(0.0, 130.0, 500, 0.4), Reflector(-8.0, 250.0, 600, 0.4),
                  Reflector(4.0, 274.0, 700, 0.3)]]),
+    Case("quiet", "32 x 16 image of two weak reflectors near the noise floor, so that CMP_SHIFT is 7",
+         32, 16, -8.0, 60.0, 0.5, 2.0, seed=7, noise=1.0,
+         shots=[[Reflector(-2.0, 64.0, 2, 0.4), Reflector(3.0, 80.0, 2, 0.4)]]),
     Case("workload", "128 x 32 image, three shots with the same configuration", 128, 32, -32.0, 30.0, 0.5, 1.5,
          seed=6, numbered=True,
          shots=[[Reflector(-20.0, 40.5, 500, 0.4), Reflector(0.0, 60.0, 450, 0.3), Reflector(15.0, 72.0, 400, 0.5)],
@@ -156,7 +160,8 @@ def generate(case, root):
     # Simulate every shot, then pick one CMP_SHIFT for all of them
     config = build_config(case)
     rng = np.random.default_rng(case.seed)
-    shots = [simulate_samples(config, reflectors, rng, feedthrough=case.feedthrough) for reflectors in case.shots]
+    shots = [simulate_samples(config, reflectors, rng, noise=case.noise,
+                              feedthrough=case.feedthrough) for reflectors in case.shots]
     config.cmp_shift = choose_shift(config, shots, case.shift_skip)
 
     # Write configuration
