@@ -764,3 +764,23 @@ each run decided.
      - -
      - -
      - 17
+   * - Build C2, partition, rebuilt from a clean build folder with the quiet case in the bench
+     - bf_part
+     - GDS, SIGNOFF OPEN (28 checks passed; open: the power goal, 25.225 mW; mutants 93.3%)
+     - +0.034
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 750,309
+     - 18
+   * - Build C2, top, rebuilt on the rebuilt partition's views
+     - athwart_bf
+     - timing ECO round 1 (figures of the routed layout before it; the repair reached 0.000 ns at the borrowing lockup latch in 20 iterations)
+     - -1.175
+     - -12.311
+     - -0.243
+     - 0
+     - -
+     - -
+     - 18

@@ -29,17 +29,19 @@ Release 1.1 was signed off against the limits of its day. The limits now
 add power goals at the bench's workload, at most 21.1 mW for bf_part and
 125.8 mW for athwart_bf, which release 1.1 misses at 24.85 and 147.97 mW.
 The power recovery of run record 15 (the partition's build B2 at 17.75 mW)
-is set aside on branch power-recovery, because its top was never routed.
+is set aside at commit a8652d4 of main's history, because its top was never routed.
 
 The design on main is release 1.1's with three fixes (run record 16): the
 MBIST collars keep A_BIST_EN away from any access when rst_n falls during
 a run, every APB access completed with PSLVERR returns read data 0, and
-the top's shift mode times scan_en. Their layout is build C2 (run record
-17). Its partition is signed off apart from its power goal (`signoff run
---record`: SIGNOFF OPEN, 28 checks passing, setup +0.034 ns, hold +0.063
-ns, port window 0.397 ns, 25.225 mW against 21.1). The top of build C2 is not laid
-out: its timing ECO was still running at the end of this pass, and its
-setup repair stalled behind the borrowing lockup latch scan_lockup_0_1. The figures
+the top's shift mode times scan_en. Their layout is build C2 (run records
+17 and 18). Its partition is signed off apart from its power goal, and
+`make part-layout` rebuilds it from the repository to the same figures
+(run record 18, `signoff run --record` with that record's bench: SIGNOFF OPEN, 28
+checks passing, setup +0.034 ns, hold +0.063 ns, mutants 93.3%, 25.225 mW
+against 21.1). The top of build C2 is not laid out: its rebuild had
+reached its timing ECO when run record 18 was written, and it has not been
+signed off. The figures
 below are release 1.1's unless they name another run. What stays open is
 below.
 
@@ -91,8 +93,8 @@ against the configuration of commit 5f68a5b.
 | Hold buffers | under 10% of cell area | bf_part 2.58% (record 13, build A3), athwart_bf 5.98% (record 14, build T8) | `scripts/check_final.tcl`, runs 10, 13 and 14 |
 | DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b, and record 14, build T8: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b and T8 none | signoff runs, runs 10, 12, 13 and 14 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
-| Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 90% in the partition, lines and branches 100% | signoff runs, run 10 |
-| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d); both miss. The set-aside power recovery reached 17.75 mW in the partition's build B2 (record 15, branch power-recovery) | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
+| Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 93.3% in the partition (run record 18), lines and branches 100% | signoff runs, run 10 |
+| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d); both miss. The set-aside power recovery reached 17.75 mW in the partition's build B2 (record 15, commit a8652d4) | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
 | Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 48,065 (record 14, build T8; record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12, 13 and 14 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
@@ -182,17 +184,19 @@ power goals added since then stand in signoff/pending.
 Open against today's limits (signoff/pending):
 
 - Both power goals (release 1.1's 24.85 and 147.97 mW); the power recovery
-  waits on branch power-recovery.
-- The top of build C2: not laid out or signed off (run record 17). Until
+  waits at commit a8652d4.
+- The top of build C2: not laid out or signed off (run record 18). Until
   it is, the fixes of run record 16 stand at the top on the RTL and the
   bench only, and `make scan-enable` has run on a placed top without
   parasitics only.
-- Four mutants of build C2's partition draw survive (run record 17): a
-  compressor clock gate that does not run during reset, the compressor's
-  `shift == 5` compare with bit 0 of CMP_SHIFT stuck at 0, the focus
-  engine's pipeline gate enable without pix_start, and the reset
-  synchronizer's first stage stuck at 1. The bench has no test that shows
-  them, and whether a port can has not been worked out.
+- Three mutants of the partition's draw survive (run record 18): the
+  compressor's stage-3 clock gate without its reset term, the focus
+  engine's pipeline gate enable without pix_start, and the partition reset
+  synchronizer's first stage stuck at 1. Simulation beside the correct RTL
+  found no stimulus at the top's ports that shows them, and the bench
+  reaches a partition only through the top. The last two show at a
+  partition's own ports, for inputs that the top never sends. The bench
+  notes (Faults the ports cannot show) give the reasons.
 - A replica write met by rst_n can complete with PSLVERR and still land;
   the interface says so for presetn only (run record 16).
 
@@ -201,7 +205,7 @@ Also open:
 - Flat timing now fails on any loaded driver without parasitics and lists
   it; it has not run on a routed top since. The last-fix stage's reports
   of the pins nearest their limits before its reroute and its repair
-  buffers sized to load are on branch power-recovery with the power work,
+  buffers sized to load are at commit a8652d4 with the power work,
   not on main (run record 15).
 - Release 1.1's fresh clone was moved on four times during its make
   run, each time before the steps that read the change (run record 14):
