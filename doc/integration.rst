@@ -387,7 +387,7 @@ and 10 fF on every output, which you replace by the chip's own.
      - clk
      - held at 0
      - held at 0
-     - 18.0, and 2.0 into the TAP's falling-edge TDO registers
+     - 18.0
    * - ``scan_mode``
      - clk
      - held at 0
@@ -408,6 +408,9 @@ and 10 fF on every output, which you replace by the chip's own.
      - 20 ns from the pin, no hold check
      - held at 1
      - 18.0
+
+In shift, scan_en reaches the TAP's falling-edge TDO registers within the
+2 ns that remain of the half cycle.
 
 APB address, write data and direction are taken by the clk side as held
 data, bounded to 20 ns from the pins, and every other crossing to one core

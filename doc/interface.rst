@@ -385,8 +385,8 @@ sets").
 
 STATUS.RAW_FULL is set at the clk edge after the one that takes the shot's
 2,048th valid sample at the ports. With the compressed buffer empty,
-IRQ_STATUS.COMPRESSED is set 65,571 clk cycles after that edge at
-LANES = 1. IRQ_STATUS.MBIST_DONE is set 1 clk cycle after MBIST_STATUS.DONE.
+IRQ_STATUS.COMPRESSED is set 65,571 clk cycles after the edge that takes
+that sample at LANES = 1. IRQ_STATUS.MBIST_DONE is set 1 clk cycle after MBIST_STATUS.DONE.
 
 Signed fields read back sign-extended to 32 bits. A replica write is one
 masked SRAM write of 32 bits, so the two halves of a word can be written in
@@ -685,7 +685,8 @@ Where requests meet
    * - Core reset during an APB transfer
      - The transfer completes with PSLVERR and read data 0 within 3 pclk
        cycles of rst_n falling. Later accesses complete at once with PSLVERR
-       until 3 clk cycles plus 4 pclk cycles after rst_n rises.
+       until 3 clk cycles plus 4 pclk cycles after rst_n rises. A replica
+       write met by the fall may or may not have landed.
    * - presetn during an APB transfer
      - The transfer is abandoned; a write may or may not have taken effect.
        apb_pready stays low until presetn's synchronizer releases.

@@ -199,6 +199,8 @@ most 1/64 sample more. The figures come from the model's delay engine with a
 transmit element that also receives, the worst case, because both paths then
 err the same way. That element was placed at every Q.6 position against the
 8-pixel segments, and every Q.6 depth down to 24 sample lengths was evaluated.
+Each excluded depth is rounded up from the deepest depth that errs by more
+than 1/32 sample.
 
 .. list-table::
    :header-rows: 1
@@ -210,17 +212,17 @@ err the same way. That element was placed at every Q.6 position against the
      - 0.75
      - 1.0
    * - Excluded depth (sample lengths)
-     - 2.03
-     - 3.31
+     - 2.04
+     - 3.32
      - 5.91
      - 11.05
-     - 16.98
+     - 16.99
    * - Excluded depth (mm at 5,900 m/s, 10 MSPS)
      - 1.20
-     - 1.95
-     - 3.48
+     - 1.96
+     - 3.49
      - 6.52
-     - 10.02
+     - 10.03
 
 The image region of the specification is therefore a pitch of at most 22/64
 sample length (0.2 mm) and depths from 2 mm. Coarser grids keep the accuracy

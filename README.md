@@ -197,8 +197,6 @@ Open against today's limits (signoff/pending):
   reaches a partition only through the top. The last two show at a
   partition's own ports, for inputs that the top never sends. The bench
   notes (Faults the ports cannot show) give the reasons.
-- A replica write met by rst_n can complete with PSLVERR and still land;
-  the interface says so for presetn only (run record 16).
 
 Also open:
 
