@@ -14,6 +14,8 @@ if {![eco_needed $eco_setup_margin $eco_hold_margin]} {
 # them. The tree builder leaves such a net alone: in release 1.0 an inv_1
 # drove u_tap/tap_tdo and tap_tdo_en from 264 um away, at 210.55 ps of
 # clock-pin slew at the typical corner against 150 (run record 10).
+source flow/stages/reroute.tcl
+note_layout
 remove_fillers
 set strong_inverter [[ord::get_db] findMaster sg13g2_inv_4]
 foreach inst [$block getInsts] {
@@ -54,18 +56,25 @@ repair_design -verbose {*}$eco_design_args
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_design -verbose {*}$eco_design_args
-detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -allow_congestion
 
-# Route every signal net again from the new guides. Detailed routing of
-# the touched nets alone, around the routed rest, still had 6,846 markers
-# after five iterations in the trial of run record 06.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Reroute only the nets of new, resized and moved cells, since a reroute
+# of every net stalled at four markers after three hours (run record 19).
+# Hold every other cell where it is first. Legalization clears the
+# channels of all but buffers, and with the rest free it sent 111 antenna
+# diodes from the channels to the south strip, so that net8004 crossed
+# u_part1's corner.
+set held {}
+foreach inst [$block getInsts] {
+  if {![edited $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
-detailed_route -output_drc ${stem}_drc.rpt -verbose 1
+legalize_edited
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+reroute_edited $stem
 
 # Fill the rows again and protect what the reroute left long. Release
 # 1.0's one round repaired 49 nets and its reroute left one more (net13797,
@@ -75,6 +84,14 @@ detailed_route -output_drc ${stem}_drc.rpt -verbose 1
 filler_placement $filler_cells
 source flow/stages/antenna_rounds.tcl
 repair_routed_antennas $stem 3
+
+# Keep the antenna diodes where they are through the last-fix stage's
+# legalization, which would clear them from the channels too
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -global_routing
 report_stage "after timing ECO"
 save_stage
