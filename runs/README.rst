@@ -784,3 +784,33 @@ each run decided.
      - -
      - -
      - 18
+   * - Build C2, top, ECO round 1 with every signal net rerouted
+     - athwart_bf
+     - timing ECO round 1, detailed reroute stopped at iteration 46 (figures of the routed layout before it)
+     - -1.175
+     - -12.311
+     - -0.243
+     - 0
+     - 4 router markers
+     - -
+     - 19
+   * - Build C2, top, ECO trial rerouting edited nets, diodes moved by legalization
+     - athwart_bf
+     - timing ECO round 1 (trial)
+     - -1.175
+     - -12.311
+     - -0.243
+     - 412 (incremental global route)
+     - 6 router markers on net8004
+     - -
+     - 19
+   * - Build C2, top, ECO rerouting edited nets with the other cells locked
+     - athwart_bf
+     - last-fix stage (ECO rounds routed and extracted: -1.175 and 0.000 ns, hold -0.243 and -0.126 ns)
+     - -0.175
+     - -0.175
+     - -0.056
+     - 0
+     - no router marker after the ECO
+     - -
+     - 19

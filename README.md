@@ -39,9 +39,10 @@ the top's shift mode times scan_en. Their layout is build C2 (run records
 `make part-layout` rebuilds it from the repository to the same figures
 (run record 18, `signoff run --record` with that record's bench: SIGNOFF OPEN, 28
 checks passing, setup +0.034 ns, hold +0.063 ns, mutants 93.3%, 25.225 mW
-against 21.1). The top of build C2 is not laid out: its rebuild had
-reached its timing ECO when run record 18 was written, and it has not been
-signed off. The figures
+against 21.1). The top of build C2 has been routed through its timing
+ECO, whose reroute now covers only the nets of the cells it edits (50
+minutes, no router marker), and its last-fix stage was running when run
+record 19 was written. It has not been signed off. The figures
 below are release 1.1's unless they name another run. What stays open is
 below.
 
@@ -184,8 +185,12 @@ power goals added since then stand in signoff/pending.
 Open against today's limits (signoff/pending):
 
 - Both power goals (release 1.1's 24.85 and 147.97 mW); the power recovery
-  waits at commit a8652d4.
-- The top of build C2: not laid out or signed off (run record 18). Until
+  waits at commit a8652d4. Build C2's partition reads 25.225 mW, above
+  release 1.1's figure: 0.158 mW of the rise comes from the last-fix
+  stage's 24 port delay cells and 0.215 mW from the tree and ECO stages
+  (run record 19, runs/tables/bf_part_c2_power.rst). No layout with less
+  power has been built.
+- The top of build C2: not finished or signed off (run record 19). Until
   it is, the fixes of run record 16 stand at the top on the RTL and the
   bench only, and `make scan-enable` has run on a placed top without
   parasitics only.
