@@ -130,7 +130,16 @@ script, from the same detailed route, and the last-fix stage after it.
      - -0.056 ns, repaired to +0.100 ns with 130 hold buffers
      - 12 long nets split (5.5 to 9.4 mm of route), 1 clock leaf split,
        no port register outside its window; 323 nets rerouted to no
-       marker
+       marker, antenna rounds of 9, 2 and 0 nets
+   * - Last-fix stage, hold rounds on the rerouted layout
+     -
+     - +0.001 ns, then +0.051 ns
+     - no port delay cell changed
+   * - Last-fix stage, driver checks
+     -
+     -
+     - 5 pins within 2% of a capacitance or slew limit in round 1, 2 in
+       round 2 (still running)
 
 The ECO took 50 minutes where the reroute of every net had not ended
 round 1 in three hours. The -0.175 ns in the last-fix stage's first
@@ -209,7 +218,7 @@ What failed or went unchecked
 
 - The top of build C2 has no sign-off and no run of ``make
   scan-enable``, flat timing or the netlist simulations. Its last-fix
-  stage was still in its antenna rounds when this record was written.
+  stage was in its second driver check when this record was written.
 - The last-fix stage shares legalize_edited, which still clears the
   channels of unlocked cells other than buffers. At the top it now finds
   the diodes FIRM; it moved 2 cells in this run.
