@@ -91,7 +91,7 @@ $(call flow_stage,$(1),cts,flow/stages/clock_tree.tcl,build/$(1)/3_4_place.odb,4
 $(call flow_stage,$(1),groute,flow/stages/global_route.tcl,build/$(1)/4_1_cts.odb,5_1_groute.odb,flow/$(1)/congestion.tcl flow/stages/split_clock_fanout.tcl $(wildcard flow/$(1)/before_route.tcl))
 $(call flow_stage,$(1),droute,flow/stages/detail_route.tcl,build/$(1)/5_1_groute.odb,5_2_route.odb,flow/stages/antenna_rounds.tcl)
 $(call flow_stage,$(1),eco,flow/stages/eco.tcl,build/$(1)/5_2_route.odb,5_3_eco.odb,flow/stages/extract.tcl flow/stages/antenna_rounds.tcl flow/stages/reroute.tcl $(wildcard flow/$(1)/eco.tcl))
-$(call flow_stage,$(1),fix,flow/stages/fix.tcl,build/$(1)/5_3_eco.odb,5_4_fix.odb,flow/stages/reroute.tcl flow/stages/extract.tcl flow/stages/antenna_rounds.tcl)
+$(call flow_stage,$(1),fix,flow/stages/fix.tcl,build/$(1)/5_3_eco.odb,5_4_fix.odb,flow/stages/delay_buffers.tcl flow/stages/reroute.tcl flow/stages/extract.tcl flow/stages/antenna_rounds.tcl)
 $(call flow_stage,$(1),final,flow/stages/final.tcl,build/$(1)/5_4_fix.odb,6_final.odb)
 
 # Stream the routed DEF with the cells' and macros' layouts. The layer

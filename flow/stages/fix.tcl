@@ -45,6 +45,11 @@ note_layout
 remove_fillers
 global_route -start_incremental
 
+# Size the tree's latency delay buffers down for power, within 0.02 ns of
+# every clock pin's arrival
+source flow/stages/delay_buffers.tcl
+size_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 0.02
+
 # Repair slew and capacitance with a small margin
 repair_design -verbose -slew_margin 5 -cap_margin 5
 
