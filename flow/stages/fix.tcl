@@ -256,13 +256,16 @@ puts "$leaf_split clock leaf nets split"
 # each, placed at their loads' mean. repair_design leaves clock nets
 # alone, and in build T7 the tree stage's wire buffers wire17303 and
 # wire17304 drove 15 and 13 leaf buffers of one gated pixel-stage clock,
-# which sign-off failed (run record 13).
+# which sign-off failed (run record 13). The report leaves the slack out
+# where a net is one load over, so the fanout is read from its own column:
+# build C2's top kept wire17806 at 9 leaf buffers that way, and sign-off
+# failed it (run record 20). Antenna diodes are no fanout in sign-off.
 set fanout_limit 8
 report_check_types -max_fanout -violators > ${stem}_fanout.rpt
 set channel [open ${stem}_fanout.rpt]
 set fanout_split 0
 foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+\d+\s+(\d+)\s+(?:-?\d+\s+)?\(VIOLATED\)} $line -> name fanout]} {
     continue
   }
   set pin [get_pins -quiet $name]
@@ -278,6 +281,10 @@ foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
     if {[$term isInputSignal] && ![string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]} {
       lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
     }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    puts [format "%s: fanout %d with antenna diodes, %d loads without" [$net getName] $fanout [llength $loads]]
+    continue
   }
   set loads [lsort -integer -index 0 $loads]
   set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
@@ -615,6 +622,7 @@ proc over_limit_drivers {report margin} {
   report_check_types -max_capacitance -max_slew -max_count 2000 -no_line_splits -digits 4 > $report
   set channel [open $report]
   set drivers {}
+  set ::near_loads {}
   set near 0
   foreach line [split [read $channel] \n] {
     if {![regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)$} $line -> name limit slack]} {
@@ -635,6 +643,9 @@ proc over_limit_drivers {report margin} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         dict set drivers [[$term getInst] getName] [$term getInst]
+        if {[llength $pin] && [get_property $pin direction] eq "input"} {
+          dict lappend ::near_loads [[$term getInst] getName] $name
+        }
       }
     }
   }
@@ -657,12 +668,35 @@ for {set round 1} {$top_steps && $round <= 2} {incr round} {
   global_route -start_incremental
   dict for {name inst} $drivers {
     set stronger [stronger_master [$inst getMaster]]
-    if {$stronger eq ""} {
-      puts "no stronger cell for $name ([[$inst getMaster] getName])"
+    if {$stronger ne ""} {
+      puts "$name: [[$inst getMaster] getName] to [$stronger getName]"
+      $inst swapMaster $stronger
       continue
     }
-    puts "$name: [[$inst getMaster] getName] to [$stronger getName]"
-    $inst swapMaster $stronger
+    puts "no stronger cell for $name ([[$inst getMaster] getName])"
+
+    # Split the routed net of a strongest driver in front of each load
+    # near its slew limit, as above. Build C2's top left u_apb/wire7015/A
+    # behind the buf_16 wire16426 at 2.531 ns against 2.507 in sign-off,
+    # through both rounds (run record 20).
+    foreach load [expr {[dict exists $::near_loads $name] ? [dict get $::near_loads $name] : {}}] {
+      set pin [get_pins $load]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set point [half_route_point $net]
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point x y total
+      if {$total / $dbu < $split_min_length} {
+        puts [format "%s: %.0f um of route, not split" $load [expr {$total / $dbu}]]
+        continue
+      }
+      incr split
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name route_split_$split -net_name route_split_net_$split
+      puts [format "%s: %.0f um of route on %s, split by a buf_8 at (%.1f, %.1f)" $load [expr {$total / $dbu}] \
+        [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
   }
   legalize_edited
   reroute_edited ${stem}_check$round
