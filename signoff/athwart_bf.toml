@@ -90,9 +90,9 @@ reason = "lockup latches (sg13g2_dllrq_1, and sg13g2_dlhrq_1 before a falling-ed
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_apb.u_core_reset.stage1", "u_apb.u_core_reset.stage2"]
+to = ["u_apb.u_core_reset.stage1", "u_apb.u_core_reset.stage2", "u_apb.core_reset_seen"]
 modes = ["shift", "capture"]
-reason = "in scan mode bf_reset_sync passes rst_n to the pclk side directly, so the tester's reset reaches these flops; the tester holds rst_n steady through shift and capture"
+reason = "in scan mode bf_reset_sync passes rst_n to the pclk side directly, so the tester's reset reaches these flops and core_reset_seen, which samples the synchronizer's output; the tester holds rst_n steady through shift and capture"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -148,7 +148,7 @@ reason = "held data: the APB master holds address, data and direction from apb_p
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
-to = ["u_apb.apb_prdata", "u_apb.error"]
+to = ["u_apb.read_data", "u_apb.error"]
 reason = "held data: the core side holds the response until the request falls, and the pclk side takes it only on the synchronized acknowledge"
 
 [[inserted]]
