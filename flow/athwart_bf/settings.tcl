@@ -98,7 +98,11 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 # are 14.88 um wide, narrower than a scan flip-flop, and hold only buffers.
 set place_density 0.55
 set escape_sides {bf_part north channel south}
-set legalize_displacement {500 100}
+# Legalization may move a cell 220 um up or down: the tree builder put
+# a delay buffer of u_linebuf's clock beyond the core's north edge above
+# the line-buffer SRAMs, which stand against that edge, and the nearest
+# rows lay 210 um south of it, below their halo (build C3, run record 20)
+set legalize_displacement {500 220}
 
 # Repair. The top's incremental global route after repair stops on its
 # congestion by the south pins (GRT-0232), and a second CUGR route in one
