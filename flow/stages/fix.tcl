@@ -617,7 +617,9 @@ for {set round 1} {$round <= 2} {incr round} {
 # sign-off (run record 13). The report lists the 2,000 pins nearest their
 # limits, not the violators: a violators report leaves out a miss as small
 # as that one, which OpenSTA compares as equal to the limit (run record
-# 14). Top only, so that the partition repeats.
+# 14). The partition checks its drivers too: build C3's left the output
+# port buffer output7934 at 300.2 fF against 300 in sign-off (run record
+# 20).
 proc over_limit_drivers {report margin} {
   report_check_types -max_capacitance -max_slew -max_count 2000 -no_line_splits -digits 4 > $report
   set channel [open $report]
@@ -653,7 +655,7 @@ proc over_limit_drivers {report margin} {
   puts "$near pins within [expr {$margin * 100}]% of a capacitance or slew limit"
   return $drivers
 }
-for {set round 1} {$top_steps && $round <= 2} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   write_db ${stem}_check$round.odb
   exec env LEVEL=$level NUM_THREADS=$::env(NUM_THREADS) EXTRACT_CAP_FACTOR=1.12 STAGE_INPUT=${stem}_check$round.odb \
     STAGE_OUTPUT=${stem}_check$round.spef openroad -exit -no_init -threads $::env(NUM_THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
