@@ -46,9 +46,13 @@ remove_fillers
 global_route -start_incremental
 
 # Size the tree's latency delay buffers down for power, within 0.02 ns of
-# every clock pin's arrival
+# every clock pin's arrival in the partition, whose setup margin in
+# sign-off is a few tens of picoseconds, and within 0.03 ns at the top,
+# whose 372 delay buffers took 7.81 mW of its own 50.47 in build C2: on
+# C2's layouts 0.02 ns left the top's own cells at 49.36 mW and 0.03 ns
+# at 48.67 (run record 20)
 source flow/stages/delay_buffers.tcl
-size_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 0.02
+size_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {$top_steps ? 0.03 : 0.02}]
 
 # Repair slew and capacitance with a small margin
 repair_design -verbose -slew_margin 5 -cap_margin 5
