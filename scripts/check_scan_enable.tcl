@@ -69,8 +69,10 @@ set_propagated_clock [all_clocks]
 puts "read [llength $sdc_files] SDC files of mode shift[expr {[llength $extra_sdc] ? " and $extra_sdc" : ""}]"
 
 # List the loads of scan_en at the ends of its tree of buffers and
-# inverters
+# inverters. An antenna diode is a load with no timing arc, not an
+# endpoint: on build C2's routed top 27 of them stood on scan_en's nets.
 set unreached [dict create]
+set diodes 0
 set nets [get_nets scan_en]
 while {[llength $nets]} {
   set net [lindex $nets 0]
@@ -79,7 +81,12 @@ while {[llength $nets]} {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
-    set cell [sta::find_liberty_cell [get_property [get_cells -of_objects $pin] ref_name]]
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_antenna* $ref]} {
+      incr diodes
+      continue
+    }
+    set cell [sta::find_liberty_cell $ref]
     if {[$cell is_buffer] || [$cell is_inverter]} {
       foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
         lappend nets [get_nets -of_objects $output]
@@ -94,7 +101,7 @@ if {![dict size $unreached]} {
   exit 1
 }
 set load_count [dict size $unreached]
-puts "scan_en reaches $load_count endpoints"
+puts "scan_en reaches $load_count endpoints and $diodes antenna diodes"
 
 # Find the worst path from scan_en to each of them
 set paths [sta::find_timing_paths -from [get_ports scan_en] -path_delay $side \
