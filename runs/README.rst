@@ -814,3 +814,43 @@ each run decided.
      - no router marker after the ECO
      - -
      - 19
+   * - Build C2, top, finished and signed off without a record
+     - athwart_bf
+     - sign-off (SIGNOFF FAIL: crossings, electrical, record; 151.37 mW)
+     - 0.000
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 847,670
+     - 20
+   * - Build C3, partition, delay buffers sized in the last-fix stage
+     - bf_part
+     - sign-off (SIGNOFF FAIL: one pin at 300.2 fF, record; 24.547 mW)
+     - +0.018
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 748,790
+     - 20
+   * - Build C4, partition, with driver checks in the last-fix stage
+     - bf_part
+     - sign-off with --record (SIGNOFF OPEN, only the power goal; 24.547 mW)
+     - +0.018
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 748,794
+     - 20
+   * - Build C3, top, on build C3's partition views
+     - athwart_bf
+     - detailed route (tree stage first stopped on DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20

@@ -24,16 +24,16 @@ bf_part,bench_compress_cycles,65578
 bf_part,bench_compress_lanes,1
 bf_part,bench_cycles,151528
 bf_part,bench_mbist_cycles,5590
-bf_part,cell_area_um2,750309
+bf_part,cell_area_um2,748794
 bf_part,core_area_um2,1.95472e+06
 bf_part,die_area_um2,1.98855e+06
 bf_part,excepted_endpoints,18
 bf_part,exceptions,8
-bf_part,hold_slack_ns,0.062941
+bf_part,hold_slack_ns,0.039954
 bf_part,max_delays_ns,8.51
 bf_part,period_ns,8.51
-bf_part,power_mw,25.2246
-bf_part,setup_slack_ns,0.033979
+bf_part,power_mw,24.5467
+bf_part,setup_slack_ns,0.017654
 bf_part,synth_cells,42875
 bf_part,timed_endpoints,53229
-bf_part,wire_length_um,2.91725e+06
+bf_part,wire_length_um,2.91705e+06

@@ -182,6 +182,12 @@ Tables
    * - bf_part_b2_power.rst
      - Build B2 of run record 15 (commit 2ab804a), its final layout and
        full sign-off
+   * - bf_part_c2_power.rst
+     - Build C2's partition as run record 18 rebuilt it, with that
+       record's sign-off (run record 19)
+   * - bf_part_c4_power.rst
+     - Build C4's partition of run record 20 (commit 7fdeca4), its final
+       layout and full sign-off
 
 The script wrote each table with ``--output``, a ``--title`` that names the
 build and a ``--preamble`` that names the run.

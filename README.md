@@ -34,15 +34,20 @@ is set aside at commit a8652d4 of main's history, because its top was never rout
 The design on main is release 1.1's with three fixes (run record 16): the
 MBIST collars keep A_BIST_EN away from any access when rst_n falls during
 a run, every APB access completed with PSLVERR returns read data 0, and
-the top's shift mode times scan_en. Their layout is build C2 (run records
-17 and 18). Its partition is signed off apart from its power goal, and
-`make part-layout` rebuilds it from the repository to the same figures
-(run record 18, `signoff run --record` with that record's bench: SIGNOFF OPEN, 28
-checks passing, setup +0.034 ns, hold +0.063 ns, mutants 93.3%, 25.225 mW
-against 21.1). The top of build C2 has been routed through its timing
-ECO, whose reroute now covers only the nets of the cells it edits (50
-minutes, no router marker), and its last-fix stage was running when run
-record 19 was written. It has not been signed off. The figures
+the top's shift mode times scan_en. Their partition is build C4 (run
+record 20): `signoff run --record` gives SIGNOFF OPEN, 28 checks passing,
+only the power goal open at 24.547 mW (below release 1.1's 24.851, above
+the goal of 21.1), setup +0.018 ns, hold +0.040 ns. Its last-fix stage
+sizes the clock tree's buf_16 latency delay buffers down within 0.02 ns
+of every clock pin's arrival and checks its drivers after its reroute.
+The top on build C4's partition has not been laid out. The top of the
+earlier build C2 was finished and signed off without a record (run
+record 20): SIGNOFF FAIL on crossings (two register names that the APB
+fix changed, since corrected in the configuration), electrical (one
+clock net at fanout 9, one pin at a slew of 2.531 ns against 2.507, for
+which the top's last-fix stage now splits nets) and record, with setup
+and hold met in every mode and 151.37 mW at the workload; `make
+scan-enable` passes on it (setup +1.018 ns, hold +0.453 ns). The figures
 below are release 1.1's unless they name another run. What stays open is
 below.
 
@@ -95,7 +100,7 @@ against the configuration of commit 5f68a5b.
 | DRC, LVS, antennas | clean | no DRC marker at either level (the kit's extra rules left out at the top, as at a release of over 10,000 cells); LVS clean at both; antennas clean in the partition, one net at the top (net13797, ratio 656 against 200); record 12, build A3: the partition DRC, LVS and antenna clean; record 13, builds T6 and T7b, and record 14, build T8: the top DRC (the kit deck, partitions as black boxes), LVS and antenna clean; T6 keeps one router marker against u_part1's obstruction, T7b and T8 none | signoff runs, runs 10, 12, 13 and 14 |
 | Equivalence and RTL comparison | pass | both pass at both levels (the partition's: 34 of 14,714 RTL points on random runs, as the check notes) | signoff runs, run 10 |
 | Bench | passes on RTL and netlists, mutants caught | every run passes, gatesim on the final netlists, mutants 93.3% in the partition (run record 18), lines and branches 100% | signoff runs, run 10 |
-| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d); both miss. The set-aside power recovery reached 17.75 mW in the partition's build B2 (record 15, commit a8652d4) | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14 and 15 |
+| Power at the workload (goal after release 1.1) | bf_part at most 21.1 mW, athwart_bf at most 125.8 mW | release 1.1's partition 24.851 mW, clock network 9.710 mW (39.1%) (record 15, build A3R, commit 4770396); athwart_bf 147.97 mW (record 14, build T8, commit f34192d); both miss. Build C4's partition 24.547 mW, clock network 9.382 mW (38.2%), latency delay buffers 1.596 mW (record 20); build C2's top 151.37 mW (record 20); the top on build C4's partition is not laid out. The set-aside power recovery reached 17.75 mW in the partition's build B2 (record 15, commit a8652d4) | sign-off power check; clock network share by `scripts/power_breakdown.py`; runs 14, 15 and 20 |
 | Size | about 84,000 placed cells | bf_part 51,535 placed cells (record 12, build A3: 51,504), athwart_bf 48,065 (record 14, build T8; record 13, build T7b: 47,966); about 254,000 in all with four partitions | signoff runs, runs 10, 12, 13 and 14 |
 
 The size of about 84,000 cells was the plan's estimate, and the design is
@@ -184,16 +189,21 @@ power goals added since then stand in signoff/pending.
 
 Open against today's limits (signoff/pending):
 
-- Both power goals (release 1.1's 24.85 and 147.97 mW); the power recovery
-  waits at commit a8652d4. Build C2's partition reads 25.225 mW, above
-  release 1.1's figure: 0.158 mW of the rise comes from the last-fix
-  stage's 24 port delay cells and 0.215 mW from the tree and ECO stages
-  (run record 19, runs/tables/bf_part_c2_power.rst). No layout with less
-  power has been built.
-- The top of build C2: not finished or signed off (run record 19). Until
-  it is, the fixes of run record 16 stand at the top on the RTL and the
-  bench only, and `make scan-enable` has run on a placed top without
-  parasitics only.
+- Both power goals. Build C4's partition reads 24.547 mW against 21.1,
+  below release 1.1's 24.851 (run record 20, runs/tables/bf_part_c4_power.rst);
+  the top's figure stands at release 1.1's 147.97 mW against 125.8, and
+  build C2's top read 151.37 mW. The power recovery waits at commit
+  a8652d4.
+- The top on build C4's partition: not laid out or signed off. Its flow
+  now sizes the top's latency delay buffers within 0.03 ns, splits clock
+  nets one load over the fanout limit and splits long nets behind a
+  buf_16 near their slew limit (run record 20), none of which has run on
+  a finished top. Until it is signed off, the fixes of run record 16
+  stand at the top on the RTL, the bench and build C2's unrecorded
+  sign-off; flat timing and the netlist simulations have not run on a
+  routed top since release 1.1.
+- Build C2's top, as signed off, failed electrical on two pins and
+  crossings on two stale names in the configuration (run record 20).
 - Three mutants of the partition's draw survive (run record 18): the
   compressor's stage-3 clock gate without its reset term, the focus
   engine's pipeline gate enable without pix_start, and the partition reset
