@@ -229,6 +229,13 @@ runs/tables/bf_part_c4_power.rst from it: the latency delay buffers take
 buffers 1,571 at 0.249 mW (1,574 at 0.254), the total 24.547 mW against
 C2's 25.225.
 
+.. figure:: bf_part_routed_20.png
+
+   Build C4's routed partition (run record 20, flow of commit 7fdeca4),
+   cells coloured by unit, fillers left out: the four SRAMs in their
+   stack, the compressed channel north and the raw channel south, the
+   pin field at the north-west corner (``make bf_part-picture``).
+
 What failed or went unchecked
 -----------------------------
 
