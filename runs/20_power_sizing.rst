@@ -247,6 +247,11 @@ What failed or went unchecked
 - Build C3's top, on build C3's views, which differ from build C4's, was
   still routing when this record was written; it is not build C4's top
   and is not signed off.
+- After build C4, the last-fix stage's two long-route splits became one
+  procedure (commit after c449603), which changes no step of the
+  partition, whose long-route splits run at the top only; but the stage's
+  script changed, so ``make`` redoes the partition's last-fix stage, and
+  that build C4 repeats from it has not been seen.
 - Build C3's partition sign-off ran in a checkout without the lock
   folder, so its lock check did not compare; build C4's did.
 - Flat timing and the netlist simulations did not run on build C2's

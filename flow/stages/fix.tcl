@@ -167,10 +167,28 @@ proc half_route_point {net} {
   return ""
 }
 set split_min_length 1000.0
-report_check_types -max_slew -violators -digits 4 > ${stem}_slew_sized.rpt
-set channel [open ${stem}_slew_sized.rpt]
 set split 0
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc split_long_route {name} {
+  set pin [get_pins $name]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set point [half_route_point $net]
+  if {$point eq ""} {
+    return
+  }
+  lassign $point x y total
+  if {$total / $::dbu < $::split_min_length} {
+    puts [format "%s: %.0f um of route, not split" $name [expr {$total / $::dbu}]]
+    return
+  }
+  incr ::split
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+    -buffer_name route_split_$::split -net_name route_split_net_$::split
+  puts [format "%s: %.0f um of route on %s, split by a buf_8 at (%.1f, %.1f)" $name [expr {$total / $::dbu}] \
+    [$net getName] [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
+report_check_types -max_slew -violators -digits 4 > ${stem}_slew_sized.rpt
+set channel [open ${stem}_slew_sized.rpt]
 foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
     continue
@@ -179,21 +197,7 @@ foreach line [expr {$top_steps ? [split [read $channel] \n] : {}}] {
   if {![llength $pin] || [get_property $pin direction] ne "input"} {
     continue
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set point [half_route_point $net]
-  if {$point eq ""} {
-    continue
-  }
-  lassign $point x y total
-  if {$total / $dbu < $split_min_length} {
-    puts [format "%s: %.0f um of route, not split" $name [expr {$total / $dbu}]]
-    continue
-  }
-  incr split
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name route_split_$split -net_name route_split_net_$split
-  puts [format "%s: %.0f um of route on %s, split by a buf_8 at (%.1f, %.1f)" $name [expr {$total / $dbu}] \
-    [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  split_long_route $name
 }
 close $channel
 puts "$split long nets split"
@@ -686,22 +690,7 @@ for {set round 1} {$round <= 2} {incr round} {
     # behind the buf_16 wire16426 at 2.531 ns against 2.507 in sign-off,
     # through both rounds (run record 20).
     foreach load [expr {[dict exists $::near_loads $name] ? [dict get $::near_loads $name] : {}}] {
-      set pin [get_pins $load]
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      set point [half_route_point $net]
-      if {$point eq ""} {
-        continue
-      }
-      lassign $point x y total
-      if {$total / $dbu < $split_min_length} {
-        puts [format "%s: %.0f um of route, not split" $load [expr {$total / $dbu}]]
-        continue
-      }
-      incr split
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name route_split_$split -net_name route_split_net_$split
-      puts [format "%s: %.0f um of route on %s, split by a buf_8 at (%.1f, %.1f)" $load [expr {$total / $dbu}] \
-        [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      split_long_route $load
     }
   }
   legalize_edited
