@@ -248,7 +248,7 @@ What failed or went unchecked
   still routing when this record was written; it is not build C4's top
   and is not signed off.
 - After build C4, the last-fix stage's two long-route splits became one
-  procedure (commit after c449603), which changes no step of the
+  procedure (commit 1aa811d), which changes no step of the
   partition, whose long-route splits run at the top only; but the stage's
   script changed, so ``make`` redoes the partition's last-fix stage, and
   that build C4 repeats from it has not been seen.

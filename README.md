@@ -124,7 +124,7 @@ estimate is off, and nothing was padded or cut to approach it.
 | `make model-test` | The reference model's own tests. |
 | `make cases` | Regenerates tests/cases from the model. |
 | `make bench` | The bench on RTL at both levels. |
-| `make bf_part-STAGE`, `make athwart_bf-STAGE` | One level's flow to a stage: synth, floorplan, macros, pins, scan, grid, gplace, chains, resize, place, cts, groute, droute, eco (two rounds), fix (the last slew, capacitance and port-register fixes, timed at max RC), final, gds. Results in build/LEVEL/. |
+| `make bf_part-STAGE`, `make athwart_bf-STAGE` | One level's flow to a stage: synth, floorplan, macros, pins, scan, grid, gplace, chains, resize, place, cts, groute, droute, eco (two rounds), fix (the tree's latency delay buffers sized down for power, then the last slew, capacitance and port-register fixes, timed at max RC, and driver checks after the reroute), final, gds. Results in build/LEVEL/. |
 
 The project needs the machine's installed tools: Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts with the ihp-sg13g2 platform, Verilator,
