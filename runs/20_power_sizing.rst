@@ -248,10 +248,13 @@ What failed or went unchecked
   still routing when this record was written; it is not build C4's top
   and is not signed off.
 - After build C4, the last-fix stage's two long-route splits became one
-  procedure (commit 1aa811d), which changes no step of the
-  partition, whose long-route splits run at the top only; but the stage's
-  script changed, so ``make`` redoes the partition's last-fix stage, and
-  that build C4 repeats from it has not been seen.
+  procedure (commit 1aa811d). ``make part-layout PART_THREADS=8`` at
+  that commit, in a build folder holding build C4's stages up to the ECO,
+  redid the last-fix stage, final stage and views: 5_4_fix.odb,
+  6_final.odb, 6_final.v, the abstract LEF, the three Liberty views and
+  the latency files came out byte for byte build C4's. The GDS has the
+  same size and differs in 1,242 bytes, the first at byte 18, in the
+  library's date record; the other differing bytes were not traced.
 - Build C3's partition sign-off ran in a checkout without the lock
   folder, so its lock check did not compare; build C4's did.
 - Flat timing and the netlist simulations did not run on build C2's
