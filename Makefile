@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS ?= 8
 PART_THREADS ?= 8
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
@@ -96,7 +96,7 @@ handoff-partition:
 # the top's waits for the partition's verdict, which its levels check
 # reads, whatever that verdict is: a sign-off that fails leaves a mark in
 # build/ and lets the next step run. The job counts keep the cores within
-# 15: 8 layout threads and 3 sign-off jobs, then 8 sign-off jobs and 4
+# 15: 12 top layout threads and 3 sign-off jobs, then 8 sign-off jobs and 4
 # hand-off threads.
 PART_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 8

@@ -115,7 +115,7 @@ estimate is off, and nothing was padded or cut to approach it.
 |---|---|
 | `make ci` | The test command: model tests, test cases against their generator, the power breakdown's self-test, `signoff run --only lock,design,bench,coverage` on both levels, mutants, the partition's flow through placement with its checks, the chain definitions and the scan shift on the placed partition, the four-state and latency simulations with their self-tests, the scan-path proof on the placed partition, `signoff run --early` on the top, and the floorplan check with its self-tests. CI runs it through `.ci/run`. |
 | `make signoff` | Both levels from the RTL to GDS, the partition's views between them, `signoff run` on the partition beside the top's layout, then `signoff run` on the top beside the hand-off views (`make handoff`), then the project's own checks (`make project-checks`) with their self-tests, then the power breakdown of both levels (`make power-breakdown`). Every step runs; a failed sign-off leaves a mark in build/ and the target fails at the end. About five hours on 15 cores (release 1.0); release 1.1 took six and a half, sharing the cores with another build. |
-| `make layout` | The partition to GDS with 8 threads, its abstract LEF (with each pin's antenna areas) and Liberty for each corner from the routed database, then the top to GDS with 8 threads (the count of builds A3, T6 and T8). |
+| `make layout` | The partition to GDS with 8 threads, its abstract LEF (with each pin's antenna areas) and Liberty for each corner from the routed database, then the top to GDS with 12 threads. |
 | `make handoff` | The views for test engineering and chip integration in build/handoff/: the partition's views, the top's GDS, netlists, abstract LEF, Liberty and SPEF for three corners and one SDC per mode, each checked where it is made, and the chain definitions of both levels. |
 | `make project-checks` | The checks that `signoff` does not make: `final-checks` (layout targets), `scan-paths` (the proof behind the false path into the partitions' scan inputs and the chain ports' bound), `scan-enable` (scan_en timed in the top's shift mode into every load, setup slow and hold fast), `flat-timing` (both levels as one netlist, every mode, slow and fast), `netsim` (scan flush of every chain by its chain definition, four-state reset, MBIST on the final netlists, partition latency) and `project-selftests`. |
 | `make power-breakdown` | Each level's sign-off power by role (clock network, registers, SRAMs, partitions, logic, repair and hold buffers) and by unit, in build/power/LEVEL.rst, from sign-off's power table and the final netlist; it fails where the instances do not add up to sign-off's power_mw. Run it after `make signoff`. runs/tables/README.rst describes the tables. |
