@@ -854,3 +854,23 @@ each run decided.
      -
      -
      - 20
+   * - Build C5, partition, rebuilt from an empty build folder (commit 16927a7)
+     - bf_part
+     - sign-off with --record (running when first recorded; power table 24.547 mW)
+     -
+     -
+     -
+     -
+     - 0 router markers
+     -
+     - 21
+   * - Build C5, top, on build C5's partition views (commit ede1961, 12 threads)
+     - athwart_bf
+     - global route (detailed route running)
+     - -0.351
+     - -2.384
+     - -0.382
+     - 17,042 (CUGR wire overflow)
+     -
+     -
+     - 21

@@ -11,45 +11,35 @@ with 19 SRAM macros, full scan, clock gating, MBIST and an IEEE 1149.1 TAP.
 
 ![Routed top of build T8 (run record 14): four partitions along the south edge, the top's band along the north edge with its three SRAMs, the fuse keep-out at the north-east corner, repeaters in the channels, whose lowest 60 um hold no cell, and the TAP and APB in the strip below the partitions (the flow of commit dcba798)](runs/athwart_bf_routed_14.png)
 
-Both levels were signed off in release 1.1 (run record 14):
-one `make signoff` from a fresh clone with an empty build folder built
-both levels, signed each off with SIGNOFF PASS (bf_part 30 checks,
-athwart_bf 31), built the hand-off views and passed the project's own
-checks, and `signoff run --release` then passed on both levels (bf_part
-30 checks, athwart_bf 31). Its partition is byte for byte run record
-12's build A3 and its top byte for byte run record 14's build T8. The top
-meets setup in all five modes at three corners (the worst edge-triggered
-endpoint +0.075 ns; one lockup latch borrows and reads 0.000 ns), hold
-+0.062 ns, clock-pin slew 96.2 ps and a static drop of 0.974% on VDD,
-with no capacitance, slew or fanout pin over its limit; DRC, LVS,
-antennas, equivalence, the bench, gate-level simulation and mutants pass.
-Release 1.0 (run record 10) ended in SIGNOFF FAIL on both levels.
+The design on main is release 1.1's with three fixes (run record 16):
+the MBIST collars keep A_BIST_EN away from any access when rst_n falls
+during a run, every APB access completed with PSLVERR returns read data
+0, and the top's shift mode times scan_en. Where each level stands:
 
-Release 1.1 was signed off against the limits of its day. The limits now
-add power goals at the bench's workload, at most 21.1 mW for bf_part and
-125.8 mW for athwart_bf, which release 1.1 misses at 24.85 and 147.97 mW.
-The power recovery of run record 15 (the partition's build B2 at 17.75 mW)
-is set aside at commit a8652d4 of main's history, because its top was never routed.
+- bf_part: build C5 (run record 21), built from the RTL in an empty build
+  folder by `make part-layout` at commit 16927a7 with 8 threads. Its
+  last-fix stage and views repeat build C4's (run record 20) line for
+  line. Build C4's `signoff run --record` gave SIGNOFF OPEN, 28 checks
+  passing and only the power goal open: 24.547 mW at the workload (below
+  release 1.1's 24.851, above the goal of 21.1), setup +0.018 ns, hold
+  +0.040 ns (run record 20). Build C5's own sign-off is in run record 21.
+- athwart_bf: no top that carries the fixes is signed off, so none of the
+  three is repaired in a top that would ship. The top on build C5's
+  partition was started by `make top-layout` at commit ede1961 and had
+  reached detailed routing when run record 21 was written; it has no final
+  database. The last finished top, build C2's (run record
+  20, its last stages by the flow of commit 0281563), carries the fixes
+  and ended SIGNOFF FAIL on crossings, electrical and record (151.37 mW);
+  the last signed-off top, release 1.1's (commit f34192d, run record 14),
+  does not carry them.
 
-The design on main is release 1.1's with three fixes (run record 16): the
-MBIST collars keep A_BIST_EN away from any access when rst_n falls during
-a run, every APB access completed with PSLVERR returns read data 0, and
-the top's shift mode times scan_en. Their partition is build C4 (run
-record 20): `signoff run --record` gives SIGNOFF OPEN, 28 checks passing,
-only the power goal open at 24.547 mW (below release 1.1's 24.851, above
-the goal of 21.1), setup +0.018 ns, hold +0.040 ns. Its last-fix stage
-sizes the clock tree's buf_16 latency delay buffers down within 0.02 ns
-of every clock pin's arrival and checks its drivers after its reroute.
-The top on build C4's partition has not been laid out. The top of the
-earlier build C2 was finished and signed off without a record (run
-record 20): SIGNOFF FAIL on crossings (two register names that the APB
-fix changed, since corrected in the configuration), electrical (one
-clock net at fanout 9, one pin at a slew of 2.531 ns against 2.507, for
-which the top's last-fix stage now splits nets) and record, with setup
-and hold met in every mode and 151.37 mW at the workload; `make
-scan-enable` passes on it (setup +1.018 ns, hold +0.453 ns). The figures
-below are release 1.1's unless they name another run. What stays open is
-below.
+Release 1.1 (run record 14) signed off both levels with SIGNOFF PASS
+against the limits of its day. The limits now add power goals at the
+bench's workload, at most 21.1 mW for bf_part and 125.8 mW for
+athwart_bf, which release 1.1 misses at 24.851 and 147.97 mW; the power
+recovery of run record 15 (17.75 mW in the partition's build B2) is set
+aside at commit a8652d4 of main's history, because its top was never
+routed. What stays open is below.
 
 ## Targets and results
 
@@ -194,16 +184,23 @@ Open against today's limits (signoff/pending):
   the top's figure stands at release 1.1's 147.97 mW against 125.8, and
   build C2's top read 151.37 mW. The power recovery waits at commit
   a8652d4.
-- The top on build C4's partition: not laid out or signed off. Its flow
-  now sizes the top's latency delay buffers within 0.03 ns, splits clock
-  nets one load over the fanout limit and splits long nets behind a
-  buf_16 near their slew limit (run record 20), none of which has run on
-  a finished top. Until it is signed off, the fixes of run record 16
-  stand at the top on the RTL, the bench and build C2's unrecorded
-  sign-off; flat timing and the netlist simulations have not run on a
-  routed top since release 1.1.
+- The top on the fixed partition: not finished or signed off (run record
+  21). Its flow sizes the top's latency delay buffers within 0.03 ns,
+  splits clock nets one load over the fanout limit and splits long nets
+  behind a buf_16 near their slew limit (run record 20), none of which
+  has run in a finished top. Until such a top is signed off, the fixes of
+  run record 16 stand at the top on the RTL, the bench and build C2's
+  unrecorded sign-off, and flat timing, `make scan-enable` on a signed-off
+  top and the netlist simulations (scan flush of every chain, four-state
+  reset, MBIST on the final netlists, partition latency) have not run on
+  a routed top since release 1.1.
 - Build C2's top, as signed off, failed electrical on two pins and
   crossings on two stale names in the configuration (run record 20).
+- Layout time: on build C5's machine (15 cores at 2.00 GHz) the
+  partition alone took 4 h 10 min from the RTL to its views, about 1.8
+  times as long as the same stages in run record 18 (run record 21), so
+  the `make signoff` times below, measured on earlier machines, are low
+  for such a machine.
 - Three mutants of the partition's draw survive (run record 18): the
   compressor's stage-3 clock gate without its reset term, the focus
   engine's pipeline gate enable without pix_start, and the partition reset
