@@ -74,10 +74,56 @@ ECO 4,564 s against 2,363 s); nothing else ran on the machine during
 them but the top's synthesis in the first minutes.
 
 ``signoff run signoff/bf_part.toml -j 3 --record`` on build C5, beside
-the top's layout, had passed 14 checks after 77 minutes (lock, design,
-size, structure, antenna, placement, equivalence, grid, LVS, crossings,
-power, routing, IR) and was still running when this record was first
-written; its power table sums to 24.5467 mW, build C4's figure.
+the top's layout, with the lock compared (its last check ended 6,989 s in):
+
+.. code-block:: text
+
+   SIGNOFF OPEN bf_part (not signed off): 28 passed; open: goals; not
+   applicable: frozen, rebuilt, levels, faults, record
+
+Power 24.547 mW at the workload (goal 21.1, listed in signoff/pending;
+release 1.1 24.851), clock network 9.382 mW, setup +0.0177 ns, hold
++0.0400 ns, no DRC marker, every other check passed, mutants 93.3% with
+run record 18's three survivors. The figures that ``--record`` wrote
+to runs/signoff.csv equal build C4's to the digit, so the file did not
+change. The equivalence check's note counts 35 of 14,714 compare points
+resting on random cycles.
+
+The project's checks of the partition alone, run by hand after its
+sign-off with the same commands as ``make netsim``, ``make final-checks``
+and ``make scan-paths``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - chain file from the final netlist
+     - 4 chains, 4,415 flip-flops, no lockup latch
+   * - scan shift, stitched and final netlists
+     - pass: 4 chains of 1,103 to 1,104 cycles as the chain file states
+   * - four-state reset on the RTL
+     - pass, 8,021 core cycles
+   * - partition latency, RTL and final netlist
+     - pass: 8 cycles, at most 8
+   * - scripts/check_final.tcl
+     - hold buffers 3.46%, lockup latches, TopMetal2, clock slew, clock
+       latency pass; ir_drop fails because it needs the top's sign-off
+       report, which does not exist yet
+   * - scripts/check_floorplan.tcl
+     - **fails**: utilization 55.3% of the core less the SRAMs, over the
+       plan's 53% and the check's allowance of 2 points; aspect 1.601
+       and the other items pass
+   * - scripts/check_scan_paths.tcl
+     - pass: each scan_in reaches only its chain's first SCD, scan_en
+       reaches each SCE non-inverted
+
+The utilization miss was not seen before: the final-layout checks last
+ran in release 1.1's make run, on build A3, and builds C2 to C4 were
+signed off without them. 748,794 um2 of cells over 1,354,309 um2 of core
+less the SRAMs is 55.3%; the cells that builds since release 1.1 added
+(latency delay cells, hold buffers, port delay cells) were not traced
+here.
 
 The top on build C5's partition
 -------------------------------
@@ -125,5 +171,7 @@ What failed or went unchecked
   sign-off, nor flat timing, ``make scan-enable`` or the netlist
   simulations ran on it. None of the three fixes of run record 16 is
   yet in a signed-off top.
+- The partition's final utilization, 55.3% against the plan's 53%
+  (the floorplan check allows 55%), fails the project's floorplan check.
 - Both power goals stay open, and so do the three surviving mutants of
   run record 18.

@@ -856,13 +856,13 @@ each run decided.
      - 20
    * - Build C5, partition, rebuilt from an empty build folder (commit 16927a7)
      - bf_part
-     - sign-off with --record (running when first recorded; power table 24.547 mW)
-     -
-     -
-     -
-     -
-     - 0 router markers
-     -
+     - sign-off with --record (SIGNOFF OPEN, only the power goal; 24.547 mW)
+     - +0.018
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 748,794
      - 21
    * - Build C5, top, on build C5's partition views (commit ede1961, 12 threads)
      - athwart_bf

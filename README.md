@@ -19,10 +19,12 @@ during a run, every APB access completed with PSLVERR returns read data
 - bf_part: build C5 (run record 21), built from the RTL in an empty build
   folder by `make part-layout` at commit 16927a7 with 8 threads. Its
   last-fix stage and views repeat build C4's (run record 20) line for
-  line. Build C4's `signoff run --record` gave SIGNOFF OPEN, 28 checks
-  passing and only the power goal open: 24.547 mW at the workload (below
-  release 1.1's 24.851, above the goal of 21.1), setup +0.018 ns, hold
-  +0.040 ns (run record 20). Build C5's own sign-off is in run record 21.
+  line, and `signoff run --record` gives SIGNOFF OPEN, 28 checks passing
+  and only the power goal open: 24.547 mW at the workload (below release
+  1.1's 24.851, above the goal of 21.1), setup +0.018 ns, hold +0.040 ns,
+  every figure equal to build C4's. Its final utilization, 55.3% of the
+  core less the SRAMs, fails the project's floorplan check (the plan's
+  53% with 2 points allowed).
 - athwart_bf: no top that carries the fixes is signed off, so none of the
   three is repaired in a top that would ship. The top on build C5's
   partition was started by `make top-layout` at commit ede1961 and had
@@ -80,7 +82,7 @@ against the configuration of commit 5f68a5b.
 | Pixel throughput | at least 995 pixels per 1,000 cycles | 1,000 | bench `test=workload` |
 | Compression | cycles x lanes at most 67,000 | 65,578 x 1 = 65,578 | bench `test=workload` |
 | Partition aspect | about 1.6:1 | core 1,104.96 x 1,769.04 um, 1.60 | floorplan check, run 10 |
-| Partition utilization (cells over core less SRAMs) | 53% on the final layout | 54.7%, within the check's allowance of 2 points (record 09: 54.5%) | `scripts/check_floorplan.tcl`, run 10 |
+| Partition utilization (cells over core less SRAMs) | 53% on the final layout | build C5 55.3%, over the check's allowance of 2 points, fails (record 21); release 1.0 54.7%, within it (record 09: 54.5%) | `scripts/check_floorplan.tcl`, runs 10 and 21 |
 | Channels between partitions | at most 30 um | 29.76 um | floorplan check, run 10 |
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 for power | as specified; the partition's grid on Metal5 and TopMetal1 | signoff routing check, run 10 |
 | Pin edges | partition pins within 150 um of its north-west corner; top per the interface | every pin on its edge; the top's clock, reset, APB read and TAP pins now in the strip beside the channel between u_part1 and u_part2 | floorplan check, run 10 |
@@ -196,6 +198,10 @@ Open against today's limits (signoff/pending):
   a routed top since release 1.1.
 - Build C2's top, as signed off, failed electrical on two pins and
   crossings on two stale names in the configuration (run record 20).
+- The partition's final utilization: build C5 (and so build C4) has
+  748,794 um2 of cells, 55.3% of the core less the SRAMs, against the
+  plan's 53%; `scripts/check_floorplan.tcl` allows 2 points and fails it
+  (run record 21). The table's 54.7% is release 1.0's.
 - Layout time: on build C5's machine (15 cores at 2.00 GHz) the
   partition alone took 4 h 10 min from the RTL to its views, about 1.8
   times as long as the same stages in run record 18 (run record 21), so
