@@ -132,9 +132,9 @@ The top on build C5's partition
 is the top's thread count, started when the partition's views were
 written, beside the partition's sign-off at 3 jobs.
 
-By the time this record was first written the top had passed
-synthesis, floorplan, scan, placement, the tree and global route and
-was in detailed routing:
+The top passed synthesis, floorplan, scan, placement, the tree and
+global route, and was still in detailed routing when this record was
+last written; its detailed route had written no database:
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,10 @@ was in detailed routing:
      - after repair: setup -0.351 ns (TNS -2.384 ns), hold -0.382 ns,
        with global-route parasitics; no antenna violation
    * - detailed route
-     - running
-     - 3 markers after its eighth iteration
+     - over 9,000 when last read, not ended
+     - 3 markers after the main route's eighth iteration; antenna round
+       1 found 361 nets, and its reroute went from 511 markers through
+       495, 445 and 444 to 302 over about an hour
 
 Build C2's top, on an earlier machine, took about three hours from
 the floorplan to its GDS with 8 threads. At this machine's pace, about
